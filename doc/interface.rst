@@ -1,0 +1,117 @@
+Suwon-FBC interface
+===================
+
+All ports are synchronous to the rising edge of ``vclk``. A transfer on a
+valid/ready pair takes place at a rising edge at which both are high. Formats
+of tiles, tags, coded words and configuration beats are given in the
+specification.
+
+Top ports (fbc_top)
+-------------------
+
+=================== ===== ======= ====== ==========================================================================
+port                dir   width   edge   function
+=================== ===== ======= ====== ==========================================================================
+``vclk``            in    1       south  clock, 1.0 GHz in function, 100 MHz in scan shift
+``rst_n``           in    1       south  synchronous reset, active low, also the reset of the AXI interface
+``scan_en``         in    1       south  scan shift enable, also the test enable of every clock gate
+``scan_in``         in    20      south  chain inputs; bits 4k+3:4k feed lane k, bits 19:16 the top's own chains
+``scan_out``        out   20      south  chain outputs, numbered as ``scan_in``
+``qK_valid``        in    1       west   quadrant K beat valid (K = 0 to 3)
+``qK_ready``        out   1       west   quadrant K ready
+``qK_data``         in    96      west   quadrant K tile or configuration data
+``qK_tag``          in    4       west   quadrant K tag
+``rtK_valid``       out   1       east   reconstructed tile valid, one cycle a tile, no backpressure
+``rtK_data``        out   96      east   reconstructed tile, as the decoder rebuilds it
+``rtK_tag``         out   4       east   the tile's tag
+``axi_awvalid``     out   1       east   AXI4 write address valid
+``axi_awready``     in    1       east   AXI4 write address ready
+``axi_awid``        out   2       east   lane number
+``axi_awaddr``      out   40      east   segment address, 64-byte aligned
+``axi_awlen``       out   8       east   always 1 (two beats)
+``axi_awsize``      out   3       east   always 5 (32 bytes)
+``axi_awburst``     out   2       east   always 1 (INCR)
+``axi_awcache``     out   4       east   always 0011 (normal, non-cacheable, bufferable)
+``axi_awprot``      out   3       east   always 000
+``axi_wvalid``      out   1       east   AXI4 write data valid
+``axi_wready``      in    1       east   AXI4 write data ready
+``axi_wdata``       out   256     east   tiles 0 to 7 of the segment on beat 0, tiles 8 to 15 on beat 1
+``axi_wstrb``       out   32      east   always all ones
+``axi_wlast``       out   1       east   high on beat 1
+``axi_bvalid``      in    1       east   AXI4 write response valid
+``axi_bready``      out   1       east   high whenever the block is out of reset
+``axi_bid``         in    2       east   lane number of the answered write
+``axi_bresp``       in    2       east   response; anything but OKAY sets the sticky error
+``sts_frame_done``  out   4       east   bit K: frame of quadrant K written and answered
+``sts_error``       out   1       east   sticky error, cleared by reset only
+=================== ===== ======= ====== ==========================================================================
+
+Timing budgets at the top, in function mode, count from the mean clock
+arrival at the registers:
+
+=================================== ========== ==========
+ports                               input      output
+=================================== ========== ==========
+``qK_valid``, ``qK_data``, ``qK_tag``  400 ps     --
+``qK_ready``                        --         400 ps
+``rtK_*``, ``sts_*``                --         500 ps
+``axi_*``                           450 ps     450 ps
+``rst_n``                           500 ps     --
+``scan_*``                          40% of the period in every mode
+=================================== ========== ==========
+
+Lane ports (fbc_lane)
+---------------------
+
+=================== ===== ======= ====== ==========================================================================
+port                dir   width   edge   function
+=================== ===== ======= ====== ==========================================================================
+``in_valid``        in    1       west   beat valid
+``in_ready``        out   1       west   high while out of reset and fewer than 64 accepted beats wait for S1
+``in_data``         in    96      west   tile or configuration data
+``in_tag``          in    4       west   tag
+``rt_valid``        out   1       east   reconstructed tile valid, one cycle a tile
+``rt_data``         out   96      east   reconstructed tile
+``rt_tag``          out   4       east   the tile's tag
+``cw_valid``        out   1       east   coded word valid
+``cw_ready``        in    1       east   coded word ready
+``cw_data``         out   32      east   coded word, or a configuration word
+``cw_tag``          out   4       east   the beat's tag (kind 3: configuration word)
+``vclk``            in    1       east   clock
+``rst_n``           in    1       east   synchronous reset, active low
+``scan_en``         in    1       east   scan shift enable and clock-gate test enable
+``scan_in``         in    4       east   chain inputs
+``scan_out``        out   4       east   chain outputs
+=================== ===== ======= ====== ==========================================================================
+
+Ordering and shared resources
+-----------------------------
+
+================================================== ===========================================================
+case                                               outcome
+================================================== ===========================================================
+beats of one quadrant                              coded, reconstructed and written in stream order
+coded words of a configuration beat                three consecutive transfers on ``cw``, words 0, 1, 2
+segments of one quadrant and component             AW in the order of the segments in the stream
+segments of different quadrants or components      order is free
+W beats                                            in the order of their AW, never interleaved; a W beat may
+                                                   come before its AW
+B responses                                        matched by ID; the NoC answers each ID in order
+two configuration beats before one frame start     both are staged; the later value of a register wins, and
+                                                   all are active from that frame start
+configuration after a frame start                  staged for the next frame start
+start of frame with writes still pending           the word waits at ``cw`` until they are all answered
+quarter writes and AXI reads on one SRAM           arbitrated inside the top; only throughput is visible
+B response with no write outstanding on its ID     ignored, and the sticky error is set
+reset during a burst                               the burst is cut; the NoC port must be reset with the block
+================================================== ===========================================================
+
+Reset
+-----
+
+Let A be the first rising edge at which ``rst_n`` is sampled low, and R the
+first at which it is sampled high again. ``qK_ready``, ``in_ready`` and
+``cw_ready`` are low from after A until after R, so the first transfer after
+reset can take place at R + 1. ``rtK_valid``, ``cw_valid``, ``axi_awvalid``
+and ``axi_wvalid`` are low from after A + 1 on. ``axi_bready`` is low from after
+A until after R. ``sts_frame_done`` and ``sts_error`` are 0 from after A + 1.

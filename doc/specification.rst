@@ -1,0 +1,473 @@
+Suwon-FBC specification
+=======================
+
+Suwon-FBC is the frame-store compressor of an 8K120 television SoC. It codes
+every 4x2 tile of one 12-bit component (96 bits) into one 32-bit word, so the
+ratio is fixed at 3:1, and writes the words to the memory NoC in 64-byte
+segments of sixteen tiles. The panel is driven as four 4K120 quadrants, and
+each quadrant has its own lane: a hardened partition (``fbc_lane``) that is
+placed four times inside the top (``fbc_top``). Every lane also returns each
+tile exactly as a decoder rebuilds it, for the motion engine.
+
+The design is built in ASAP7 at 1.0 GHz. Two revisions come from one RTL
+tree. ``base`` is the design without the two-level tile mode, and
+``twolevel`` adds it. The revision is selected by the define
+``FBC_TWO_LEVEL``.
+
+The plane coding follows the thesis "An Embedded Codec Based on Predefined
+Bitplanes Comparison Coding for Mobile Video Applications" (chapter 2.2 for
+block truncation coding, chapter 3.1 for the start plane, rounding and the
+pattern codebooks). The thesis codes 8-bit samples. This specification widens
+the scheme to 12-bit samples, adds prediction and a clamp window, and changes
+the rounding, as stated below.
+
+Levels and sizes
+----------------
+
+=============== ========== ==================== ====================================== ===============
+level           module     cells (estimate)     macros                                 signal layers
+=============== ========== ==================== ====================================== ===============
+lane partition  fbc_lane   20,000               2 x ``fakeregfile_64x64``              M1 to M6
+top             fbc_top    15,000 of its own    2 x ``fakeram_256x128``, 4 x fbc_lane  M1 to M7
+=============== ========== ==================== ====================================== ===============
+
+The lane instances are ``u_lane0`` to ``u_lane3``, and lane k serves quadrant
+k. M8 and M9 carry power only.
+
+The number of candidate coders is the parameter ``CANDIDATES`` in the package
+``fbc_pkg`` (1 to 3). It is set once, from trial synthesis, so that the base
+lane's placed cells come nearest 20,000, and the lane is instantiated without
+a parameter override. Throughput does not depend on it.
+
+Tiles and beats
+---------------
+
+A beat on a quadrant stream carries 96 bits of data and a 4-bit tag.
+
+====== ==================== ===================================================================
+bits   field                meaning
+====== ==================== ===================================================================
+1:0    kind                 0, 1, 2: a tile of that component. 3: a configuration beat
+2      start of frame       on a component 0 tile: the first tile of a frame
+3      start of line        on a component 0 tile: the first tile of a tile row
+====== ==================== ===================================================================
+
+Bits 2 and 3 have no effect on a tile of component 1 or 2 or on a
+configuration beat. They are passed on unchanged.
+
+Sample i of a tile is ``data[12*i+11:12*i]``, with i = 4r + c for row r (0 or
+1) and column c (0 to 3, west to east). The left half of a tile is columns 0
+and 1 (samples 0, 1, 4, 5), and the right half is columns 2 and 3 (samples 2,
+3, 6, 7). The left column of a tile, used to predict the next tile, is its
+column 3 (samples 3 and 7).
+
+Beats rotate through the components: 0, 1, 2, 0, and so on. A component 0
+tile with the start-of-frame bit may follow any beat. Configuration beats may
+stand anywhere and do not take part in the rotation.
+
+Coded word
+----------
+
+Every tile becomes one 32-bit word. Bits 31:30 are the mode.
+
+==== ================================= ======= ======= ====== ====== ========
+mode coder                             window  SP      dec L  dec R  payload
+==== ================================= ======= ======= ====== ====== ========
+0    prediction from the left column   --      29:26   25:24  23:22  21:0
+1    direct, clamped to a quarter      29:28   27:24   23:22  21:20  19:0
+2    direct at full range              --      29:26   25:24  23:22  21:0
+3    two-level (``twolevel`` only)     level 0 in 29:19, level 1 in 18:8, map in 7:0
+==== ================================= ======= ======= ====== ====== ========
+
+Mode 2 is produced only with ``CANDIDATES`` = 3, and mode 1 only with
+``CANDIDATES`` of 2 or more. Mode 3 is produced only in the ``twolevel``
+revision with ``TWO_LEVEL_EN`` set.
+
+Value domain
+~~~~~~~~~~~~
+
+Each of modes 0 to 2 turns the eight samples into eight values v0 to v7 of W
+bits, and a payload of P bits.
+
+==== ===================================================== ===================== == ==
+mode values                                                 SP range              W  P
+==== ===================================================== ===================== == ==
+0    v = s - p, limited to -2048 to 2047, two's complement   0 to 11               12 22
+1    v = min(max(s, 1024w), 1024w + 1023) - 1024w, unsigned  0 to 9                10 20
+2    v = s, unsigned                                         0 to 11               12 22
+==== ===================================================== ===================== == ==
+
+In mode 0, p is the prediction of the sample's row: the left column of the
+previous tile of the same component, as reconstructed, row 0 for samples 0 to
+3 and row 1 for samples 4 to 7. The first tile of a segment predicts 2048 for
+both rows. The residual is limited to -2048 to 2047, which is the sign
+handling of the prediction candidate. A residual beyond that range is coded
+at the limit, and the other candidates usually win such a tile.
+
+In mode 1, the window w is bits 14:13 of the 15-bit sum of the eight
+samples, which is the quarter of the 12-bit range that holds their mean.
+
+Start plane
+~~~~~~~~~~~
+
+The start plane SP is the highest bit plane that must be coded.
+
+- Mode 0: the least k for which every value lies in -2^k to 2^k - 1. The
+  planes above SP are copies of plane SP (sign extension), so they are not
+  sent.
+- Modes 1 and 2: the least k for which every value is below 2^(k+1). The
+  planes above SP are zero.
+
+The tile has N = SP + 1 planes. Plane j (j = 0 to N - 1) is bit SP - j of the
+values. Plane j of a half is a nibble, most significant bit first: samples 0,
+1, 4, 5 for the left half and samples 2, 3, 6, 7 for the right half. This
+order reads the 2x2 half row by row, as the thesis's patterns do.
+
+Codebooks
+~~~~~~~~~
+
+The three fixed codebooks are the pattern groups of the thesis (section
+3.1.4, table 1). Index n of a group is its pattern number n + 1.
+
+===== ===== ===== ===== ===== ===== ===== ===== =====
+group 0     1     2     3     4     5     6     7
+===== ===== ===== ===== ===== ===== ===== ===== =====
+A     0000  1111  1110  0111  0011  1100  0001  1000
+B     0000  1111  1110  0111  1010  1001  0110  0101
+C     0000  1111  1110  0111  1101  1011  0010  0100
+===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The nearest pattern of a nibble h in group g is the index with the fewest
+bits different from h. A tie goes to the lowest index. Its distance d_g(h) is
+that number of bits.
+
+Side decisions
+~~~~~~~~~~~~~~
+
+Each half has a 2-bit decision: 0, 1 and 2 select group A, B or C, and 3
+selects raw bits.
+
+1. If 8N is at most P, every plane fits as raw bits, and both decisions are 3.
+2. Otherwise, for each half and each group g, the error is
+   e_g = sum over j from 0 to min(N, 4) - 1 of d_g(nibble of plane j) * 2^(3-j).
+   The group with the least error is taken (a tie goes to the earlier group)
+   if its error is 2 or less. Otherwise the decision is 3.
+
+Weights 8, 4, 2 and 1 follow the four planes that a payload can ever reach.
+A group is taken when it matches the first two planes exactly and misses at
+most one bit on the third plane or two on the fourth. This is the thesis's
+rule of a group that hits three planes, made tolerant of small misses
+further down.
+
+Payload
+~~~~~~~
+
+The payload is a sequence of elements, sent from its most significant bit
+down: for plane 0, left then right; then plane 1, left then right; and so on.
+A half with a group decision sends its 3-bit index, and a half with decision
+3 sends its 4-bit nibble. With r bits left:
+
+- an element that fits (its size is at most r) is sent whole;
+- a raw nibble that does not fit is cut to its first r bits, which fill the
+  payload;
+- an index that does not fit is not sent, and sending stops.
+
+Sending stops when r reaches 0, when an index does not fit, or after the
+last plane. Bits that are not sent are 0. Plane 0 always fits on both
+halves. No payload reaches beyond plane 3.
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+A decoder walks the same sequence from the mode, SP and the decisions. Each
+sample receives planes 0 to K - 1, where K is the number of its planes that
+were sent: a whole element gives all four samples of its half that plane (the
+pattern of the index, or the raw nibble), and a cut nibble gives it to the
+first r samples of the nibble's order only.
+
+For each sample, u is the sum of its received bits at their planes. If K is
+less than N, the bit of its first dropped plane (plane K, bit SP - K) is set
+in u, which places the value in the middle of the dropped range. In mode 0,
+if the sample's plane 0 bit is 1, u is negative: v' = u - 2^(SP+1).
+Otherwise v' = u.
+
+=== =============================================
+mode reconstructed sample
+=== =============================================
+0   limit(p + v', 0, 4095)
+1   1024w + v'
+2   v'
+=== =============================================
+
+The limit to 0 to 4095 holds for every reconstruction, in the coder and in
+the decoder, and matters only in mode 0 (for example a residual of 0 against
+a left column of 4095 with the rounding bit set).
+
+The thesis (section 3.1.3) rounds in the coder, by adding half the weight of
+the first dropped plane, where the number of coded planes is fixed. Here the
+cut follows the side decisions and differs from sample to sample, so the
+decoder sets the first dropped plane's bit. That bit is the middle of the
+dropped range, which removes the bias of half a plane that the other rule
+gives. The coder reconstructs from the packed fields alone, exactly as the
+decoder does, so the two always agree.
+
+Two-level mode
+~~~~~~~~~~~~~~
+
+Mode 3 is for text and on-screen graphics, as the block truncation coding of
+the thesis (section 2.2) with the two levels at the tile's extremes.
+
+- lo and hi are the least and greatest sample; t = (lo + hi + 1) >> 1.
+- Map bit i is 1 where sample i is t or more.
+- Level 0 is lo >> 1 and level 1 is hi >> 1, 11 bits each.
+- A sample is rebuilt from its level L as 2L + (L >> 10), that is, L with its
+  top bit copied below it, so that 0 and 4095 are exact.
+
+Candidate select
+~~~~~~~~~~~~~~~~
+
+Each candidate's error is the sum over the eight samples of the absolute
+difference between its reconstruction and the source. The tile takes the
+candidate of modes 0 to ``CANDIDATES`` - 1 with the least error, and the
+lower mode wins a tie. With ``TWO_LEVEL_EN`` set in the ``twolevel``
+revision, mode 3 is taken only when its error is strictly less than that
+choice's. The chosen reconstruction gives the reconstructed-tile output and
+the left column of its component.
+
+Segments and frames
+-------------------
+
+Sixteen consecutive tiles of one component in one lane form a segment. Its
+first tile predicts 2048, so every segment decodes alone. Tile t of a segment
+(t = 0 to 15) stands at bytes 4t to 4t + 3 of the 64-byte segment,
+little-endian.
+
+A component 0 tile with the start-of-frame bit starts a new segment for all
+three components, in the lane (whose tile counts restart, so the next tile
+of each component predicts 2048) and in the top, which drops any open
+segment of that lane with fewer than sixteen tiles and sets the sticky
+error. A segment never spans two frames.
+
+Segments are written to a plane of the component in memory. For component c
+of quadrant k, with the registers of the frame:
+
+- the first segment of the frame is written at ``BASE_c``;
+- a segment whose first tile follows a start of line (other than the frame's
+  first) moves to the next row, at ``LINE_PITCH`` bytes after the start of the
+  row before, and restarts the column;
+- every other segment is written 64 bytes after the one before it.
+
+A tile row that is not a multiple of sixteen tiles wide lets segments span
+two rows. They are written where their first tile's row puts them.
+
+Frame start
+~~~~~~~~~~~
+
+Configuration and addresses of a quadrant change only at a start of frame.
+When the top meets a component 0 tile with the start-of-frame bit on a lane's
+coded-word port, it holds that word (``cw_ready`` low for that lane) until
+every segment of the lane already in the write buffer has been written and
+every write of the lane has been answered on the B channel. It then makes the
+staged registers active, restarts the plane addresses, clears the quadrant's
+frame-done flag and its response count, and accepts the word. The lane's
+FIFO absorbs the pause.
+
+After reset a quadrant writes nothing until its first start of frame. Tiles
+before it are coded, reconstructed and dropped by the top.
+
+Frame done
+~~~~~~~~~~
+
+``sts_frame_done[k]`` rises when the B channel has answered 3 x
+``FRAME_SEGMENTS`` writes of quadrant k since its last start of frame, and
+stays high until the next start of frame or reset. A ``FRAME_SEGMENTS`` of 0
+never sets it. Writes beyond that count go on at the following addresses.
+
+Configuration
+-------------
+
+A configuration beat (kind 3) writes one or two registers of its quadrant.
+
+====== ====================================================================
+bits   field
+====== ====================================================================
+7:0    register address A
+8      1: also write the value in bits 95:64 to address A + 1
+31:9   reserved, ignored
+63:32  value for address A
+95:64  value for address A + 1
+====== ====================================================================
+
+The lane decodes ``LANE_CTRL`` itself, and it takes effect from the next
+tile of the lane's stream. Every configuration beat also leaves on the
+lane's coded-word port, in stream order, as three consecutive words (bits
+31:0, then 63:32, then 95:64), each with the beat's tag. The top takes the
+other registers from these words into a staged set, which becomes active at
+the quadrant's next start of frame. Writes to other addresses are ignored.
+
+==== ================= ===== ========================================================================
+addr name              reset fields
+==== ================= ===== ========================================================================
+0x00 LANE_CTRL         0     bit 0 ``TWO_LEVEL_EN``: the two-level mode (``twolevel`` revision; ignored in ``base``)
+0x02 LINE_PITCH        0     bytes from one tile row of a plane to the next; bits 5:0 are ignored
+0x03 FRAME_SEGMENTS    0     bits 19:0: segments of each component plane in a frame
+0x04 BASE0_LO          0     component 0 plane, address bits 31:6 (bits 5:0 ignored)
+0x05 BASE0_HI          0     component 0 plane, bits 7:0 are address bits 39:32
+0x06 BASE1_LO          0     component 1, as BASE0_LO
+0x07 BASE1_HI          0     component 1, as BASE0_HI
+0x08 BASE2_LO          0     component 2, as BASE0_LO
+0x09 BASE2_HI          0     component 2, as BASE0_HI
+==== ================= ===== ========================================================================
+
+Addresses wrap at 2^40.
+
+Errors
+------
+
+``sts_error`` is sticky and is cleared only by reset. It is set by:
+
+- a broken rotation: a component tile other than the expected one, unless it
+  is a component 0 tile with the start-of-frame bit (the top checks the tags
+  of each lane's coded words; after a break the next expected component
+  follows the one received);
+- a start of frame that drops an open segment;
+- a B response other than OKAY;
+- a B response on an ID with no write outstanding, which is otherwise
+  ignored.
+
+A broken rotation is still coded correctly, because the lane spaces tiles of
+one component (see Lane). After reset the first expected component is 0.
+
+Lane
+----
+
+=================== ===================================================================================================
+unit                function
+=================== ===================================================================================================
+staging             input register, 64-tile FIFO in two ``fakeregfile_64x64`` side by side, bypass when empty, ``LANE_CTRL``
+candidate coders    ``CANDIDATES`` coders, each with front end, bit-plane analyzer, codebook fit, packer and reconstruction
+two-level coder     levels, map and reconstruction (``twolevel`` only)
+select              least-error choice, left column per component, coded word and reconstructed tile
+output              coded-word queue of eight words, reconstructed-tile register
+=================== ===================================================================================================
+
+The coder takes one beat every two cycles. Each stage takes one cycle, so half
+of the pipeline's register slots are empty, and each stage's registers are
+clock-gated by its valid.
+
+===== ============================================= =====================================
+stage prediction candidate                          other candidates
+===== ============================================= =====================================
+S0    beat from the bypass or the FIFO              sum, least and greatest sample, window
+S1    residuals against the left column             clamped or full-range values
+S2    start plane, planes aligned                   same
+S3    nearest pattern per half, plane and group;    same
+      error per half and group
+S4    side decisions, packing, kept planes          same
+S5    reconstruction with rounding and limit,       same
+      sum of absolute differences
+S6    select; left column, coded word and           --
+      reconstructed tile registered
+===== ============================================= =====================================
+
+A beat enters S1 only when all of these hold:
+
+- at least two cycles have passed since the last beat entered S1;
+- for a tile, at least six cycles have passed since the last tile of its
+  component entered S1, so that the left column written at the end of S6 is
+  the one it reads;
+- the coded-word queue has room for every word of the beats in S1 to S6 and
+  for this beat's own (one word for a tile, three for a configuration beat).
+
+So the coder never stalls once a beat is in S1. With the rotation kept, tiles
+of one component are six cycles apart and the lane runs at full rate. A
+broken rotation is coded correctly but slower.
+
+``in_ready`` is high while the lane is out of reset and fewer than 64
+accepted beats wait to enter S1.
+
+Top
+---
+
+=================== =====================================================================================================
+unit                function
+=================== =====================================================================================================
+packet decode       staged and active registers per quadrant from the configuration words; rotation check
+segment assembly    twelve 128-bit quarter accumulators (four lanes, three components), slot allocation, write queue
+write buffer        two ``fakeram_256x128`` side by side: one 256-bit beat an address, two beats a segment, 32 slots a lane
+address generation  per quadrant and component plane: row start and column, stepped as segments leave the buffer
+AXI4 write master   one 2-beat INCR burst of 32-byte beats a segment, AWID = lane, register slices on every channel
+status              frame done per quadrant, sticky error
+=================== =====================================================================================================
+
+A quarter is four tiles (128 bits). Quarters 0 and 2 of a segment go to the
+first SRAM and quarters 1 and 3 to the second, at address
+``{lane, slot, beat}``. Each lane owns 32 slots, taken from a free list when a
+segment's first tile arrives and returned when its second beat has been read
+for AXI, so that an open segment of one component never blocks the others.
+The write queue keeps completed segments in order of completion, with the
+start-of-line flag of each. Reads for AXI and quarter writes share the
+single-ported SRAMs, and are arbitrated in each cycle. At most 16 writes are
+outstanding.
+
+Rates, latency and buffering
+----------------------------
+
+======================== ============= ==========================================================================
+item                     figure        derivation
+======================== ============= ==========================================================================
+lane rate                4.0 samples   8 samples every 2 cycles at 1 GHz; a 4K120 4:4:4 quadrant with blanking
+                         a cycle       needs 3.56
+write rate               8 bytes a     4 lanes x 4 bytes every 2 cycles; the AXI port offers 32
+                         cycle
+reconstruction latency   8 edges       accepted at edge E0 into the lane's input register, S0 to S6 at E1 to
+                                       E7, ``rtK_valid`` sampled at E8; the limit is 10
+refresh stall            about 1,000   three of a lane's 32 slots hold open segments, so 29 complete ones stop
+                         cycles        the coder after about 930 cycles, and the 64-tile FIFO then fills in 128
+======================== ============= ==========================================================================
+
+Memories
+--------
+
+Each SRAM sits behind a wrapper with its own model (``fbc_ram_64x64_1r1w``,
+``fbc_ram_256x128``), because the kit's models have other ports or OR the
+written data into the array. Read data is registered at the SRAM pins. The
+FIFO never reads an address in the cycle in which it is written. The SRAMs
+have only a typical timing view, so they carry a derate of 10%.
+
+Clocks, reset and modes
+-----------------------
+
+There is one clock, ``vclk``, and one synchronous active-low reset,
+``rst_n``, which is registered once at each level before use. Let A be the
+first rising edge at which ``rst_n`` is sampled low and R the first at which
+it is sampled high again. Registers are reset at edges A + 1 to R. Ready
+outputs are low from just after A until just after R, so no port accepts a
+transfer at edges A + 1 to R, and every port can accept one at R + 1. A
+transfer completed at edge A is lost. Valid outputs are low from just after
+A + 1 until the logic produces new data.
+
+``rst_n`` is also the reset of the AXI interface: the NoC port must be reset
+with the block, since a reset can cut a burst.
+
+===== ============================ ========= ======== ======================
+mode  constraints                  vclk      scan_en  purpose
+===== ============================ ========= ======== ======================
+func  ``constraints/LEVEL.func``   1.0 ns    0        function and capture
+shift ``constraints/LEVEL.shift``  10.0 ns   1        scan shift at 100 MHz
+===== ============================ ========= ======== ======================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV on cells
+and nets. Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF. There
+are no multicycle paths. Clock gates are ``ICGx*_ASAP7_75t_*`` behind the
+wrapper ``fbc_clock_gate``, with their test enable on ``scan_en``.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. Each lane has four chains, and the top
+four of its own, of at most about 1,000 flops each, so the top has 20 chain
+ports: ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` belong to lane k, and
+bits 19:16 to the top's own chains. A chain stays within one level. The scan
+ports stand in the RTL with their outputs tied low, and the chains are
+stitched in the layout.

@@ -1,0 +1,63 @@
+module fbc_top
+  import fbc_pkg::*;
+(
+  input  logic         vclk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [19:0]  scan_in,
+  output logic [19:0]  scan_out,
+
+  input  logic         q0_valid,
+  output logic         q0_ready,
+  input  logic [95:0]  q0_data,
+  input  logic [3:0]   q0_tag,
+  input  logic         q1_valid,
+  output logic         q1_ready,
+  input  logic [95:0]  q1_data,
+  input  logic [3:0]   q1_tag,
+  input  logic         q2_valid,
+  output logic         q2_ready,
+  input  logic [95:0]  q2_data,
+  input  logic [3:0]   q2_tag,
+  input  logic         q3_valid,
+  output logic         q3_ready,
+  input  logic [95:0]  q3_data,
+  input  logic [3:0]   q3_tag,
+
+  output logic         rt0_valid,
+  output logic [95:0]  rt0_data,
+  output logic [3:0]   rt0_tag,
+  output logic         rt1_valid,
+  output logic [95:0]  rt1_data,
+  output logic [3:0]   rt1_tag,
+  output logic         rt2_valid,
+  output logic [95:0]  rt2_data,
+  output logic [3:0]   rt2_tag,
+  output logic         rt3_valid,
+  output logic [95:0]  rt3_data,
+  output logic [3:0]   rt3_tag,
+
+  output logic         axi_awvalid,
+  input  logic         axi_awready,
+  output logic [1:0]   axi_awid,
+  output logic [39:0]  axi_awaddr,
+  output logic [7:0]   axi_awlen,
+  output logic [2:0]   axi_awsize,
+  output logic [1:0]   axi_awburst,
+  output logic [3:0]   axi_awcache,
+  output logic [2:0]   axi_awprot,
+  output logic         axi_wvalid,
+  input  logic         axi_wready,
+  output logic [255:0] axi_wdata,
+  output logic [31:0]  axi_wstrb,
+  output logic         axi_wlast,
+  input  logic         axi_bvalid,
+  output logic         axi_bready,
+  input  logic [1:0]   axi_bid,
+  input  logic [1:0]   axi_bresp,
+
+  output logic [3:0]   sts_frame_done,
+  output logic         sts_error
+);
+
+endmodule
