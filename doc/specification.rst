@@ -154,10 +154,10 @@ selects raw bits.
    if its error is 2 or less. Otherwise the decision is 3.
 
 Weights 8, 4, 2 and 1 follow the four planes that a payload can ever reach.
-A group is taken when it matches the first two planes exactly and misses at
-most one bit on the third plane or two on the fourth. This is the thesis's
-rule of a group that hits three planes, made tolerant of small misses
-further down.
+Every nibble lies within one bit of some pattern of each group, so a group is
+taken when it matches the first two planes exactly and misses at most one bit
+on the third or the fourth plane. This is the thesis's rule of a group that
+hits three planes, made tolerant of one miss further down.
 
 Payload
 ~~~~~~~
@@ -203,13 +203,16 @@ The limit to 0 to 4095 holds for every reconstruction, in the coder and in
 the decoder, and matters only in mode 0 (for example a residual of 0 against
 a left column of 4095 with the rounding bit set).
 
-The thesis (section 3.1.3) rounds in the coder, by adding half the weight of
-the first dropped plane, where the number of coded planes is fixed. Here the
-cut follows the side decisions and differs from sample to sample, so the
-decoder sets the first dropped plane's bit. That bit is the middle of the
-dropped range, which removes the bias of half a plane that the other rule
-gives. The coder reconstructs from the packed fields alone, exactly as the
-decoder does, so the two always agree.
+The thesis (section 3.1.3) rounds in the coder: the kept bits are rounded up
+when the first dropped bit is 1, unless they are all ones, and the number of
+coded planes is fixed. Here the cut follows the side decisions and differs
+from sample to sample, so the rounding is done in the decoder instead, which
+sets the first dropped plane's bit. That bit is the middle of the dropped
+range. Adding half of the first dropped plane's weight instead would leave a
+bias of half a plane. The coder reconstructs from the packed fields alone,
+exactly as the decoder does, so the two always agree. A word whose start
+plane lies outside its mode's range is never produced, and a decoder may
+reject it.
 
 Two-level mode
 ~~~~~~~~~~~~~~
@@ -252,13 +255,16 @@ Segments are written to a plane of the component in memory. For component c
 of quadrant k, with the registers of the frame:
 
 - the first segment of the frame is written at ``BASE_c``;
-- a segment whose first tile follows a start of line (other than the frame's
-  first) moves to the next row, at ``LINE_PITCH`` bytes after the start of the
-  row before, and restarts the column;
+- a component 0 tile with the start-of-line bit (other than the frame's first
+  tile) marks a row step for all three components. The next segment of each
+  component that starts on or after that tile is written ``LINE_PITCH`` bytes
+  after the start of the row before, and restarts the column. Several line
+  starts before one segment start give one step;
 - every other segment is written 64 bytes after the one before it.
 
-A tile row that is not a multiple of sixteen tiles wide lets segments span
-two rows. They are written where their first tile's row puts them.
+Tile rows are meant to be multiples of sixteen tiles wide. A narrower or
+uneven row lets a segment span two rows, and the row steps then follow the
+rule above.
 
 Frame start
 ~~~~~~~~~~~
@@ -292,7 +298,7 @@ A configuration beat (kind 3) writes one or two registers of its quadrant.
 bits   field
 ====== ====================================================================
 7:0    register address A
-8      1: also write the value in bits 95:64 to address A + 1
+8      1: also write the value in bits 95:64 to address A + 1 (none for A = 0xFF)
 31:9   reserved, ignored
 63:32  value for address A
 95:64  value for address A + 1
@@ -331,7 +337,7 @@ Errors
   of each lane's coded words; after a break the next expected component
   follows the one received);
 - a start of frame that drops an open segment;
-- a B response other than OKAY;
+- a B response other than OKAY (it still counts towards frame done);
 - a B response on an ID with no write outstanding, which is otherwise
   ignored.
 

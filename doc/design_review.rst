@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. A second reading of the plan added cases
+R1 to R5. Each row gives the failing case, its severity, the change made to
+the plan or the reason for none, and the test or run that covers it. Bench
+runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Mode 0 tile inside a segment with left column (4095, 4095), seven
+       samples 4095 and one 2047. Rounding adds 128 or 256 to the zero
+       residuals, and 4095 + 128 wraps to 127.
+     - high
+     - Every reconstruction is limited to 0 to 4095, in S5 and in the
+       decoder.
+     - model test ``test_review_dr1``; bench ``extreme``
+   * - DR2
+     - Rounding by half the weight of the first dropped plane biases flat
+       areas by about half a plane.
+     - medium
+     - The decoder sets the bit of the first dropped plane, the middle of the
+       dropped range.
+     - model test ``test_review_dr2`` (mean error on ramps of both signs)
+   * - DR3
+     - Mode 0 payload with both halves on codebooks leaves one bit for the
+       fourth plane's right index, and a partial index rebuilds differently
+       in coder and decoder.
+     - medium
+     - An index is sent whole or not at all, spare bits are zero, and every
+       reconstruction uses the packed fields only.
+     - model test ``test_review_dr3``; bench ``extreme`` (decode of every
+       segment)
+   * - DR4
+     - Lane 0 receives c0, c1, c0. The second c0 tile would read its left
+       column before the first one's is written.
+     - medium
+     - Per-component interlock of six cycles at S1 entry; the top checks the
+       rotation and sets the sticky error.
+     - bench ``rotation``
+   * - DR5
+     - One-row frames under an AXI stall: the next frame's configuration
+       arrives while the last frame's segments still wait in the buffer.
+     - medium
+     - Configuration is staged and becomes active at the quadrant's start of
+       frame, which waits at the coded-word port until the lane's segments
+       are written and answered.
+     - bench ``config``
+   * - DR6
+     - Reset in the middle of a burst leaves the NoC one beat off.
+     - medium
+     - ``rst_n`` is the reset of the AXI interface; the integration notes
+       require the NoC port to be reset with the block.
+     - bench ``reset``
+   * - DR7
+     - ``cw_tag`` had no width, so configuration words and frame starts could
+       not both be marked.
+     - medium
+     - ``cw_tag[3:0]`` carries the input tag; lane pins are fixed for both
+       revisions.
+     - bench ``config``; pin identity check between revisions
+   * - DR8
+     - The write buffer's cover of a refresh stall was overstated.
+     - low
+     - Derivation corrected in the specification (Rates, latency and
+       buffering).
+     - bench ``stall`` (1,000 cycles from the worst phase)
+   * - DR9
+     - Utilization measured without the macros reads 2 points low.
+     - medium
+     - Utilization is cells with taps plus macros over the core, read on the
+       placed database before clock tree synthesis.
+     - floorplan target check in CI
+   * - DR10
+     - A 2:1 core gives an outline of 1.94:1.
+     - low
+     - The ratio applies to the outline.
+     - floorplan target check in CI
+   * - DR11
+     - Quadrant inputs wired straight to the lane pins leave top ports with
+       no cell.
+     - low
+     - One buffer for each port in a 4 um strip along the west edge.
+     - sign-off electrical check at the top
+   * - R1
+     - Two configurations around one frame start: the second was held off
+       until the first committed, but the frame start behind it never reached
+       the buffer, so the lane hung until reset.
+     - high
+     - Configuration words are never held off. They write a staged set,
+       which becomes active when the start-of-frame word is accepted, and
+       that word alone waits for the lane's writes to finish.
+     - bench ``config`` (two configurations before one frame start, one just
+       after it)
+   * - R2
+     - A configuration beat reserved one coded-word place but produced three
+       words, so a backed-up queue lost two.
+     - high
+     - A beat enters S1 only when the queue has room for the words of every
+       beat in S1 to S6 and its own: three for a configuration beat.
+     - bench ``config`` (configuration beat with the AXI side stalled)
+   * - R3
+     - The top's IR-drop analysis had no load for the four lanes.
+     - medium
+     - At the top each hardened lane carries the power of its own sign-off
+       run, SRAMs included, which is the sign-off command's default for a
+       hardened block.
+     - top sign-off ``ir`` check (not run yet)
+   * - R4
+     - A shortened frame left open segments that the next frame completed,
+       so every later frame was stored out of place.
+     - medium
+     - A start of frame restarts the segment counts in the lane and the top;
+       the top drops the open segments, frees their slots and sets the sticky
+       error.
+     - bench ``early_frame``
+   * - R5
+     - A long break in the rotation left an open segment at the head of a
+       circular slot region, so the lane deadlocked.
+     - medium
+     - Slots come from a free list per lane, so an open segment holds only
+       its own slot.
+     - bench ``rotation`` (one component for several hundred tiles)
