@@ -270,13 +270,17 @@ Frame start
 ~~~~~~~~~~~
 
 Configuration and addresses of a quadrant change only at a start of frame.
-When the top meets a component 0 tile with the start-of-frame bit on a lane's
-coded-word port, it holds that word (``cw_ready`` low for that lane) until
-every segment of the lane already in the write buffer has been written and
-every write of the lane has been answered on the B channel. It then makes the
-staged registers active, restarts the plane addresses, clears the quadrant's
-frame-done flag and its response count, and accepts the word. The lane's
-FIFO absorbs the pause.
+The top takes a component 0 tile with the start-of-frame bit into its intake
+for the lane like any other word, and the word waits at the head of the
+intake until no segment of the lane is left in the top: no quarter of the
+lane waits for the write buffer, and every segment of the lane in the buffer,
+in the write queue or on AW and W has been answered on the B channel. The
+top then makes the staged registers active, restarts the plane addresses,
+clears the quadrant's frame-done flag and its response count, and passes the
+word on. The words behind it fill the intake, ``cw_ready`` falls, and the
+lane's coded-word queue and FIFO absorb the pause. ``cw_ready`` is driven
+from registers of the top only, so it never depends on the lane's outputs in
+the same cycle.
 
 After reset a quadrant writes nothing until its first start of frame. Tiles
 before it are coded, reconstructed and dropped by the top.
@@ -361,20 +365,27 @@ The coder takes one beat every two cycles. Each stage takes one cycle, so half
 of the pipeline's register slots are empty, and each stage's registers are
 clock-gated by its valid.
 
-===== ============================================= =====================================
-stage prediction candidate                          other candidates
-===== ============================================= =====================================
-S0    beat from the bypass or the FIFO              sum, least and greatest sample, window
-S1    residuals against the left column             clamped or full-range values
-S2    start plane, planes aligned                   same
-S3    nearest pattern per half, plane and group;    same
-      error per half and group
-S4    side decisions, packing, kept planes          same
-S5    reconstruction with rounding and limit,       same
-      sum of absolute differences
-S6    select; left column, coded word and           --
+===== ================================================== ==========================================
+stage prediction candidate                               other candidates and two-level coder
+===== ================================================== ==========================================
+S0    beat from the bypass or the FIFO; sum, least and   same
+      greatest sample
+S1    residuals against the left column                  samples held; two-level levels and threshold
+S2    start plane, planes aligned                        clamped or full-range values, start plane,
+                                                         planes aligned; two-level map
+S3    nearest pattern per half, plane and group; error   same
+      per half and group; side decisions
+S4    packing, kept planes, reconstruction with          same; two-level pair errors
+      rounding and limit
+S5    sum of absolute differences                        same
+S6    select; left column, coded word and                --
       reconstructed tile registered
-===== ============================================= =====================================
+===== ================================================== ==========================================
+
+The coded word and the reconstruction of each candidate are taken by S6 from
+the S4 register. That is correct only because beats enter S1 at least two
+cycles apart, so the S4 register still holds the beat when its S5 error
+reaches S6.
 
 A beat enters S1 only when all of these hold:
 
@@ -472,8 +483,10 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop. Each lane has four chains, and the top
-four of its own, of at most about 1,000 flops each, so the top has 20 chain
+eight of its own, of at most about 1,000 flops each, so the top has 24 chain
 ports: ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` belong to lane k, and
-bits 19:16 to the top's own chains. A chain stays within one level. The scan
-ports stand in the RTL with their outputs tied low, and the chains are
-stitched in the layout.
+bits 23:16 to the top's own chains. The top holds about 6,700 flops of its
+own (write queue, quarter accumulators, plane addresses, staged and active
+registers, AXI slices), so four chains would hold about 1,700 each. A chain
+stays within one level. The scan ports stand in the RTL with their outputs
+tied low, and the chains are stitched in the layout.
