@@ -11,13 +11,6 @@ module fbc_codebook_fit
 
   localparam logic [1:0] RAW = 2'd3;
 
-  // pattern groups A, B and C
-  localparam logic [3:0] CODEBOOKS [3][8] = '{
-    '{4'b0000, 4'b1111, 4'b1110, 4'b0111, 4'b0011, 4'b1100, 4'b0001, 4'b1000},
-    '{4'b0000, 4'b1111, 4'b1110, 4'b0111, 4'b1010, 4'b1001, 4'b0110, 4'b0101},
-    '{4'b0000, 4'b1111, 4'b1110, 4'b0111, 4'b1101, 4'b1011, 4'b0010, 4'b0100}
-  };
-
   // nearest pattern of each nibble: distance in bits 4:3, index in bits 2:0
   function automatic logic [2:0][15:0][4:0] nearest_table();
     logic [2:0][15:0][4:0] result;

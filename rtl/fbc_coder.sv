@@ -13,6 +13,7 @@ module fbc_coder
   input  logic        issue_segment_start,
   input  logic        issue_two_level_enable,
   output logic        s6_valid,
+  output logic        s6_tile,
   output logic        s6_config,
   output logic [3:0]  s6_tag,
   output logic [31:0] s6_word,
@@ -61,6 +62,7 @@ module fbc_coder
       s4_valid <= 1'b0;
       s5_valid <= 1'b0;
       s6_valid <= 1'b0;
+      s6_tile <= 1'b0;
     end else begin
       s1_valid <= issue;
       s2_valid <= s1_valid;
@@ -68,6 +70,7 @@ module fbc_coder
       s4_valid <= s3_valid;
       s5_valid <= s4_valid;
       s6_valid <= s5_valid;
+      s6_tile <= s5_valid & (s5_tag[1:0] != KIND_CONFIG);
     end
   end
 

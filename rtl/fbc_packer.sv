@@ -14,12 +14,6 @@ module fbc_packer
   localparam int PAYLOAD_BITS = (MODE == MODE_WINDOW) ? 20 : 22;
   localparam logic [1:0] RAW = 2'd3;
 
-  localparam logic [3:0] CODEBOOKS [3][8] = '{
-    '{4'b0000, 4'b1111, 4'b1110, 4'b0111, 4'b0011, 4'b1100, 4'b0001, 4'b1000},
-    '{4'b0000, 4'b1111, 4'b1110, 4'b0111, 4'b1010, 4'b1001, 4'b0110, 4'b0101},
-    '{4'b0000, 4'b1111, 4'b1110, 4'b0111, 4'b1101, 4'b1011, 4'b0010, 4'b0100}
-  };
-
   // layout bits are {left raw, right raw}
   function automatic bit raw_half(int layout, int half);
     return ((layout >> (1 - half)) & 1) != 0;

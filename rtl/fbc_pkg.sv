@@ -1,7 +1,7 @@
 package fbc_pkg;
 
   // candidate coders per lane, set from trial synthesis
-  parameter int CANDIDATES = 2;
+  parameter int CANDIDATES = 3;
 
   // tiles and beats
   localparam int SAMPLE_BITS = 12;
@@ -16,6 +16,13 @@ package fbc_pkg;
   localparam int TAG_SOF = 2;
   localparam int TAG_SOL = 3;
   localparam logic [1:0] KIND_CONFIG = 2'd3;
+
+  // pattern codebooks, groups A, B and C
+  localparam logic [3:0] CODEBOOKS [3][8] = '{
+    '{4'b0000, 4'b1111, 4'b1110, 4'b0111, 4'b0011, 4'b1100, 4'b0001, 4'b1000},
+    '{4'b0000, 4'b1111, 4'b1110, 4'b0111, 4'b1010, 4'b1001, 4'b0110, 4'b0101},
+    '{4'b0000, 4'b1111, 4'b1110, 4'b0111, 4'b1101, 4'b1011, 4'b0010, 4'b0100}
+  };
 
   // coded word modes
   localparam logic [1:0] MODE_PREDICT = 2'd0;
@@ -45,6 +52,11 @@ package fbc_pkg;
   localparam int AXI_ADDR_BITS = 40;
   localparam int AXI_DATA_BITS = 256;
   localparam int AXI_ID_BITS = 2;
+
+  // plane addresses and counts, in 64-byte segments
+  localparam int SEGMENT_ADDRESS_BITS = AXI_ADDR_BITS - 6;
+  localparam int LINE_PITCH_BITS = WORD_BITS - 6;
+  localparam int FRAME_SEGMENT_COUNT_BITS = 20;
 
 `ifdef FBC_TWO_LEVEL
   localparam bit TWO_LEVEL = 1'b1;

@@ -27,6 +27,7 @@ module fbc_coder_tb;
   logic        issue_segment_start;
   logic        issue_two_level_enable;
   logic        s6_valid;
+  logic        s6_tile;
   logic        s6_config;
   logic [3:0]  s6_tag;
   logic [31:0] s6_word;
@@ -73,6 +74,7 @@ module fbc_coder_tb;
     .issue_segment_start(issue_segment_start),
     .issue_two_level_enable(issue_two_level_enable),
     .s6_valid(s6_valid),
+    .s6_tile(s6_tile),
     .s6_config(s6_config),
     .s6_tag(s6_tag),
     .s6_word(s6_word),
@@ -184,8 +186,8 @@ module fbc_coder_tb;
     expect_t entry;
     bit      good;
     if (!s6_valid) begin
-      if ($isunknown(s6_valid)) begin
-        $display("cycle %0d: s6_valid unknown", cycle);
+      if ($isunknown(s6_valid) || s6_tile !== 1'b0) begin
+        $display("cycle %0d: s6_valid unknown or tile valid without a beat", cycle);
         failed++;
       end
       return;
@@ -199,9 +201,9 @@ module fbc_coder_tb;
     good = entry.due == cycle;
     good = good && s6_tag === entry.beat.tag;
     if (entry.beat.tag[1:0] == KIND_CONFIG) begin
-      good = good && s6_config === 1'b1 && s6_data === entry.beat.data;
+      good = good && s6_config === 1'b1 && s6_tile === 1'b0 && s6_data === entry.beat.data;
     end else begin
-      good = good && s6_config === 1'b0 && s6_data === entry.beat.recon && s6_word === entry.beat.word;
+      good = good && s6_config === 1'b0 && s6_tile === 1'b1 && s6_data === entry.beat.recon && s6_word === entry.beat.word;
     end
     if (good) begin
       passed++;
