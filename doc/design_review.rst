@@ -52,7 +52,7 @@ runs are named by their ``+test`` argument.
        arrives while the last frame's segments still wait in the buffer.
      - medium
      - Configuration is staged and becomes active at the quadrant's start of
-       frame, which waits at the coded-word port until the lane's segments
+       frame, whose word waits in the top's intake until the lane's segments
        are written and answered.
      - bench ``config``
    * - DR6
@@ -97,8 +97,9 @@ runs are named by their ``+test`` argument.
        the buffer, so the lane hung until reset.
      - high
      - Configuration words are never held off. They write a staged set,
-       which becomes active when the start-of-frame word is accepted, and
-       that word alone waits for the lane's writes to finish.
+       which becomes active when the start-of-frame word is taken, and that
+       word alone waits in the top's intake for the lane's writes to
+       finish.
      - bench ``config`` (two configurations before one frame start, one just
        after it)
    * - R2
@@ -130,3 +131,10 @@ runs are named by their ``+test`` argument.
      - Slots come from a free list per lane, so an open segment holds only
        its own slot.
      - bench ``rotation`` (one component for several hundred tiles)
+   * - R6
+     - The plan gave the top four chains of about 1,000 flops. The top's own
+       logic holds about 6,700 flops (trial synthesis), so each chain would
+       hold about 1,700 and shift time would grow by 70%.
+     - low
+     - The top has eight chains of its own, so 24 chain ports in all.
+     - scan shift simulation; placed-design check of chain lengths

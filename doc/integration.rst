@@ -51,21 +51,20 @@ Budgets count from the mean clock arrival at the block's registers. Inputs
 are driven by a ``BUFx4_ASAP7_75t_L`` and outputs carry 5 fF, or 10 fF on the
 reconstructed tiles, status and AXI ports.
 
-=============================== ============= ==============
-ports                           input delay   output delay
-=============================== ============= ==============
-``qK_valid``, ``qK_data``,      400 ps        --
-``qK_tag``
-``qK_ready``                    --            400 ps
-``rtK_*``, ``sts_*``            --            500 ps
-``axi_*``                       450 ps        450 ps
-``rst_n``                       500 ps        --
-``scan_*``                      40% of the period, in every mode
-=============================== ============= ==============
+====================================== ============= ==============
+ports                                  input delay   output delay
+====================================== ============= ==============
+``qK_valid``, ``qK_data``, ``qK_tag``  400 ps        --
+``qK_ready``                           --            400 ps
+``rtK_*``, ``sts_*``                   --            500 ps
+``axi_*``                              450 ps        450 ps
+``rst_n``                              500 ps        --
+``scan_*``                             40% of period  40% of period
+====================================== ============= ==============
 
 Test
 ----
 
-All flip-flops are on 20 scan chains, four in each lane and four of the top's
-own. ``scan_en`` also enables every clock gate, so the clock reaches all
+All flip-flops are on 24 scan chains, four in each lane and eight of the
+top's own. ``scan_en`` also enables every clock gate, so the clock reaches all
 flops during shift.

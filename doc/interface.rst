@@ -15,8 +15,8 @@ port                dir   width   edge   function
 ``vclk``            in    1       south  clock, 1.0 GHz in function, 100 MHz in scan shift
 ``rst_n``           in    1       south  synchronous reset, active low, also the reset of the AXI interface
 ``scan_en``         in    1       south  scan shift enable, also the test enable of every clock gate
-``scan_in``         in    20      south  chain inputs; bits 4k+3:4k feed lane k, bits 19:16 the top's own chains
-``scan_out``        out   20      south  chain outputs, numbered as ``scan_in``
+``scan_in``         in    24      south  chain inputs; bits 4k+3:4k feed lane k, bits 23:16 the top's own chains
+``scan_out``        out   24      south  chain outputs, numbered as ``scan_in``
 ``qK_valid``        in    1       west   quadrant K beat valid (K = 0 to 3)
 ``qK_ready``        out   1       west   quadrant K ready
 ``qK_data``         in    96      west   quadrant K tile or configuration data
@@ -49,16 +49,20 @@ port                dir   width   edge   function
 Timing budgets at the top, in function mode, count from the mean clock
 arrival at the registers:
 
-=================================== ========== ==========
-ports                               input      output
-=================================== ========== ==========
+====================================== ========== ==========
+ports                                  input      output
+====================================== ========== ==========
 ``qK_valid``, ``qK_data``, ``qK_tag``  400 ps     --
-``qK_ready``                        --         400 ps
-``rtK_*``, ``sts_*``                --         500 ps
-``axi_*``                           450 ps     450 ps
-``rst_n``                           500 ps     --
-``scan_*``                          40% of the period in every mode
-=================================== ========== ==========
+``qK_ready``                           --         400 ps
+``rtK_*``, ``sts_*``                   --         500 ps
+``axi_*``                              450 ps     450 ps
+``rst_n``                              500 ps     --
+``scan_*``                             40% of     40% of
+                                       period     period
+====================================== ========== ==========
+
+The scan budgets hold in both modes. In scan shift every port has 40% of the
+10 ns period.
 
 Lane ports (fbc_lane)
 ---------------------
@@ -100,7 +104,9 @@ B responses                                        matched by ID; the NoC answer
 two configuration beats before one frame start     both are staged; the later value of a register wins, and
                                                    all are active from that frame start
 configuration after a frame start                  staged for the next frame start
-start of frame with writes still pending           the word waits at ``cw`` until they are all answered
+start of frame with writes still pending           the word enters the top's intake and waits there until
+                                                   they are all answered, and the lane's words queue
+                                                   behind it
 quarter writes and AXI reads on one SRAM           arbitrated inside the top; only throughput is visible
 B response with no write outstanding on its ID     ignored, and the sticky error is set
 reset during a burst                               the burst is cut; the NoC port must be reset with the block

@@ -70,14 +70,16 @@ Coded word
 
 Every tile becomes one 32-bit word. Bits 31:30 are the mode.
 
-==== ================================= ======= ======= ====== ====== ========
-mode coder                             window  SP      dec L  dec R  payload
-==== ================================= ======= ======= ====== ====== ========
-0    prediction from the left column   --      29:26   25:24  23:22  21:0
-1    direct, clamped to a quarter      29:28   27:24   23:22  21:20  19:0
-2    direct at full range              --      29:26   25:24  23:22  21:0
-3    two-level (``twolevel`` only)     level 0 in 29:19, level 1 in 18:8, map in 7:0
-==== ================================= ======= ======= ====== ====== ========
+==== ================================= =========== ======= ======= ======= ========
+mode coder                             window      SP      dec L   dec R   payload
+==== ================================= =========== ======= ======= ======= ========
+0    prediction from the left column   --          29:26   25:24   23:22   21:0
+1    direct, clamped to a quarter      29:28       27:24   23:22   21:20   19:0
+2    direct at full range              --          29:26   25:24   23:22   21:0
+==== ================================= =========== ======= ======= ======= ========
+
+Mode 3 (two-level, ``twolevel`` revision only) holds level 0 in bits 29:19,
+level 1 in bits 18:8 and the map in bits 7:0.
 
 Mode 2 is produced only with ``CANDIDATES`` = 3, and mode 1 only with
 ``CANDIDATES`` of 2 or more. Mode 3 is produced only in the ``twolevel``
@@ -89,13 +91,13 @@ Value domain
 Each of modes 0 to 2 turns the eight samples into eight values v0 to v7 of W
 bits, and a payload of P bits.
 
-==== ===================================================== ===================== == ==
-mode values                                                 SP range              W  P
-==== ===================================================== ===================== == ==
-0    v = s - p, limited to -2048 to 2047, two's complement   0 to 11               12 22
-1    v = min(max(s, 1024w), 1024w + 1023) - 1024w, unsigned  0 to 9                10 20
-2    v = s, unsigned                                         0 to 11               12 22
-==== ===================================================== ===================== == ==
+==== ====================================================== ========= === ===
+mode values                                                 SP range  W   P
+==== ====================================================== ========= === ===
+0    v = s - p, limited to -2048 to 2047, two's complement   0 to 11   12  22
+1    v = min(max(s, 1024w), 1024w + 1023) - 1024w, unsigned  0 to 9    10  20
+2    v = s, unsigned                                         0 to 11   12  22
+==== ====================================================== ========= === ===
 
 In mode 0, p is the prediction of the sample's row: the left column of the
 previous tile of the same component, as reconstructed, row 0 for samples 0 to
@@ -191,13 +193,13 @@ in u, which places the value in the middle of the dropped range. In mode 0,
 if the sample's plane 0 bit is 1, u is negative: v' = u - 2^(SP+1).
 Otherwise v' = u.
 
-=== =============================================
+==== =============================================
 mode reconstructed sample
-=== =============================================
-0   limit(p + v', 0, 4095)
-1   1024w + v'
-2   v'
-=== =============================================
+==== =============================================
+0    limit(p + v', 0, 4095)
+1    1024w + v'
+2    v'
+==== =============================================
 
 The limit to 0 to 4095 holds for every reconstruction, in the coder and in
 the decoder, and matters only in mode 0 (for example a residual of 0 against
