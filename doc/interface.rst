@@ -118,6 +118,6 @@ Reset
 Let A be the first rising edge at which ``rst_n`` is sampled low, and R the
 first at which it is sampled high again. ``qK_ready``, ``in_ready`` and
 ``cw_ready`` are low from after A until after R, so the first transfer after
-reset can take place at R + 1. ``rtK_valid``, ``cw_valid``, ``axi_awvalid``
-and ``axi_wvalid`` are low from after A + 1 on. ``axi_bready`` is low from after
+reset can take place at R + 1. ``rtK_valid``, ``cw_valid``, ``axi_awvalid``,
+``axi_wvalid`` and ``axi_wlast`` are low from after A + 1 on. ``axi_bready`` is low from after
 A until after R. ``sts_frame_done`` and ``sts_error`` are 0 from after A + 1.

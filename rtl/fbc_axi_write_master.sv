@@ -70,6 +70,7 @@ module fbc_axi_write_master
   logic                                           aw_sent;
   logic [AXI_ID_BITS-1:0]                         aw_sent_lane;
   logic                                           w_fire;
+  logic                                           w_last;
   logic                                           b_valid;
   logic [AXI_ID_BITS-1:0]                         b_id;
   logic [1:0]                                     b_response;
@@ -171,8 +172,11 @@ module fbc_axi_write_master
     .in_data({read_data_last, read_data}),
     .out_valid(axi_wvalid),
     .out_ready(axi_wready),
-    .out_data({axi_wlast, axi_wdata})
+    .out_data({w_last, axi_wdata})
   );
+
+  // the slice's data flops take no reset, so wlast is qualified to stay known
+  assign axi_wlast = w_last & axi_wvalid;
 
   assign axi_wstrb = '1;
 
