@@ -1,0 +1,249 @@
+include tools/tools.mk
+
+BUILD ?= build
+REVISION ?= base
+THREADS ?= 4
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+ifeq ($(REVISION),twolevel)
+DEFINES := FBC_TWO_LEVEL
+else ifneq ($(REVISION),base)
+$(error REVISION is base or twolevel)
+endif
+
+RTL_FILES := rtl/fbc_pkg.sv $(filter-out rtl/fbc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLOW_LIBS := $(foreach flavour,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  SEQ_$(flavour)_SS_nldm_220123.lib INVBUF_$(flavour)_SS_nldm_220122.lib.gz SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+  AO_$(flavour)_SS_nldm_211120.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz))
+REGFILE := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+REGFILE_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+RAM := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+RAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+LANE := $(BUILD)/fbc_lane-$(REVISION)
+TOP := $(BUILD)/fbc_top-$(REVISION)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-gds lane-views
+.PHONY: lane-equivalence lane-image lane-routed-image
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-equivalence top-image
+.PHONY: top-views top-routed-image FORCE
+
+# A key holds the sums of a stage's inputs and its settings and is written only when they
+# change, so that a stage is redone for a change of content and not of date.
+define key
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+SYNTH_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
+  SYNTH_DEFINES='$(DEFINES)' SYNTH_RTL='$(RTL_FILES)' SIGNOFF_SDC_DIR=/opt/signoff
+
+# the layout flow of one level: $(1) level, $(2) its build folder
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
+  LEVEL_BUILD=$(abspath $(2)) LANE_VIEWS=$(abspath $(LANE))/views WORK_HOME=$(abspath $(2))/flow \
+  FLOW_VARIANT=$(REVISION) NUM_CORES=$(THREADS) CONSTRAINTS_DIR=$(CURDIR)/constraints \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN*' $(FLOW_TOOL_SETTINGS)
+results = $(1)/flow/results/asap7/$(2)/$(REVISION)
+
+# stages after synthesis: $(1) level, $(2) build folder, $(3) flow results folder
+define level_stages
+$(3)/2_floorplan.odb: $(2)/floorplan.key
+	rm -f $(3)/1_* $(3)/2_*
+	mkdir -p $(3)
+	python3 flow/floorplan.py $(1) $(2)
+	cat constraints/$(1).func.sdc flow/scan_free.sdc > $(2)/flow.sdc
+	cp $(2)/synth/$(1).v $(3)/1_2_yosys.v
+	cp $(2)/flow.sdc $(3)/1_2_yosys.sdc
+	$$(call orfs,$(1),$(2)) do-1_synth do-floorplan
+
+$(2)/place.key: $(3)/2_floorplan.odb FORCE
+	$$(call key,$$< $(3)/2_floorplan.sdc flow/scan_stitch.tcl)
+
+$(3)/3_place.odb: $(2)/place.key
+	rm -f $(3)/3_*
+	$$(call orfs,$(1),$(2)) do-place
+
+$(2)/checked.key: $(3)/3_place.odb FORCE
+	$$(call key,$$< flow/check_placed.tcl scripts/check_placed.py flow/floorplan.py constraints/$(1).func.sdc \
+	  constraints/$(1).shift.sdc)
+
+# the placed design against its constraints in each mode, its floorplan and its supplies
+$(2)/checked: $(2)/checked.key
+	rm -f $$@
+	for mode in shift func; do \
+	  $$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_$$$$mode \
+	    MODE=$$$$mode > $(2)/check_$$$$mode.log 2>&1 || exit 1; \
+	  ! sed -n '/^constraints .*: begin/,/^constraints .*: end/p' $(2)/check_$$$$mode.log | grep 'not found' || exit 1; \
+	done
+	openroad -python -exit scripts/check_placed.py $(1) $(2)/placed/$(1).def $(CELL_LEFS) $$(MACRO_LEFS_$(1)) \
+	  > $(2)/check_floorplan.log 2>&1 || { tail $(2)/check_floorplan.log; exit 1; }
+	touch $$@
+
+$(2)/image.png: $(2)/checked flow/layout_image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(2)/placed/$(1).def IMAGE_FILE=$$@ IMAGE_LEFS='$$(MACRO_LEFS_$(1))' \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(2)/image.log 2>&1
+
+# clock tree, global and detailed routing with antenna repair, filler cells and the final
+# database; each stage leaves its database, a DEF and its figures in stages/
+$(2)/cts.key: $(3)/3_place.odb FORCE
+	$$(call key,$$< $(2)/flow.sdc flow/clock_tree_prepare.tcl flow/clock_tree.tcl tools/tools.mk flow/common.mk \
+	  flow/$(1).mk)
+
+$(3)/4_cts.odb: $(2)/cts.key
+	rm -f $(3)/4_*
+	$$(call orfs,$(1),$(2)) do-cts > $(2)/cts.log 2>&1 || { tail -20 $(2)/cts.log; exit 1; }
+	$$(call stage_report,$(1),$(2),4_cts,4_cts,placement)
+
+$(2)/grt.key: $(3)/4_cts.odb FORCE
+	$$(call key,$$< tools/tools.mk flow/common.mk flow/$(1).mk)
+
+$(3)/5_1_grt.odb: $(2)/grt.key
+	rm -f $(3)/5_1_*
+	$$(call orfs,$(1),$(2)) do-5_1_grt > $(2)/grt.log 2>&1 || { tail -20 $(2)/grt.log; exit 1; }
+	$$(call stage_report,$(1),$(2),5_1_grt,5_1_grt,global_routing)
+
+$(2)/route.key: $(3)/5_1_grt.odb FORCE
+	$$(call key,$$< tools/tools.mk flow/common.mk flow/$(1).mk)
+
+$(3)/5_2_route.odb: $(2)/route.key
+	rm -f $(3)/5_2_*
+	$$(call orfs,$(1),$(2)) do-5_2_route > $(2)/route.log 2>&1 || { tail -20 $(2)/route.log; exit 1; }
+	$$(call stage_report,$(1),$(2),5_2_route,5_1_grt,extracted)
+
+$(2)/final.key: $(3)/5_2_route.odb FORCE
+	$$(call key,$$< tools/tools.mk flow/common.mk flow/$(1).mk)
+
+$(3)/6_final.odb: $(2)/final.key
+	rm -f $(3)/5_3_* $(3)/5_route.* $(3)/6_*
+	$$(call orfs,$(1),$(2)) do-5_3_fillcell do-5_route do-5_route.sdc do-finish > $(2)/final.log 2>&1 || \
+	  { tail -20 $(2)/final.log; exit 1; }
+	$$(call stage_report,$(1),$(2),6_final,6_final,extracted)
+	mkdir -p $(2)/final
+	cp $(2)/stages/6_final.def $(2)/final/$(1).def
+
+# the flow writes pins on the pin datatype only: the drawing layer gets a copy, so that wires
+# of the level above meet metal at the pins
+$(2)/final/$(1).gds: $(3)/6_final.odb flow/gds_pins.py
+	rm -f $(3)/6_1_merged.gds $(3)/6_final.gds
+	$$(call orfs,$(1),$(2)) do-gds > $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
+	mkdir -p $(2)/final
+	klayout -zz -rd gds_in=$(3)/6_final.gds -rd gds_out=$$@ -r flow/gds_pins.py >> $(2)/gds.log 2>&1
+
+$(2)/routed.png: $(3)/6_final.odb flow/layout_image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(2)/stages/6_final.def IMAGE_FILE=$$@ IMAGE_LEFS='$$(MACRO_LEFS_$(1))' \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(2)/routed_image.log 2>&1
+
+# hand-off views of the routed level: abstract, netlist, and timing model and parasitics at each
+# corner, one corner a session; the GDS with pins on the drawing layers, and the constraints
+$(2)/views.key: $(3)/6_final.odb $(2)/final/$(1).gds FORCE
+	$$(call key,$(3)/6_final.odb $(2)/final/$(1).gds $(2)/flow.sdc flow/views.tcl constraints/$(1).func.sdc \
+	  constraints/$(1).shift.sdc)
+
+$(2)/views.done: $(2)/views.key
+	rm -rf $(2)/views
+	for corner in slow typical fast; do \
+	  $$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
+	    VIEW_CORNER=$$$$corner > $(2)/views_$$$$corner.log 2>&1 || { tail -20 $(2)/views_$$$$corner.log; exit 1; }; \
+	done
+	cp $(2)/final/$(1).gds $(2)/views/$(1).gds
+	cp $(3)/6_final.v $(2)/views/$(1).v
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(2)/views/
+	cd $(2)/views && sha256sum $(1).lef $(1).gds $(1).v $(1).*.sdc \
+	  $(foreach corner,slow typical fast,$(1)_$(corner).lib $(1)_$(corner).spef) > ../views.done
+endef
+
+# figures and DEF of a stage: $(1) level, $(2) build folder, $(3) stage, $(4) its constraints, $(5) parasitics
+stage_report = $(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=report_$(3) \
+  STAGE=$(3) STAGE_SDC=$(4) STAGE_PARASITICS=$(5) > $(2)/report_$(3).log 2>&1 || { tail -20 $(2)/report_$(3).log; exit 1; }
+
+# lane
+
+LANE_RESULTS := $(call results,$(LANE),fbc_lane)
+MACRO_LEFS_fbc_lane := $(REGFILE_LEF)
+
+lane-synth: $(LANE)/synth/fbc_lane.v
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+lane-place: $(LANE)/checked
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+lane-route: $(LANE_RESULTS)/5_2_route.odb
+lane-final: $(LANE_RESULTS)/6_final.odb
+lane-gds: $(LANE)/final/fbc_lane.gds
+lane-views: $(LANE)/views.done
+lane-equivalence: $(LANE)/equivalence.done
+lane-image: $(LANE)/image.png
+lane-routed-image: $(LANE)/routed.png
+
+$(LANE)/synth.key: FORCE
+	$(call key,$(RTL_FILES) tools/synth.tcl constraints/fbc_lane.func.sdc,$(DEFINES))
+
+$(LANE)/synth/fbc_lane.v: $(LANE)/synth.key
+	rm -rf $(LANE)/synth
+	mkdir -p $(LANE)/synth
+	$(SYNTH_SETTINGS) SYNTH_SDC=constraints/fbc_lane.func.sdc SYNTH_BLACKBOXES='' \
+	  SYNTH_MACRO_LIBS='$(REGFILE)' SYNTH_MACRO_LEFS='$(REGFILE_LEF)' \
+	  $(call synthesize,fbc_lane,$(LANE)/synth)
+
+$(LANE)/floorplan.key: $(LANE)/synth/fbc_lane.v FORCE
+	$(call key,$< tools/tools.mk tools/layout_setup.tcl flow/floorplan.py flow/common.mk flow/fbc_lane.mk \
+	  flow/fbc_lane.floorplan.tcl flow/pin_slots.tcl \
+	  flow/fbc_lane.pins.tcl flow/scan_swap.tcl flow/fbc_lane.pdn.tcl constraints/fbc_lane.func.sdc flow/scan_free.sdc)
+
+$(eval $(call level_stages,fbc_lane,$(LANE),$(LANE_RESULTS)))
+
+$(LANE)/equivalence.key: $(LANE)/checked FORCE
+	$(call key,$(LANE)/placed/fbc_lane.v $(RTL_FILES) tools/equivalence.sh,$(DEFINES))
+
+$(LANE)/equivalence.done: $(LANE)/equivalence.key
+	EQUIVALENCE_RTL='$(RTL_FILES)' EQUIVALENCE_DEFINES='$(DEFINES)' EQUIVALENCE_THREADS=$(THREADS) \
+	  EQUIVALENCE_LIBS='$(SLOW_LIBS) $(REGFILE)' EQUIVALENCE_HINTS=$(LANE)/synth/stages \
+	  $(call equivalence,fbc_lane,$(LANE)/equivalence,$(LANE)/placed/fbc_lane.v) > $(LANE)/equivalence.log 2>&1
+	touch $@
+
+# top, with four copies of the lane's views
+
+TOP_RESULTS := $(call results,$(TOP),fbc_top)
+MACRO_LEFS_fbc_top := $(RAM_LEF) $(LANE)/views/fbc_lane.lef
+
+top-synth: $(TOP)/synth/fbc_top.v
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP)/checked
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_2_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP)/final/fbc_top.gds
+top-views: $(TOP)/views.done
+top-equivalence: $(TOP)/equivalence.done
+top-image: $(TOP)/image.png
+top-routed-image: $(TOP)/routed.png
+
+$(TOP)/synth.key: $(LANE)/views.done FORCE
+	$(call key,$< $(RTL_FILES) tools/synth.tcl constraints/fbc_top.func.sdc,$(DEFINES))
+
+$(TOP)/synth/fbc_top.v: $(TOP)/synth.key
+	rm -rf $(TOP)/synth
+	mkdir -p $(TOP)/synth
+	$(SYNTH_SETTINGS) SYNTH_SDC=constraints/fbc_top.func.sdc SYNTH_BLACKBOXES=fbc_lane \
+	  SYNTH_MACRO_LIBS='$(RAM) $(LANE)/views/fbc_lane_slow.lib' SYNTH_MACRO_LEFS='$(RAM_LEF) $(LANE)/views/fbc_lane.lef' \
+	  $(call synthesize,fbc_top,$(TOP)/synth)
+
+$(TOP)/floorplan.key: $(TOP)/synth/fbc_top.v FORCE
+	$(call key,$< $(LANE)/views.done tools/tools.mk tools/layout_setup.tcl flow/floorplan.py flow/common.mk \
+	  flow/fbc_top.mk flow/fbc_top.floorplan.tcl \
+	  flow/pin_slots.tcl flow/fbc_top.pins.tcl flow/scan_swap.tcl flow/fbc_top.pdn.tcl constraints/fbc_top.func.sdc \
+	  flow/scan_free.sdc)
+
+$(eval $(call level_stages,fbc_top,$(TOP),$(TOP_RESULTS)))
+
+$(TOP)/equivalence.key: $(TOP)/checked FORCE
+	$(call key,$(TOP)/placed/fbc_top.v $(LANE)/views.done $(RTL_FILES) tools/equivalence.sh,$(DEFINES))
+
+$(TOP)/equivalence.done: $(TOP)/equivalence.key
+	EQUIVALENCE_RTL='$(RTL_FILES)' EQUIVALENCE_DEFINES='$(DEFINES)' EQUIVALENCE_THREADS=$(THREADS) \
+	  EQUIVALENCE_LIBS='$(SLOW_LIBS) $(RAM) $(LANE)/views/fbc_lane_slow.lib' EQUIVALENCE_HINTS=$(TOP)/synth/stages \
+	  $(call equivalence,fbc_top,$(TOP)/equivalence,$(TOP)/placed/fbc_top.v) > $(TOP)/equivalence.log 2>&1
+	touch $@
