@@ -247,3 +247,100 @@ $(TOP)/equivalence.done: $(TOP)/equivalence.key
 	  EQUIVALENCE_LIBS='$(SLOW_LIBS) $(RAM) $(LANE)/views/fbc_lane_slow.lib' EQUIVALENCE_HINTS=$(TOP)/synth/stages \
 	  $(call equivalence,fbc_top,$(TOP)/equivalence,$(TOP)/placed/fbc_top.v) > $(TOP)/equivalence.log 2>&1
 	touch $@
+
+include tools/simulation.mk
+
+# verification
+
+.PHONY: model-test unit-bench pin-identity pin-identity-cases early-lane early-top signoff-function
+
+model-test:
+	python3 -m unittest discover -s model
+
+# the coder's unit bench against the model's vectors, in each revision
+UNIT_BENCH := $(BUILD)/unit-bench-$(REVISION)
+UNIT_FILES := rtl/fbc_pkg.sv tb/cells/ICGx2_ASAP7_75t_L.sv $(filter-out rtl/fbc_pkg.sv rtl/fbc_lane.sv rtl/fbc_top.sv,$(RTL_FILES)) \
+  tb/unit/fbc_coder_tb.sv
+
+unit-bench:
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(addprefix +define+,$(DEFINES)) \
+	  --top-module fbc_coder_tb --Mdir $(UNIT_BENCH) $(UNIT_FILES) > $(UNIT_BENCH).log 2>&1 || { tail $(UNIT_BENCH).log; exit 1; }
+	$(UNIT_BENCH)/Vfbc_coder_tb > $(UNIT_BENCH).run.log 2>&1; grep -E 'passed|BENCH' $(UNIT_BENCH).run.log
+	grep -qx 'BENCH PASS' $(UNIT_BENCH).run.log && ! grep -q 'BENCH FAIL' $(UNIT_BENCH).run.log
+
+# pins of the two revisions of each level: the placed layouts, and the abstracts once written
+pin-identity:
+	status=0; \
+	for level in fbc_lane fbc_top; do \
+	  for view in placed/$$level.def views/$$level.lef; do \
+	    if [ $$view = placed/$$level.def ] || [ -e $(BUILD)/$$level-base/$$view ] || [ -e $(BUILD)/$$level-twolevel/$$view ]; then \
+	      python3 scripts/pin_identity.py $(BUILD)/$$level-base/$$view $(BUILD)/$$level-twolevel/$$view || status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
+pin-identity-cases:
+	python3 scripts/pin_identity.py tests/cases/checks/pins_base.def tests/cases/checks/pins_base.def
+	report=$$(python3 scripts/pin_identity.py tests/cases/checks/pins_base.def tests/cases/checks/pins_moved.def); \
+	  test $$? -eq 1 && echo "$$report" | grep '^difference: cw_ready'
+
+# sign-off: each run gets a folder of its own, since a run empties its folder
+SIGNOFF_OUT := $(BUILD)/signoff
+FUNCTION_CHECKS_fbc_lane := lock,design,bench
+FUNCTION_CHECKS_fbc_top := lock,design,bench,mutants
+level_of = $(firstword $(subst -, ,$(1)))
+revision_of = $(lastword $(subst -, ,$(1)))
+
+function-%:
+	signoff run signoff/$(call level_of,$*).toml -D revision=$(call revision_of,$*) \
+	  --only $(FUNCTION_CHECKS_$(call level_of,$*)) -j 3 --out $(SIGNOFF_OUT)/function-$*
+
+signoff-function: function-fbc_lane-base function-fbc_lane-twolevel function-fbc_top-base function-fbc_top-twolevel
+
+# constraints and taps of each level before routing: the lane as placed, the top as synthesized
+early-lane: $(LANE)/checked
+	signoff run signoff/fbc_lane.toml -D revision=$(REVISION) --early $(LANE)/placed/fbc_lane.def -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/early-fbc_lane-$(REVISION)
+
+early-top: $(TOP)/synth/fbc_top.v
+	signoff run signoff/fbc_top.toml -D revision=$(REVISION) --early $(TOP)/synth/fbc_top.v -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/early-fbc_top-$(REVISION)
+
+# continuous integration: every step runs, and the summary counts the ones that failed
+CI_STEPS := model-test unit-bench/base unit-bench/twolevel \
+  function-fbc_lane-base function-fbc_lane-twolevel function-fbc_top-base function-fbc_top-twolevel \
+  lane-place/base lane-equivalence/base early-lane/base lane-place/twolevel early-lane/twolevel early-top/base \
+  reset-check/base reset-check/twolevel simulation-cases pin-identity-cases lane-pin-identity
+
+.PHONY: ci lane-pin-identity
+
+lane-pin-identity:
+	python3 scripts/pin_identity.py $(BUILD)/fbc_lane-base/placed/fbc_lane.def $(BUILD)/fbc_lane-twolevel/placed/fbc_lane.def
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@for step in $(filter function-%,$(CI_STEPS)); do \
+	  { $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status; } & \
+	done; \
+	passed=0; failed=0; \
+	for step in $(filter-out function-%,$(CI_STEPS)); do \
+	  target=$${step%%/*}; revision=$${step#*/}; [ "$$revision" = "$$step" ] && revision=base; \
+	  log=$(BUILD)/ci/$$(echo $$step | tr / -).log; \
+	  if $(MAKE) --no-print-directory $$target REVISION=$$revision > $$log 2>&1; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; tail -20 $$log; \
+	  fi; \
+	done; \
+	wait; \
+	for step in $(filter function-%,$(CI_STEPS)); do \
+	  grep -E "^(PASS|FAIL|OPEN|ERROR) |^SIGNOFF|figures:|survivor" $(BUILD)/ci/$$step.log; \
+	  if [ "$$(cat $(BUILD)/ci/$$step.status)" = 0 ]; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; tail -20 $(BUILD)/ci/$$step.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
