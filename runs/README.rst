@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is a run that decided something. Runs before commit 751b228 were
+made on the working tree while the RTL and the flow were being written, so
+their figures belong to the snapshot named and cannot be rebuilt exactly.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 30 ps setup
+uncertainty and 5% derates, hold at the fast corner. Placed timing uses
+ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - lane, 2 candidates
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1,688
+     - `trial synthesis <01_trial_synthesis.rst>`_
+   * - 2
+     - lane base, 2 candidates
+     - placement
+     - -21.8
+     - -70.3
+     - --
+     - --
+     - --
+     - --
+     - `first lane placement <02_first_placement.rst>`_
+   * - 3
+     - top base
+     - placement
+     - +29.3
+     - 0
+     - --
+     - --
+     - --
+     - --
+     - `scan chains of the top <03_top_chains.rst>`_
+   * - 4
+     - top base
+     - global route
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `noise buffers <04_noise_buffers.rst>`_
+   * - 5
+     - lane base
+     - clock tree
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `memory clock pins <05_memory_clock_pins.rst>`_
+   * - 6
+     - lane base, 3 candidates
+     - GDS
+     - +15.0
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 2,328
+     - `first route <06_first_route.rst>`_
+   * - 6
+     - top base
+     - GDS
+     - +88.6
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 37,753 with lanes
+     - `first route <06_first_route.rst>`_
