@@ -52,8 +52,8 @@
       "rtl/fbc_axi_write_master.sv",
       "rtl/fbc_status.sv",
       "rtl/fbc_top.sv",
-      "tb/fbc_stimulus_pkg.sv",
       "tb/fbc_model_pkg.sv",
+      "tb/fbc_stimulus_pkg.sv",
       "tb/fbc_tb_axi_slave.sv",
       "tb/fbc_tb.sv"
     ],
@@ -76,7 +76,9 @@
       "+test=rotation",
       "+test=early_frame",
       "+test=axi_errors",
-      "+test=random +seed=7"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

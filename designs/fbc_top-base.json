@@ -50,8 +50,8 @@
   "bench": {
     "top": "fbc_tb",
     "files": [
-      "tb/fbc_stimulus_pkg.sv",
       "tb/fbc_model_pkg.sv",
+      "tb/fbc_stimulus_pkg.sv",
       "tb/fbc_tb_axi_slave.sv",
       "tb/fbc_tb.sv"
     ],
@@ -71,7 +71,9 @@
       "+test=rotation",
       "+test=early_frame",
       "+test=axi_errors",
-      "+test=random +seed=7"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

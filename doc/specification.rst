@@ -285,7 +285,8 @@ from registers of the top only, so it never depends on the lane's outputs in
 the same cycle.
 
 After reset a quadrant writes nothing until its first start of frame. Tiles
-before it are coded, reconstructed and dropped by the top.
+before it are coded, reconstructed and dropped by the top, and leave no open
+segment, so that start of frame sets no error.
 
 Frame done
 ~~~~~~~~~~
@@ -349,6 +350,10 @@ Errors
 
 A broken rotation is still coded correctly, because the lane spaces tiles of
 one component (see Lane). After reset the first expected component is 0.
+``sts_frame_done`` rises within 8 cycles of the B response that completes its
+count. ``sts_error`` is set after its cause is taken inside the block, which
+for a broken rotation or a dropped segment can be later than the beat at the
+quadrant port.
 
 Lane
 ----
@@ -441,8 +446,9 @@ write rate               8 bytes a     4 lanes x 4 bytes every 2 cycles; the AXI
                          cycle
 reconstruction latency   8 edges       accepted at edge E0 into the lane's input register, S0 to S6 at E1 to
                                        E7, ``rtK_valid`` sampled at E8; the limit is 10
-refresh stall            about 1,000   three of a lane's 32 slots hold open segments, so 29 complete ones stop
-                         cycles        the coder after about 930 cycles, and the 64-tile FIFO then fills in 128
+refresh stall            about 1,000   a lane's 32 slots fill with 29 complete segments and the three open
+                         cycles        ones, so the coder stops after about 890 cycles (445 tiles and 8 queued
+                                       words), and the 64-tile FIFO then fills in 128
 ======================== ============= ==========================================================================
 
 Memories

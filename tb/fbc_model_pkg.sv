@@ -515,7 +515,8 @@ package fbc_model_pkg;
     string  cause;
   } error_event_t;
 
-  // a queue changed only through its own methods, so that arrays of queues can be indexed freely
+  // A push or pop on a queue picked from an array by a variable index is lost in Verilator 5.046, so arrays of queues
+  // hold this class and change it only through its methods.
   class fifo #(type T = int);
 
     T items [$];

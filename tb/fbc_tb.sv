@@ -53,14 +53,13 @@ module fbc_tb;
   logic [1:0]    axi_bresp;
   logic [3:0]    sts_frame_done;
   logic          sts_error;
-  logic [19:0]   scan_out;
 
   fbc_top dut (
     .vclk(vclk),
     .rst_n(rst_n),
     .scan_en(1'b0),
-    .scan_in(20'd0),
-    .scan_out(scan_out),
+    .scan_in('0),
+    .scan_out(),
     .q0_valid(q_valid[0]),
     .q0_ready(q_ready[0]),
     .q0_data(q_data[0]),
@@ -165,6 +164,7 @@ module fbc_tb;
   longint first_accept_after_reset [4];
   fifo #(longint) accept_cycles [4];
   bit record_accepts = 0;
+  beat_t staging [$];
 
   // reconstructed tiles
 
@@ -175,6 +175,8 @@ module fbc_tb;
   int last_rt_position [4];
   longint last_rt_cycle [4];
   longint rt_count [4];
+  int rt_components [4][3];
+  int written_segments [4][3];
 
   // AXI scoreboard
 
@@ -260,6 +262,7 @@ module fbc_tb;
       last_rt_position[k] = expected.position;
       last_rt_cycle[k] = cycle;
       rt_count[k]++;
+      rt_components[k][expected.component]++;
     end else if (judging && rt_valid[k] !== 1'b0) begin
       fail($sformatf("rt%0d_valid is %b after reset", k, rt_valid[k]));
     end
@@ -323,6 +326,7 @@ module fbc_tb;
       rt_seen.delete(tile_key(k, found, segment.first_number + t));
     end
     outstanding_frames[k].push(segment.frame);
+    written_segments[k][found]++;
     if (segment.frame > last_aw_frame[k]) begin
       last_aw_frame[k] = segment.frame;
     end
@@ -552,9 +556,9 @@ module fbc_tb;
       end
     end
     if (valid_window) begin
-      if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || sts_frame_done !== 4'd0 || sts_error !== 1'b0) begin
-        fail($sformatf("at edge A+%0d of a reset: awvalid %b wvalid %b frame_done %b error %b", cycle - reset_low_edge,
-                       axi_awvalid, axi_wvalid, sts_frame_done, sts_error));
+      if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_wlast !== 1'b0 || sts_frame_done !== 4'd0 || sts_error !== 1'b0) begin
+        fail($sformatf("at edge A+%0d of a reset: awvalid %b wvalid %b wlast %b frame_done %b error %b", cycle - reset_low_edge,
+                       axi_awvalid, axi_wvalid, axi_wlast, sts_frame_done, sts_error));
       end
       for (int k = 0; k < 4; k++) begin
         if (rt_valid[k] !== 1'b0) begin
@@ -834,9 +838,6 @@ module fbc_tb;
     end
   endfunction
 
-  // staging area for building a stream before it is queued
-  beat_t staging [$];
-
   function void stage_picture_frame(int rows, int width, int picture, int gap = 0, bit frame_start = 1);
     beat_t beat;
     for (int y = 0; y < rows; y++) begin
@@ -969,9 +970,12 @@ module fbc_tb;
     cross_check_cases();
     start_block();
 
-    // tiles before the first frame start are coded and reconstructed, never written
+    // tiles before the first frame start are coded and reconstructed, never written, and leave no open segment
     for (int i = 0; i < 48; i++) begin
       push(0, stimulus::random_tile(), tile_tag(i % 3, 1'b0, 1'b0), 12);
+    end
+    for (int i = 0; i < 2; i++) begin
+      push(1, stimulus::random_tile(), tile_tag(i, 1'b0, 1'b0), 12);
     end
     for (int k = 0; k < 4; k++) begin
       push_frame_setup(k, 0, 32'h0000_0800, 1, 12 + k);
@@ -1005,6 +1009,7 @@ module fbc_tb;
     longint stall_start;
     longint coded;
     longint least;
+    int held;
     watchdog_cycles = 9000;
     axi.response_delay_min = 16;
     axi.response_delay_max = 40;
@@ -1020,23 +1025,27 @@ module fbc_tb;
     end
     axi.stall = 1;
     stall_start = cycle + 1;
-    for (int k = 0; k < 4; k++) begin
-      $display("stall from edge %0d: q%0d last reconstructed tile component %0d position %0d at edge %0d, %0d tiles so far",
-               stall_start, k, last_rt_component[k], last_rt_position[k], last_rt_cycle[k], rt_count[k]);
-    end
     wait_cycles(1000);
-    axi.stall = 0;
+
+    // a lane may stop only when all 32 of its slots hold segments that have begun and are not yet written
     least = 1000;
     for (int k = 0; k < 4; k++) begin
       coded = last_rt_cycle[k] - stall_start;
-      $display("q%0d coded for %0d cycles into the stall", k, coded);
+      held = 0;
+      for (int c = 0; c < 3; c++) begin
+        held += (rt_components[k][c] + 15) / 16 - written_segments[k][c];
+      end
+      $display("q%0d coded for %0d cycles into the stall and holds %0d segments", k, coded, held);
       if (coded < least) begin
         least = coded;
       end
+      if (coded < 980) begin
+        expect_true(held >= SLOTS_PER_LANE, $sformatf("q%0d stopped %0d cycles into the stall with %0d segments held, %0d slots a lane",
+                                                      k, coded, held, SLOTS_PER_LANE));
+      end
     end
+    axi.stall = 0;
     $display("FIGURE stall_coding_cycles %0d", least);
-    // with three segments open, 437 tiles reach the top before a lane's 32 slots are taken and 8 more wait in its queue
-    expect_true(least >= 880, $sformatf("a lane stopped coding %0d cycles into the stall, its 32 slots cover 890", least));
     wait_settled();
   endtask
 
@@ -1072,7 +1081,7 @@ module fbc_tb;
   endtask
 
   task automatic test_reset();
-    watchdog_cycles = 9000;
+    watchdog_cycles = 12000;
     axi.aw_ready_percent = 60;
     axi.w_ready_percent = 60;
     axi.response_delay_min = 10;
@@ -1099,6 +1108,24 @@ module fbc_tb;
     for (int k = 0; k < 4; k++) begin
       push_frame_setup(k, 2, 32'h0000_1000, 2);
       push_picture_frame(k, 2, 16, 8 + k);
+    end
+    wait_settled();
+
+    // resets at random points of full-rate traffic, with reads of the write buffer in flight
+    axi.aw_ready_percent = 100;
+    axi.w_ready_percent = 100;
+    for (int r = 0; r < 3; r++) begin
+      for (int k = 0; k < 4; k++) begin
+        push_frame_setup(k, 3 + r, 32'h0000_1000, 0);
+        push_picture_frame(k, 2, 32, 12 + 4 * r + k);
+      end
+      wait_cycles($urandom_range(100, 300));
+      reset_block($urandom_range(1, 4));
+      wait_cycles(1);
+    end
+    for (int k = 0; k < 4; k++) begin
+      push_frame_setup(k, 6, 32'h0000_1000, 2);
+      push_picture_frame(k, 2, 16, 24 + k);
     end
     wait_settled();
   endtask
@@ -1258,38 +1285,55 @@ module fbc_tb;
     end
   endfunction
 
-  // broken rotation: dropped, repeated and reversed components, and a long run of one component
+  // one error cause alone: once everything has settled the sticky error must be set, and a reset clears it
+  task automatic expect_error_phase(string cause);
+    wait_settled();
+    expect_true(sts_error === 1'b1, $sformatf("sts_error not set after %s", cause));
+    reset_block(3);
+    wait_cycles(2);
+  endtask
+
+  task automatic expect_clean_phase(string traffic);
+    wait_settled();
+    expect_true(sts_error === 1'b0, $sformatf("sts_error set after %s", traffic));
+  endtask
+
+  // broken rotation: dropped, repeated and reversed components, and a long run of one component, each alone
   task automatic test_rotation();
     watchdog_cycles = 9000;
     start_block();
-    for (int k = 0; k < 4; k++) begin
-      push_frame_setup(k, 0, 32'h0000_1000, 0);
-    end
 
+    push_frame_setup(0, 0, 32'h0000_1000, 0);
     push_components(0, 0, 24, 1);
     push_components(0, 0, 2);
-    push_components(0, 0, 30);
-    push_components(0, 0, 2);
-    push_components(0, 1, 60);
+    push_components(0, 0, 46);
+    expect_error_phase("a dropped component on q0");
 
-    push_components(1, 0, 12, 1);
+    push_frame_setup(1, 0, 32'h0000_1000, 0);
+    push_components(1, 0, 30, 1);
+    push_components(1, 1, 1);
+    push_components(1, 1, 50);
+    expect_error_phase("a repeated component on q1");
+
+    push_frame_setup(2, 0, 32'h0000_1000, 0);
+    push_components(2, 0, 12, 1);
     for (int i = 0; i < 300; i++) begin
-      push(1, stimulus::picture_tile(i % 40, i / 40, 0, 51), tile_tag(0, 1'b0, 1'b0));
+      push(2, stimulus::picture_tile(i % 40, i / 40, 0, 51), tile_tag(0, 1'b0, 1'b0));
     end
-    push_components(1, 1, 96);
+    push_components(2, 1, 96);
+    push_frame_setup(0, 1, 32'h0000_1000, 0);
+    push_picture_frame(0, 2, 32, 52);
+    expect_error_phase("300 tiles of component 0 alone on q2");
 
-    push_picture_frame(2, 2, 32, 52);
-
+    push_frame_setup(3, 0, 32'h0000_1000, 0);
     push_components(3, 0, 3, 1);
     for (int i = 0; i < 90; i++) begin
       push(3, stimulus::picture_tile(i, 3, 2 - i % 3, 53), tile_tag(2 - i % 3, 1'b0, 1'b0));
     end
-    wait_settled();
-    expect_true(model[0].errors.size() == 2 && model[1].errors.size() == 299 && model[2].errors.size() == 0,
-                $sformatf("rotation breaks counted %0d, %0d, %0d", model[0].errors.size(), model[1].errors.size(), model[2].errors.size()));
+    expect_error_phase("reversed components on q3");
   endtask
 
-  // frame starts that cut open segments
+  // frame starts that cut open segments, each alone
   task automatic test_early_frame();
     watchdog_cycles = 7000;
     axi.aw_ready_percent = 50;
@@ -1298,62 +1342,81 @@ module fbc_tb;
     axi.response_delay_max = 60;
     start_block();
 
-    push_frame_setup(0, 0, 32'h0000_1000, 1);
-    push_components(0, 0, 62, 1);
-    push_frame_setup(0, 1, 32'h0000_1000, 2);
-    push_picture_frame(0, 2, 16, 60);
-    push_frame_setup(0, 2, 32'h0000_1000, 1);
-    push_picture_frame(0, 1, 16, 61);
+    // whole frames leave nothing open
+    for (int k = 0; k < 4; k++) begin
+      push_frame_setup(k, 0, 32'h0000_1000, 1);
+      push_picture_frame(k, 1, 16, 60 + k);
+      push_frame_setup(k, 1, 32'h0000_1000, 2);
+      push_picture_frame(k, 2, 16, 64 + k);
+    end
+    expect_clean_phase("frames of whole segments");
+    reset_block(3);
+    wait_cycles(2);
 
+    // fifteen tiles of each component and no segment complete
     push_frame_setup(1, 0, 32'h0000_1000, 1);
     push_components(1, 0, 45, 1);
     push_frame_setup(1, 1, 32'h0000_1000, 1);
-    push_picture_frame(1, 1, 16, 62);
+    push_picture_frame(1, 1, 16, 68);
+    expect_error_phase("a frame start after fifteen tiles of each component on q1");
 
-    push_frame_setup(2, 0, 32'h0000_1000, 1);
-    push_picture_frame(2, 1, 16, 63);
-    push_frame_setup(2, 1, 32'h0000_1000, 2);
-    push_picture_frame(2, 2, 16, 64);
+    // a frame start right after component 1
+    push_frame_setup(0, 0, 32'h0000_1000, 1);
+    push_components(0, 0, 62, 1);
+    push_frame_setup(0, 1, 32'h0000_1000, 2);
+    push_picture_frame(0, 2, 16, 69);
+    push_frame_setup(0, 2, 32'h0000_1000, 1);
+    push_picture_frame(0, 1, 16, 70);
+    expect_error_phase("a frame start after component 1 on q0");
 
-    push_frame_setup(3, 0, 32'h0000_1000, 2);
-    push_picture_frame(3, 2, 16, 65);
-    push_components(3, 0, 20);
-    push_frame_setup(3, 1, 32'h0000_1000, 1);
-    push_picture_frame(3, 1, 16, 66);
-    wait_settled();
-    expect_true(model[0].dropped_segments == 3 && model[1].dropped_segments == 3 && model[2].dropped_segments == 0 &&
-                model[3].dropped_segments == 3, "early frame starts did not drop the planned segments");
+    // open segments on two lanes while earlier writes are still pending
+    for (int k = 2; k < 4; k++) begin
+      push_frame_setup(k, 0, 32'h0000_1000, 2);
+      push_picture_frame(k, 2, 16, 71 + k);
+      push_components(k, 0, 20 + 3 * k);
+      push_frame_setup(k, 1, 32'h0000_1000, 1);
+      push_picture_frame(k, 1, 16, 75 + k);
+    end
+    expect_error_phase("frame starts with writes pending on q2 and q3");
   endtask
 
-  // write responses: SLVERR, and a response on an ID with nothing outstanding
+  // write responses: each response code other than OKAY, and a response on an ID with nothing outstanding, each alone
   task automatic test_axi_errors();
-    watchdog_cycles = 6000;
+    logic [1:0] codes [3];
+    codes = '{2'b10, 2'b11, 2'b01};
+    watchdog_cycles = 7000;
     axi.response_delay_min = 4;
     axi.response_delay_max = 20;
-    axi.error_response_write = 5;
     start_block();
-    for (int k = 0; k < 3; k++) begin
-      push_frame_setup(k, 0, 32'h0000_1000, 2);
-      push_picture_frame(k, 2, 16, 70 + k);
-      push_frame_setup(k, 1, 32'h0000_1000, 2);
-      push_picture_frame(k, 2, 16, 73 + k);
+    for (int i = 0; i < 3; i++) begin
+      axi.error_response = codes[i];
+      axi.error_response_write = axi.write_number + 4 + i;
+      for (int k = 0; k < 4; k++) begin
+        push_frame_setup(k, i, 32'h0000_1000, 2);
+        push_picture_frame(k, 2, 16, 70 + 4 * i + k);
+      end
+      expect_error_phase($sformatf("write response %b", codes[i]));
+      expect_true(response_error_cycle > 0, $sformatf("write response %b was not delivered", codes[i]));
+      response_error_cycle = -1;
     end
-    push_frame_setup(3, 0, 32'h0000_1000, 1);
-    push_picture_frame(3, 1, 16, 76);
+
+    // the stray response must not count towards the quadrant's frame
+    for (int k = 0; k < 3; k++) begin
+      push_frame_setup(k, 3, 32'h0000_1000, 4);
+      push_picture_frame(k, 4, 16, 82 + k);
+    end
+    push_frame_setup(3, 3, 32'h0000_1000, 1);
+    push_picture_frame(3, 1, 16, 85);
     while (!(source_queue[3].size() == 0 && !source_active[3] && model[3].tiles.size() == 0 && !model[3].segments_pending() &&
              outstanding_frames[3].size() == 0 && aw_pending.size() == 0)) begin
       wait_cycles(1);
     end
-    while (response_error_cycle < 0 || cycle < response_error_cycle + 2 * STATUS_LATENCY) begin
-      wait_cycles(1);
-    end
-    expect_true(source_queue[0].size() != 0, "quadrant 0 finished before the stray response");
+    expect_true(source_queue[0].size() != 0 && source_queue[1].size() != 0, "the other quadrants finished before the stray response");
     axi.stray_response_id = 3;
-    push_frame_setup(3, 1, 32'h0000_1000, 1);
-    push_picture_frame(3, 1, 16, 77);
+    push_frame_setup(3, 4, 32'h0000_1000, 1);
+    push_picture_frame(3, 1, 16, 86);
     wait_settled();
-    $display("SLVERR response at edge %0d, stray response at edge %0d", response_error_cycle, stray_b_cycle);
-    expect_true(response_error_cycle > 0 && stray_b_cycle > response_error_cycle, "the error responses were not delivered in order");
+    expect_true(stray_b_cycle > 0 && sts_error === 1'b1, "a response with nothing outstanding did not set sts_error");
   endtask
 
   function int pick_width(int rows);
@@ -1539,6 +1602,10 @@ module fbc_tb;
       last_aw_frame[k] = -1;
       epoch_frame[k] = 1;
       rt_count[k] = 0;
+      for (int c = 0; c < 3; c++) begin
+        rt_components[k][c] = 0;
+        written_segments[k][c] = 0;
+      end
       last_rt_component[k] = -1;
       last_rt_position[k] = -1;
       last_rt_cycle[k] = -1;

@@ -25,6 +25,7 @@ module fbc_tb_axi_slave
   int response_delay_max = 12;
   bit shuffle_ids = 1;
   int error_response_write = -1;
+  logic [1:0] error_response = 2'b10;
   int stray_response_id = -1;
 
   // state
@@ -115,7 +116,7 @@ module fbc_tb_axi_slave
     reply_t reply;
     id = aw_queue.pop_front();
     reply.due = cycle + longint'($urandom_range(response_delay_min, response_delay_max));
-    reply.response = (write_number == error_response_write) ? 2'b10 : 2'b00;
+    reply.response = (write_number == error_response_write) ? error_response : 2'b00;
     replies[id].push(reply);
     write_number++;
     pairs++;
