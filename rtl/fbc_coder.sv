@@ -74,13 +74,6 @@ module fbc_coder
     end
   end
 
-  // select reads the S4 register one cycle late, which holds only with beats two cycles apart
-  property issue_spacing;
-    @(posedge clk) disable iff (!rst_n) issue |-> !s1_valid;
-  endproperty
-
-  assert property (issue_spacing);
-
   // beat, prediction and window carried along
   fbc_stage_register #(
     .WIDTH(127)

@@ -109,4 +109,12 @@ module fbc_lane
     .cw_tag(cw_tag)
   );
 
+  // the coder's select reads the S4 register one cycle late, which holds only with beats two
+  // cycles apart; checked once a reset has run, since registers start unknown
+  property issue_spacing;
+    @(posedge vclk) disable iff (!rst_n || !rst_q) issue |=> !issue;
+  endproperty
+
+  assert property (issue_spacing);
+
 endmodule
