@@ -62,9 +62,21 @@ ports                                  input delay   output delay
 ``scan_*``                             40% of period  40% of period
 ====================================== ============= ==============
 
+Power
+-----
+
+The block has one supply, VDD, and its ground, VSS. The top's M8 and M9 mesh
+is fed at the chip's bumps, which are assumed to alternate VDD and VSS on a
+40 um grid, each a 16 um pad over a pair of M9 straps. The sign-off analysis
+of static drop uses these points as its sources. The drop within the block
+is held to 2.2% of the supply at the top and 0.8% in each lane, so that the
+chip's own share of the 3% budget is not used.
+
 Test
 ----
 
 All flip-flops are on 24 scan chains, four in each lane and eight of the
 top's own. ``scan_en`` also enables every clock gate, so the clock reaches all
-flops during shift.
+flops during shift. ``scan_en`` is timed as a static signal, so it must be stable
+for one shift period (10 ns) before the first capture or shift edge that
+follows a change.

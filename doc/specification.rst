@@ -487,6 +487,69 @@ and nets. Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF. There
 are no multicycle paths. Clock gates are ``ICGx*_ASAP7_75t_*`` behind the
 wrapper ``fbc_clock_gate``, with their test enable on ``scan_en``.
 
+Floorplan
+---------
+
+The lane outline is a 2:1 east-west rectangle, sized at RTL freeze for 48%
+utilization of the ``twolevel`` lane. Utilization is the area of the
+standard cells (taps included, fill and decap excluded) and macros over the
+core area, read on the placed database before clock tree synthesis.
+
+================================ ===================== =====================================================
+item                             figure                derivation
+================================ ===================== =====================================================
+lane outline                     110 x 55 um           smallest 2:1 outline on a 0.5 um step that the placed
+                                                       twolevel lane (2,528 um2 of cells, taps and register
+                                                       files) fills to at most 48%
+lane core                        105.9 x 50.5 um       2 um margins, snapped to sites and rows
+top die                          162 x 258 um          width 4 (strip) + 110 (lane) + 46 (top column) + 2;
+                                                       height 4 + 4 x 55 + 3 x 10 (channels) + 4
+channels between lanes           10 um                 the chip floorplan allows 12
+================================ ===================== =====================================================
+
+Inside the lane the two register files stand at the west edge with their
+pins facing east (mirrored), the coder fills the middle, and the queue and
+the S6 register sit near the east edge, where the coded words and the
+reconstructed tiles leave. Tile input pins are on the west edge, and all
+other pins on the east edge, on M4 and M6.
+
+The top stacks the four lanes in one column along its west edge, lane 0 at
+the north, with plain 10 um channels between them. A 4 um strip along the
+west edge holds one buffer for each quadrant input port and ``qK_ready``. The
+top's own logic and its two write-buffer SRAMs fill a column east of the
+lanes, in data-flow order: segment assembly beside the lanes' east edges,
+the SRAMs with their pins facing west, and the AXI slices at the east edge.
+The reconstructed tiles and the AXI port leave on the east edge, clock,
+reset and scan on the south edge.
+
+Outlines, macro placement and pin positions are the same in both revisions,
+at both levels.
+
+Power
+-----
+
+The lane has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its
+supply pins. The top adds M7 straps over the whole die, joined to the lanes'
+M6 pins, and an M8 and M9 mesh. The top is fed at the chip's bumps on M9,
+which are assumed to alternate VDD and VSS on a 40 um grid (stated in the
+integration notes).
+
+Static drop is shared out as 0.8% in the lane and 2.2% at the top, so the
+sum stays within 3% of the supply. It is analysed at the power of the
+sustained workload, with 1.5 mW for each ``fakeregfile_64x64`` and 4 mW for
+each ``fakeram_256x128``. At the top each lane carries the power of its own
+sign-off run, register files included, on its M6 supply pins.
+
+Clock tree
+----------
+
+Each lane builds its own tree. The memories' clock pins are held off the
+register tree and driven by a buffer of their own one stage above the
+nearest register leaf, since their pin load would otherwise clock them late.
+The top builds its tree after the lanes and balances its own registers to
+the clock latency that the lanes' timing views give at their clock pins, so
+that paths between a lane and the top see little skew.
+
 Scan
 ----
 
