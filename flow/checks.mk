@@ -1,0 +1,119 @@
+CHECKS ?= $(BUILD)/checks
+TIMING_CHECKS = $(CHECKS)/timing-$(REVISION)
+LAYOUT_CASES := tests/cases/checks
+
+# The kit's clock gates pass no rising edge in the timer while their enable or test enable is held
+# high, as scan_en holds them in shift mode, and the registers behind them would go untimed. Run-time
+# copies of the sequential libraries drop the condition on that arc.
+MENDED_LIBERTY = $(CHECKS)/liberty
+sequential_library = $(MENDED_LIBERTY)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+MENDED_SEQUENTIAL = $(foreach corner,SS FF,$(foreach flavour,LVT RVT SLVT,$(call sequential_library,$(flavour),$(corner))))
+
+$(MENDED_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $< > $@
+
+# Liberty of one corner, standard cells first, since the first file read sets the time unit
+corner_libraries = $(foreach flavour,LVT RVT SLVT,$(call sequential_library,$(flavour),$(1)) \
+  $(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz \
+  SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz AO_$(flavour)_$(1)_nldm_211120.lib.gz \
+  OA_$(flavour)_$(1)_nldm_211120.lib.gz)) $(REGFILE) $(RAM)
+TIMING_LIBRARIES_slow = $(call corner_libraries,SS)
+TIMING_LIBRARIES_fast = $(call corner_libraries,FF)
+TYPICAL_ONLY_CELLS = $(basename $(notdir $(REGFILE) $(RAM)))
+
+# setup at the slow corner, hold at both, in each mode
+TIMING_SIDES_slow := max min
+TIMING_SIDES_fast := min
+TIMING_SESSIONS := func-slow func-fast shift-slow shift-fast
+session_mode = $(word 1,$(subst -, ,$(1)))
+session_corner = $(word 2,$(subst -, ,$(1)))
+
+# the routed levels as their views give them: netlists, and parasitics by module at a corner
+LANE_NETLISTS = $(LANE)/views/fbc_lane.v
+FLAT_NETLISTS = $(TOP)/views/fbc_top.v $(LANE)/views/fbc_lane.v
+lane_parasitics = fbc_lane $(LANE)/views/fbc_lane_$(1).spef
+flat_parasitics = fbc_top $(TOP)/views/fbc_top_$(1).spef fbc_lane $(LANE)/views/fbc_lane_$(1).spef
+
+# one timing session: $(1) script, $(2) level, $(3) mode and corner, $(4) netlists, $(5) parasitics,
+# $(6) constraints added to the mode's own, $(7) log
+timing_session = TIMING_LIBRARIES='$(TIMING_LIBRARIES_$(call session_corner,$(3)))' TIMING_NETLISTS='$(4)' \
+  TIMING_TOP=$(2) TIMING_PARASITICS='$(5)' TIMING_CONSTRAINTS='constraints/$(2).$(call session_mode,$(3)).sdc $(6)' \
+  TIMING_TYPICAL_ONLY='$(TYPICAL_ONLY_CELLS)' TIMING_MODE=$(call session_mode,$(3)) \
+  TIMING_CORNER=$(call session_corner,$(3)) TIMING_SIDES='$(TIMING_SIDES_$(call session_corner,$(3)))' \
+  sta -no_init -no_splash -threads $(THREADS) -exit scripts/$(1) > $(7) 2>&1
+
+# the flat top, and the lane alone: $(1) script, $(2) mode and corner, $(3) added constraints, $(4) log
+flat_session = $(call timing_session,$(1),fbc_top,$(2),$(FLAT_NETLISTS),$(call flat_parasitics,$(call session_corner,$(2))),$(3),$(4))
+lane_session = $(call timing_session,$(1),fbc_lane,$(2),$(LANE_NETLISTS),$(call lane_parasitics,$(call session_corner,$(2))),$(3),$(4))
+
+# a session that ends without its verdict failed
+verdicts = status=0; \
+  for log in $(1); do \
+    grep -h '^runs: ' $$log; \
+    tail -1 $$log; \
+    tail -1 $$log | grep -q ': met, ' || status=1; \
+  done; \
+  exit $$status
+
+.PHONY: flat-timing port-skew port-skew-lane port-skew-top timing-cases placed-cases
+
+# every path of the top with the lanes read flat, each session on its own
+flat-timing: $(addprefix flat-timing-,$(TIMING_SESSIONS))
+	@$(call verdicts,$(TIMING_SESSIONS:%=$(TIMING_CHECKS)/flat-%.log))
+
+flat-timing-%: $(TOP)/views.done $(LANE)/views.done $(MENDED_SEQUENTIAL)
+	mkdir -p $(TIMING_CHECKS)
+	-$(call flat_session,flat_timing.tcl,$*,,$(TIMING_CHECKS)/flat-$*.log)
+
+# clock arrival at the port registers of each level; at the top, the lanes' registers are read flat
+port-skew: port-skew-lane port-skew-top
+
+port-skew-lane: $(addprefix port-skew-lane-,$(TIMING_SESSIONS))
+	@$(call verdicts,$(TIMING_SESSIONS:%=$(TIMING_CHECKS)/skew-fbc_lane-%.log))
+
+port-skew-top: $(addprefix port-skew-top-,$(TIMING_SESSIONS))
+	@$(call verdicts,$(TIMING_SESSIONS:%=$(TIMING_CHECKS)/skew-fbc_top-%.log))
+
+port-skew-lane-%: $(LANE)/views.done $(MENDED_SEQUENTIAL)
+	mkdir -p $(TIMING_CHECKS)
+	-$(call lane_session,port_skew.tcl,$*,,$(TIMING_CHECKS)/skew-fbc_lane-$*.log)
+
+port-skew-top-%: $(TOP)/views.done $(LANE)/views.done $(MENDED_SEQUENTIAL)
+	mkdir -p $(TIMING_CHECKS)
+	-$(call flat_session,port_skew.tcl,$*,,$(TIMING_CHECKS)/skew-fbc_top-$*.log)
+
+# each timing check on a bad input made from the routed design, which it must fail for that fault:
+# constraints that paths across two lanes' edges can't meet, and a delay cell ahead of the clock
+# pin of the lane's input register
+TIGHT_CONSTRAINTS := $(LAYOUT_CASES)/flat_tight.sdc
+DELAYED_CLOCK = $(TIMING_CHECKS)/cases/delayed_clock
+DELAYED_PARASITICS = fbc_lane $(DELAYED_CLOCK)/fbc_lane_slow.spef
+
+timing-cases: $(TOP)/views.done $(LANE)/views.done $(MENDED_SEQUENTIAL)
+	mkdir -p $(TIMING_CHECKS)/cases
+	-$(call flat_session,flat_timing.tcl,func-slow,$(TIGHT_CONSTRAINTS),$(TIMING_CHECKS)/cases/flat_tight.log)
+	tail -1 $(TIMING_CHECKS)/cases/flat_tight.log | grep 'flat timing func slow: missed'
+	grep -m 1 -E '^ +-[0-9.]+ ps .*\(u_lane2 to top\)' $(TIMING_CHECKS)/cases/flat_tight.log
+	grep -m 1 -E '^ +-[0-9.]+ ps .*\(top to u_lane1\)' $(TIMING_CHECKS)/cases/flat_tight.log
+	python3 $(LAYOUT_CASES)/make_layout_cases.py --delay-clock $(LANE)/views/fbc_lane.v \
+	  $(LANE)/views/fbc_lane_slow.spef $(DELAYED_CLOCK) u_staging.input_valid
+	-$(call timing_session,port_skew.tcl,fbc_lane,func-slow,$(DELAYED_CLOCK)/fbc_lane.v,$(DELAYED_PARASITICS),,$(DELAYED_CLOCK).log)
+	tail -1 $(DELAYED_CLOCK).log | grep 'port skew fbc_lane func slow: missed'
+	grep '^  over: u_staging.input_valid' $(DELAYED_CLOCK).log
+	@echo "timing-cases: each check failed on its bad input"
+
+# the placed design check on the generated lane layouts: the good one passes, each bad one fails
+# for its fault alone
+placed-cases:
+	mkdir -p $(CHECKS)/cases
+	openroad -python -exit scripts/check_placed.py fbc_lane $(LAYOUT_CASES)/placed_good.def $(CELL_LEFS) $(REGFILE_LEF) \
+	  > $(CHECKS)/cases/placed_good.log 2>&1 || { cat $(CHECKS)/cases/placed_good.log; exit 1; }
+	for fault in regfile_west:'u_staging.u_fifo.u_high_ram.u_ram is R0, planned MY' \
+	    pin_west:'port cw_valid on the west edge'; do \
+	  name=$${fault%%:*}; log=$(CHECKS)/cases/placed_$$name.log; \
+	  openroad -python -exit scripts/check_placed.py fbc_lane $(LAYOUT_CASES)/placed_$$name.def $(CELL_LEFS) \
+	    $(REGFILE_LEF) > $$log 2>&1 && { echo "placed_$$name passed"; exit 1; }; \
+	  test "$$(grep '^fault: ' $$log)" = "fault: $${fault#*:}" || { cat $$log; exit 1; }; \
+	  echo "placed_$$name: failed for its fault"; \
+	done
