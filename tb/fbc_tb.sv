@@ -696,12 +696,27 @@ module fbc_tb;
     endcase
   endfunction
 
+  // odd variants write the registers by pairs from the odd addresses 0x01 to 0x07, so each low base word is a second value
   function void push_frame_setup(int k, int variant, logic [31:0] pitch, int frame_segments, int gap = 0);
     logic [39:0] base;
-    push_setup_pair(k, REG_LINE_PITCH, pitch, 32'(frame_segments), gap);
+    logic [31:0] values [10];
+    values[1] = $urandom;
+    values[2] = pitch;
+    values[3] = 32'(frame_segments);
     for (int c = 0; c < 3; c++) begin
       base = plane_base(k, c, variant);
-      push_setup_pair(k, 8'(REG_BASE0_LO + 2 * c), {base[31:6], 6'd0}, {24'd0, base[39:32]}, gap);
+      values[4 + 2 * c] = {base[31:6], 6'd0};
+      values[5 + 2 * c] = {24'd0, base[39:32]};
+    end
+    if (variant % 2 == 0) begin
+      for (int a = REG_LINE_PITCH; a <= REG_BASE2_LO; a += 2) begin
+        push_setup_pair(k, 8'(a), values[a], values[a + 1], gap);
+      end
+    end else begin
+      for (int a = 1; a < REG_BASE2_HI; a += 2) begin
+        push_pair(k, 8'(a), values[a], values[a + 1], gap);
+      end
+      push_register(k, REG_BASE2_HI, values[REG_BASE2_HI], gap);
     end
   endfunction
 
@@ -1123,6 +1138,20 @@ module fbc_tb;
       reset_block($urandom_range(1, 4));
       wait_cycles(1);
     end
+
+    // one-cycle resets at each of the eight edges after a frame's first W beat, while the write buffer is read
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int k = 0; k < 4; k++) begin
+        push_frame_setup(k, 7 + offset, 32'h0000_1000, 0);
+        push_picture_frame(k, 1, 32, 30 + k);
+      end
+      while (w_bursts_started == 0) begin
+        wait_cycles(1);
+      end
+      wait_cycles(offset);
+      reset_block(1);
+      wait_cycles(1);
+    end
     for (int k = 0; k < 4; k++) begin
       push_frame_setup(k, 6, 32'h0000_1000, 2);
       push_picture_frame(k, 2, 16, 24 + k);
@@ -1130,10 +1159,12 @@ module fbc_tb;
     wait_settled();
   endtask
 
-  // configuration between frames, twice before one frame start, just after a frame start, and while the lane is backed up
+  // configuration between frames, twice before one frame start, just after a frame start, while the lane is backed up,
+  // and frame sizes across the width of the frame-done count
   task automatic test_config();
     logic [39:0] base;
-    watchdog_cycles = 9000;
+    logic [19:0] sizes [$];
+    watchdog_cycles = 20000;
     axi.stall = 1;
     axi.response_delay_min = 4;
     axi.response_delay_max = 30;
@@ -1187,12 +1218,6 @@ module fbc_tb;
     stage_push(3);
     push_picture_frame(3, 2, 16, 42);
 
-    // frame sizes whose response count needs the full width; none of these frames is answered in full
-    for (int k = 0; k < 4; k++) begin
-      push_frame_setup(k, 9, 32'h0000_1000, (k == 0) ? 20'h5_5556 : (k == 1) ? 20'h0_5556 : (k == 2) ? 20'hf_ffff : 20'h1_0001);
-      push_picture_frame(k, 1, 16, 43 + k);
-    end
-
     wait_for_cycle(400);
     axi.stall = 0;
     axi.aw_ready_percent = 70;
@@ -1217,6 +1242,27 @@ module fbc_tb;
     end
     wait_cycles(300);
     axi.stall = 0;
+    wait_settled();
+
+    // either FRAME_SEGMENTS or three times it lies just above a power of two, so a count that lost one bit would end
+    // within the frame's six writes. Frame done must stay low until the last frame, which ends on its count.
+    for (int b = 1; b < 20; b++) begin
+      sizes.push_back(20'((1 << b) + 1));
+    end
+    for (int b = 3; b < 22; b++) begin
+      sizes.push_back(20'(((1 << b) + 2 - b % 2) / 3));
+    end
+    sizes.push_back(20'hf_ffff);
+    axi.response_delay_min = 2;
+    axi.response_delay_max = 12;
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < sizes.size(); i++) begin
+        push_register(k, REG_FRAME_SEGMENTS, {12'($urandom), sizes[(i + 10 * k) % sizes.size()]});
+        push_picture_frame(k, 1, 32, 62 + i);
+      end
+      push_register(k, REG_FRAME_SEGMENTS, 32'd2);
+      push_picture_frame(k, 1, 32, 61);
+    end
     wait_settled();
   endtask
 
@@ -1298,8 +1344,10 @@ module fbc_tb;
     expect_true(sts_error === 1'b0, $sformatf("sts_error set after %s", traffic));
   endtask
 
-  // broken rotation: dropped, repeated and reversed components, and a long run of one component, each alone
+  // broken rotation: dropped, repeated and reversed components, and a long run of one component, each alone, then
+  // components in random order on every lane
   task automatic test_rotation();
+    int component;
     watchdog_cycles = 9000;
     start_block();
 
@@ -1331,6 +1379,17 @@ module fbc_tb;
       push(3, stimulus::picture_tile(i, 3, 2 - i % 3, 53), tile_tag(2 - i % 3, 1'b0, 1'b0));
     end
     expect_error_phase("reversed components on q3");
+
+    // components in random order on every lane, so tiles of each component often follow within six cycles
+    for (int k = 0; k < 4; k++) begin
+      push_frame_setup(k, 1, 32'h0000_1000, 0);
+      push_components(k, 0, 3, 1);
+      for (int i = 0; i < 90; i++) begin
+        component = $urandom_range(0, 2);
+        push(k, stimulus::picture_tile(i, k, component, 54), tile_tag(component, 1'b0, 1'b0));
+      end
+    end
+    expect_error_phase("components in random order on every lane");
   endtask
 
   // frame starts that cut open segments, each alone
@@ -1378,6 +1437,18 @@ module fbc_tb;
       push_picture_frame(k, 1, 16, 75 + k);
     end
     expect_error_phase("frame starts with writes pending on q2 and q3");
+
+    // one tile of component 0 left open on one lane at a time, beside frames of whole segments on the others
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        push_frame_setup(j, 2, 32'h0000_1000, 1);
+        push_picture_frame(j, 1, 16, 80 + j);
+      end
+      push_components(k, 0, 1);
+      push_frame_setup(k, 3, 32'h0000_1000, 1);
+      push_picture_frame(k, 1, 16, 84 + k);
+      expect_error_phase($sformatf("a frame start that drops one tile of component 0 on q%0d", k));
+    end
   endtask
 
   // write responses: each response code other than OKAY, and a response on an ID with nothing outstanding, each alone
