@@ -68,7 +68,7 @@ $(3)/3_place.odb: $(2)/place.key
 
 $(2)/checked.key: $(3)/3_place.odb FORCE
 	$$(call key,$$< flow/check_placed.tcl scripts/check_placed.py flow/floorplan.py constraints/$(1).func.sdc \
-	  constraints/$(1).shift.sdc)
+	  constraints/$(1).shift.sdc signoff/$(1).toml)
 
 # the placed design against its constraints in each mode, its floorplan and its supplies
 $(2)/checked: $(2)/checked.key
@@ -136,6 +136,12 @@ $(2)/routed.png: $(3)/6_final.odb flow/layout_image.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(2)/stages/6_final.def IMAGE_FILE=$$@ IMAGE_LEFS='$$(MACRO_LEFS_$(1))' \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(2)/routed_image.log 2>&1
 
+# the same, small enough for the documents
+$(2)/routed_small.png: $(3)/6_final.odb flow/layout_image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(2)/stages/6_final.def IMAGE_FILE=$$@ IMAGE_LEFS='$$(MACRO_LEFS_$(1))' \
+	  IMAGE_PIXELS=480 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl \
+	  > $(2)/routed_small_image.log 2>&1
+
 # hand-off views of the routed level: abstract, netlist, and timing model and parasitics at each
 # corner, one corner a session; the GDS with pins on the drawing layers, and the constraints
 $(2)/views.key: $(3)/6_final.odb $(2)/final/$(1).gds FORCE
@@ -175,7 +181,7 @@ lane-gds: $(LANE)/final/fbc_lane.gds
 lane-views: $(LANE)/views.done
 lane-equivalence: $(LANE)/equivalence.done
 lane-image: $(LANE)/image.png
-lane-routed-image: $(LANE)/routed.png
+lane-routed-image: $(LANE)/routed.png $(LANE)/routed_small.png
 
 $(LANE)/synth.key: FORCE
 	$(call key,$(RTL_FILES) tools/synth.tcl constraints/fbc_lane.func.sdc,$(DEFINES))
@@ -219,7 +225,7 @@ top-gds: $(TOP)/final/fbc_top.gds
 top-views: $(TOP)/views.done
 top-equivalence: $(TOP)/equivalence.done
 top-image: $(TOP)/image.png
-top-routed-image: $(TOP)/routed.png
+top-routed-image: $(TOP)/routed.png $(TOP)/routed_small.png
 
 $(TOP)/synth.key: $(LANE)/views.done FORCE
 	$(call key,$< $(RTL_FILES) tools/synth.tcl constraints/fbc_top.func.sdc,$(DEFINES))
@@ -248,7 +254,47 @@ $(TOP)/equivalence.done: $(TOP)/equivalence.key
 	  $(call equivalence,fbc_top,$(TOP)/equivalence,$(TOP)/placed/fbc_top.v) > $(TOP)/equivalence.log 2>&1
 	touch $@
 
+# hand-off views of each level in each revision, in a folder of their own with their sums
+HANDOFF := $(BUILD)/handoff
+handoff_files = $(1).gds $(1).lef $(1).v $(1).func.sdc $(1).shift.sdc \
+  $(foreach corner,slow typical fast,$(1)_$(corner).lib $(1)_$(corner).spef)
+
+.PHONY: handoff handoff-revision signoff
+
+handoff:
+	$(MAKE) --no-print-directory handoff-revision REVISION=base
+	$(MAKE) --no-print-directory handoff-revision REVISION=twolevel
+
+handoff-revision: $(LANE)/views.done $(TOP)/views.done
+	rm -rf $(HANDOFF)/fbc_lane-$(REVISION) $(HANDOFF)/fbc_top-$(REVISION)
+	mkdir -p $(HANDOFF)/fbc_lane-$(REVISION) $(HANDOFF)/fbc_top-$(REVISION)
+	cp $(addprefix $(LANE)/views/,$(call handoff_files,fbc_lane)) $(HANDOFF)/fbc_lane-$(REVISION)/
+	cp $(addprefix $(TOP)/views/,$(call handoff_files,fbc_top)) $(HANDOFF)/fbc_top-$(REVISION)/
+	cd $(HANDOFF)/fbc_lane-$(REVISION) && sha256sum $(call handoff_files,fbc_lane) > SHA256SUMS
+	cd $(HANDOFF)/fbc_top-$(REVISION) && sha256sum $(call handoff_files,fbc_top) > SHA256SUMS
+
+# every level of both revisions built to its views and signed off, one run at a time and each lane
+# before the top that reads its views, then the own checks of the revision; a failing step leaves
+# the others to run, and the target fails at the end; the configurations read build/ by name
+SIGNOFF_CONFIGURATIONS := fbc_lane-base fbc_top-base fbc_lane-twolevel fbc_top-twolevel
+OWN_CHECKS := scan-shift-lane scan-shift-top reset-check reset-check-lane flat-timing port-skew
+
+signoff:
+	status=0; \
+	for configuration in $(SIGNOFF_CONFIGURATIONS); do \
+	  level=$${configuration%-*}; revision=$${configuration#*-}; \
+	  $(MAKE) --no-print-directory $${level#fbc_}-views REVISION=$$revision || { status=1; continue; }; \
+	  signoff run signoff/$$level.toml -D revision=$$revision -j $(THREADS) \
+	    --out $(SIGNOFF_OUT)/$$configuration || status=1; \
+	  if [ $$level = fbc_top ]; then \
+	    $(MAKE) --no-print-directory $(OWN_CHECKS) REVISION=$$revision || status=1; \
+	  fi; \
+	done; \
+	$(MAKE) --no-print-directory pin-identity || status=1; \
+	exit $$status
+
 include tools/simulation.mk
+include flow/checks.mk
 
 # verification
 
@@ -288,7 +334,7 @@ pin-identity-cases:
 # sign-off: each run gets a folder of its own, since a run empties its folder
 SIGNOFF_OUT := $(BUILD)/signoff
 FUNCTION_CHECKS_fbc_lane := lock,design,bench
-FUNCTION_CHECKS_fbc_top := lock,design,bench,mutants
+FUNCTION_CHECKS_fbc_top := lock,design,bench,coverage,mutants
 level_of = $(firstword $(subst -, ,$(1)))
 revision_of = $(lastword $(subst -, ,$(1)))
 
@@ -311,7 +357,7 @@ early-top: $(TOP)/synth/fbc_top.v
 CI_STEPS := model-test unit-bench/base unit-bench/twolevel \
   function-fbc_lane-base function-fbc_lane-twolevel function-fbc_top-base function-fbc_top-twolevel \
   lane-place/base lane-equivalence/base early-lane/base lane-place/twolevel early-lane/twolevel early-top/base \
-  reset-check/base reset-check/twolevel simulation-cases pin-identity-cases lane-pin-identity
+  reset-check/base reset-check/twolevel simulation-cases pin-identity-cases placed-cases lane-pin-identity
 
 .PHONY: ci lane-pin-identity
 

@@ -18,6 +18,12 @@ add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
-# staging memories: their M4 supply bars join the M5 straps that cross them
+# staging memories: their M4 supply bars join M5 straps at a fifth of the lane's pitch, which
+# carry each memory's 1.5 mW to the M6 straps; at the lane's pitch only two pairs crossed a
+# memory, and its drop was 1.1% of the supply against the lane's 0.8%
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_64x64 -orient {MY}
+set memory_pitch [expr {$::floorplan_strap_pitch / 5}]
+add_pdn_stripe -grid memories -layer M5 -width $m5_width -spacing $m5_spacing -pitch $memory_pitch \
+  -offset [expr {fmod($m5_offset, $memory_pitch)}]
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

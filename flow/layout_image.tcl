@@ -7,7 +7,9 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# cells, macros and pins, with the supply rails and straps left out
+# cells, macros and pins, with the supply rails and straps left out, the longer side in the
+# number of pixels asked for
+set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 1600}]
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {max($height, [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]) / 1600.0}] \
+save_image -resolution [expr {max($height, [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]) / double($pixels)}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)

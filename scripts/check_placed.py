@@ -1,6 +1,7 @@
 import pathlib
 import re
 import sys
+import tomllib
 
 import odb
 from openroad import Design, Tech
@@ -130,6 +131,24 @@ def check_pins(level, block):
             fault(f"port {bterm.getName()} on {layer}")
 
 
+def check_bumps(block, geometry):
+    # the feed points that sign-off takes, which the floorplan's bumps must give
+    configuration = pathlib.Path(__file__).resolve().parent.parent / "signoff" / "fbc_top.toml"
+    sources = tomllib.loads(configuration.read_text())["power"]["sources"]
+    planned = floorplan.bump_sources(geometry)
+    scale = block.getDbUnitsPerMicron()
+    for net_name, points in sources.items():
+        if sorted(map(tuple, points)) != sorted(planned[net_name]):
+            fault(f"feed points of {net_name} in the sign-off configuration are not the floorplan's bumps")
+        boxes = [box for wire in block.findNet(net_name).getSWires() for box in wire.getWires()
+                 if not box.isVia() and box.getTechLayer().getName() == "M9"]
+        for layer, x, y in points:
+            if not any(box.xMin() <= x * scale <= box.xMax() and box.yMin() <= y * scale <= box.yMax()
+                       for box in boxes):
+                fault(f"no {layer} strap of {net_name} under the feed point {x} {y}")
+        print(f"{net_name}: {len(points)} feed points on M9 straps")
+
+
 def repeater(inst):
     """0 for a buffer, 1 for an inverter, None for any other cell."""
     name = inst.getMaster().getName()
@@ -238,6 +257,7 @@ def main():
     check_macros(block, geometry)
     if level == "fbc_top":
         check_channels(block)
+        check_bumps(block, geometry)
     check_pins(level, block)
     check_chains(level, block)
     check_settings(level)

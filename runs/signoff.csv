@@ -1,0 +1,65 @@
+name,figure,value
+fbc_lane-base,bench_cycles,4017
+fbc_lane-base,bench_lane_samples_per_cycle,4
+fbc_lane-base,bench_recon_latency_cycles,8
+fbc_lane-base,bench_stall_coding_cycles,908
+fbc_lane-base,cell_area_um2,1834.02
+fbc_lane-base,core_area_um2,4823.11
+fbc_lane-base,die_area_um2,6050
+fbc_lane-base,excepted_endpoints,0
+fbc_lane-base,exceptions,2
+fbc_lane-base,hold_slack_ns,0.010484
+fbc_lane-base,period_ns,1
+fbc_lane-base,power_mw,18.4894
+fbc_lane-base,setup_slack_ns,0.019118
+fbc_lane-base,synth_cells,11020
+fbc_lane-base,timed_endpoints,9000
+fbc_lane-base,wire_length_um,66760.1
+fbc_lane-twolevel,bench_cycles,4051
+fbc_lane-twolevel,bench_lane_samples_per_cycle,4
+fbc_lane-twolevel,bench_recon_latency_cycles,8
+fbc_lane-twolevel,bench_stall_coding_cycles,893
+fbc_lane-twolevel,cell_area_um2,2122.12
+fbc_lane-twolevel,core_area_um2,4823.11
+fbc_lane-twolevel,die_area_um2,6050
+fbc_lane-twolevel,excepted_endpoints,0
+fbc_lane-twolevel,exceptions,2
+fbc_lane-twolevel,hold_slack_ns,0.010931
+fbc_lane-twolevel,period_ns,1
+fbc_lane-twolevel,power_mw,19.177
+fbc_lane-twolevel,setup_slack_ns,0.018494
+fbc_lane-twolevel,synth_cells,13079
+fbc_lane-twolevel,timed_endpoints,9894
+fbc_lane-twolevel,wire_length_um,76883.3
+fbc_top-base,bench_cycles,4051
+fbc_top-base,bench_lane_samples_per_cycle,4
+fbc_top-base,bench_recon_latency_cycles,8
+fbc_top-base,bench_stall_coding_cycles,893
+fbc_top-base,cell_area_um2,4010.43
+fbc_top-base,core_area_um2,41319.4
+fbc_top-base,die_area_um2,41796
+fbc_top-base,excepted_endpoints,0
+fbc_top-base,exceptions,2
+fbc_top-base,hold_slack_ns,0.009469
+fbc_top-base,period_ns,1
+fbc_top-base,power_mw,92.3959
+fbc_top-base,setup_slack_ns,0.037138
+fbc_top-base,synth_cells,17053
+fbc_top-base,timed_endpoints,30252
+fbc_top-base,wire_length_um,212245
+fbc_top-twolevel,bench_cycles,4051
+fbc_top-twolevel,bench_lane_samples_per_cycle,4
+fbc_top-twolevel,bench_recon_latency_cycles,8
+fbc_top-twolevel,bench_stall_coding_cycles,893
+fbc_top-twolevel,cell_area_um2,4057.8
+fbc_top-twolevel,core_area_um2,41319.4
+fbc_top-twolevel,die_area_um2,41796
+fbc_top-twolevel,excepted_endpoints,0
+fbc_top-twolevel,exceptions,2
+fbc_top-twolevel,hold_slack_ns,0.007344
+fbc_top-twolevel,period_ns,1
+fbc_top-twolevel,power_mw,95.0266
+fbc_top-twolevel,setup_slack_ns,0.070885
+fbc_top-twolevel,synth_cells,17088
+fbc_top-twolevel,timed_endpoints,30252
+fbc_top-twolevel,wire_length_um,220677
