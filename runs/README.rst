@@ -4,6 +4,9 @@ Runs
 Each row is a run that decided something. Runs before commit 751b228 were
 made on the working tree while the RTL and the flow were being written, so
 their figures belong to the snapshot named and cannot be rebuilt exactly.
+Run 7 was built from the committed scripts and is rebuilt by ``make
+signoff``. RTL freeze is at commit 094b0c2: later RTL changes need a reason
+from a report, a review or a failing test.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 30 ps setup
 uncertainty and 5% derates, hold at the fast corner. Placed timing uses
 ideal clocks.
@@ -91,3 +94,43 @@ ideal clocks.
      - 0
      - 37,753 with lanes
      - `first route <06_first_route.rst>`_
+   * - 7
+     - lane base
+     - GDS, sign-off
+     - +19.1
+     - 0
+     - +10.5
+     - --
+     - 0
+     - 1,834
+     - `sign-off <07_signoff.rst>`_
+   * - 7
+     - lane twolevel
+     - GDS, sign-off
+     - +18.5
+     - 0
+     - +10.9
+     - --
+     - 0
+     - 2,122
+     - `sign-off <07_signoff.rst>`_
+   * - 7
+     - top base
+     - GDS, sign-off
+     - +37.1
+     - 0
+     - +9.5
+     - --
+     - 0
+     - 4,010 own
+     - `sign-off <07_signoff.rst>`_
+   * - 7
+     - top twolevel
+     - GDS, sign-off
+     - +70.9
+     - 0
+     - +7.3
+     - --
+     - 0
+     - 4,058 own
+     - `sign-off <07_signoff.rst>`_

@@ -13,40 +13,55 @@ graphics.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, described in
-[runs/](runs/README.rst). The RTL of both revisions is at full size and passes
-the bench; the layouts are not signed off.
+All four configurations give SIGNOFF PASS in the whole `signoff run`
+(run 7 in [runs/](runs/07_signoff.rst), built from the scripts of commit
+b61c5ee with the RTL frozen at commit 094b0c2). Report excerpts are in
+[runs/signoff/](runs/signoff/).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clock, both levels, SS 0.63 V 100 C | 1.0 GHz | lane +15 ps, top +96 ps setup slack | run 6, base |
-| hold at FF | no negative slack | lane +10 ps, top +10 ps | run 6, base |
-| lane throughput | 4.0 samples a cycle | 4.0 | bench `workload`, commit 7b1dcab |
-| reconstruction latency, idle lane | 10 cycles | 8 | bench `latency`, commit 7b1dcab |
-| 1,000-cycle AXI stall at full rate | no loss | no loss; coder held 893 cycles | bench `stall`, commit 7b1dcab |
-| SLVT share | 32% of cells | lane 17%, top 2% (placed) | trial placement, before commit 751b228 |
-| lane outline | 2:1, 48% with the final RTL | 124 x 62 um, 33.8%; not yet resized | run 6 |
-| channels between lanes | 12 um | 10 um | floorplan |
-| static IR drop | 3% in all | not run | |
-| layers | lane M1-M6, top M1-M7 | as set; checked on the placed design | CI |
+| target | limit | lane base | lane twolevel | top base | top twolevel |
+|---|---|---|---|---|---|
+| setup at SS 0.63 V 100 C, 1.0 GHz, OCV | 0 ps | +19.1 ps | +18.5 ps | +37.1 ps | +70.9 ps |
+| hold at SS and FF | 0 ps | +10.5 ps | +10.9 ps | +9.5 ps | +7.3 ps |
+| static IR drop | 0.8% lane, 2.2% top, 3% in all | 0.49% | 0.49% | 1.83% | 1.89% |
+| utilization, placed, before the tree | 48% twolevel, about 44% base | 41.7% | 47.2% | | |
+| outline | lane 2:1 east-west | 110 x 55 um | 110 x 55 um | 162 x 258 um | 162 x 258 um |
+| SLVT share | 32% of cells | 14.9% | 10.1% | 0.7% | 0.4% |
+| channels between lanes | 12 um | | | 10 um | 10 um |
+| lane throughput | 4.0 samples a cycle | 4.0 | 4.0 | | |
+| reconstruction latency, idle lane | 10 cycles | 8 | 8 | | |
+| scan chains | about 1,000 flops | 4 of 525 or 526 | 4 of 580 or 581 | 8 of 838 or 839 own | 8 of 838 or 839 own |
+| power on the workload, TT | | 18.5 mW | 19.2 mW | 92.4 mW | 95.0 mW |
+
+The project's own checks passed on the same builds: scan shift through every
+chain, the four-state reset simulation, flat timing across the levels, skew
+of the port registers, and identical pins in both revisions at both levels.
+Figures come from the runs named; the bench figures from its `workload` and
+`latency` runs.
 
 ## Status
 
 Closed:
-- specification, interface, integration notes and review table in [doc/](doc/);
+- specification with floorplan, power and clocking, interface, integration
+  notes and review table, in [doc/](doc/);
 - bit-exact reference model with its tests and vectors;
 - RTL of both levels and both revisions at full size, with `CANDIDATES` = 3
-  set from trial synthesis;
-- self-checking bench (ten runs, 37 s), coverage and mutants passing at the top;
-- constraints by mode, and a flow that takes both levels to GDS and hand-off views;
-- CI: lock, design, bench and mutants, the lane's flow through placement with
-  its equivalence check, early sign-off of both levels, and the own checks.
+  set from trial synthesis; RTL freeze at commit 094b0c2;
+- self-checking bench of twelve runs, 100% line and branch coverage, mutants
+  over the bars at three draws;
+- constraints by mode; floorplan, power grid, scan, clock trees, routing, GDS
+  and hand-off views of both levels (`make handoff`);
+- sign-off of all four configurations, and the own checks.
 
 Open:
-- full sign-off of the four configurations, the lane outline at 48% and RTL freeze;
-- one surviving control mutant (frame-done count, bit 16 of three times the
-  segment count), which needs a longer-frame test;
-- IR drop with the chip's bump positions, DRC and LVS, flat timing across the levels.
+- one surviving control mutant, bit 16 of the frame-done response count,
+  which only a frame of over 65,536 segment triples reaches (6.3 million
+  cycles); the bench's runs cannot reach it in their time budget;
+- the locked planned cell counts (40,000 a lane, 30,000 at the top) are twice
+  the specification's; listed in `signoff/pending`;
+- the lane synthesizes to 11,000 to 13,000 cells, well under the planned
+  20,000, at the largest candidate count the specification allows; no logic
+  was added to reach a size;
+- no ECO has been needed yet, so `eco/` does not exist.
 
 ## Building and testing
 
@@ -62,6 +77,8 @@ says which tool runs each step and holds their command lines.
 | `make lane-place`, `make top-place REVISION=twolevel` | a level through placement, with the floorplan and scan checks |
 | `make lane-gds`, `make top-gds`, `make lane-views` | routing, GDS and the lane's hand-off views |
 | `make model-test`, `make unit-bench` | the reference model's tests, the coder's unit bench |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and constraints of both levels and revisions |
+| `make signoff` | every level of both revisions built and signed off, then the own checks |
 | `signoff run signoff/fbc_top.toml -D revision=base` | the sign-off of one configuration |
 
 Results go to `build/`. Open items stand in `signoff/pending`.
