@@ -493,7 +493,13 @@ Floorplan
 The lane outline is a 2:1 east-west rectangle, sized at RTL freeze for 48%
 utilization of the ``twolevel`` lane. Utilization is the area of the
 standard cells (taps included, fill and decap excluded) and macros over the
-core area, read on the placed database before clock tree synthesis.
+whole core area, read on the placed database before clock tree synthesis.
+This reading binds. The sign-off command takes the core as the extent of the
+rows, which leaves out the west column under the lower register file while
+still counting its area, so it reads about 5 points higher on the same
+layout (52% placed and 54% final for the ``twolevel`` lane). The ``base``
+lane fills 41.7% of the same outline, since the two-level mode adds 13% of
+area rather than the 8% first estimated.
 
 ================================ ===================== =====================================================
 item                             figure                derivation
