@@ -24,20 +24,30 @@ the rounding, as stated below.
 Levels and sizes
 ----------------
 
-=============== ========== ==================== ====================================== ===============
-level           module     cells (estimate)     macros                                 signal layers
-=============== ========== ==================== ====================================== ===============
-lane partition  fbc_lane   20,000               2 x ``fakeregfile_64x64``              M1 to M6
-top             fbc_top    15,000 of its own    2 x ``fakeram_256x128``, 4 x fbc_lane  M1 to M7
-=============== ========== ==================== ====================================== ===============
+=============== ========== ================================== ====================================== ===============
+level           module     cells, planned                     macros                                 signal layers
+=============== ========== ================================== ====================================== ===============
+lane partition  fbc_lane   13,000 twolevel, 11,000 base       2 x ``fakeregfile_64x64``              M1 to M6
+top             fbc_top    15,000 of its own                  2 x ``fakeram_256x128``, 4 x fbc_lane  M1 to M7
+=============== ========== ================================== ====================================== ===============
+
+Cells are synthesized cells, as the sign-off command counts them
+(``synth_cells``). The lane was planned at 20,000 before trial synthesis; at
+the largest candidate count allowed (``CANDIDATES`` = 3) synthesis gives
+13,079 cells twolevel and 11,020 base, which are now the lane's planned
+size. The top's own logic was planned at 15,000 and measures 17,088 cells
+twolevel and 17,053 base, the lanes counted as blocks. All four figures are
+from run 7 (sign-off of the four configurations); the runs table names
+later runs that confirm them. The sign-off limits allow 26,000 cells a lane
+and 30,000 at the top, twice the plan, as a ceiling.
 
 The lane instances are ``u_lane0`` to ``u_lane3``, and lane k serves quadrant
 k. M8 and M9 carry power only.
 
 The number of candidate coders is the parameter ``CANDIDATES`` in the package
-``fbc_pkg`` (1 to 3). It is set once, from trial synthesis, so that the base
-lane's placed cells come nearest 20,000, and the lane is instantiated without
-a parameter override. Throughput does not depend on it.
+``fbc_pkg`` (1 to 3). It was set once, from trial synthesis, to the count
+whose base lane came nearest the first plan of 20,000 placed cells, and the
+lane is instantiated without a parameter override. Throughput does not depend on it.
 
 Tiles and beats
 ---------------

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 40000
+# planned size from the trial synthesis: 13,000 cells (twolevel, three candidates);
+# the size check allows 1.5 times this ceiling, set at twice the plan
+cells = 26000
 
 [limits]
 ir_drop_pct = 0.8
@@ -24,3 +26,19 @@ name = ["vclk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline frozen with the RTL: 110 x 55 um, 2:1 east-west, 48% placed utilization of the twolevel lane
+[[goal]]
+figure = "die_area_um2"
+min = 6049.5
+max = 6050.5
+
+# sustained workload: one tile every two cycles
+[[goal]]
+figure = "bench_lane_samples_per_cycle"
+min = 4.0
+
+# reconstructed tile from west port to east port with the lane idle
+[[goal]]
+figure = "bench_recon_latency_cycles"
+max = 10

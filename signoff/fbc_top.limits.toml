@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# planned size: 15,000 cells of its own; the size check allows 1.5 times this ceiling, set at twice the plan
 cells = 30000
 
 [limits]
@@ -87,3 +88,9 @@ min = 4.0
 [[goal]]
 figure = "bench_recon_latency_cycles"
 max = 10
+
+# outline frozen with the RTL: 162 x 258 um, four lanes in one column with 10 um channels
+[[goal]]
+figure = "die_area_um2"
+min = 41795.5
+max = 41796.5
