@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second reading of the plan added cases
-R1 to R5. Each row gives the failing case, its severity, the change made to
-the plan or the reason for none, and the test or run that covers it. Bench
-runs are named by their ``+test`` argument.
+R1 to R5, and the top's trial synthesis added R6. Each row gives the failing
+case, its severity, the change made to the plan or the reason for none, and
+the test or run that covers it. Bench runs are named by their ``+test``
+argument, the project's own checks by their make target, and sign-off checks
+by their name in the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +48,8 @@ runs are named by their ``+test`` argument.
      - medium
      - Per-component interlock of six cycles at S1 entry; the top checks the
        rotation and sets the sticky error.
-     - bench ``rotation``
+     - bench ``rotation`` (c0, c1, c0 on quadrant 0, and components in random
+       order on every lane)
    * - DR5
      - One-row frames under an AXI stall: the next frame's configuration
        arrives while the last frame's segments still wait in the buffer.
@@ -54,20 +57,21 @@ runs are named by their ``+test`` argument.
      - Configuration is staged and becomes active at the quadrant's start of
        frame, whose word waits in the top's intake until the lane's segments
        are written and answered.
-     - bench ``config``
+     - bench ``config`` (one-row frames queued behind an AXI stall)
    * - DR6
      - Reset in the middle of a burst leaves the NoC one beat off.
      - medium
      - ``rst_n`` is the reset of the AXI interface; the integration notes
        require the NoC port to be reset with the block.
-     - bench ``reset``
+     - bench ``reset`` (reset while a write burst is open)
    * - DR7
      - ``cw_tag`` had no width, so configuration words and frame starts could
        not both be marked.
      - medium
      - ``cw_tag[3:0]`` carries the input tag; lane pins are fixed for both
        revisions.
-     - bench ``config``; pin identity check between revisions
+     - bench ``config``; pin identity check between revisions (``make
+       pin-identity``)
    * - DR8
      - The write buffer's cover of a refresh stall was overstated.
      - low
@@ -79,18 +83,20 @@ runs are named by their ``+test`` argument.
      - medium
      - Utilization is cells with taps plus macros over the core, read on the
        placed database before clock tree synthesis.
-     - floorplan target check in CI
+     - floorplan check of the placed lane (``make lane-place``, in CI for
+       both revisions)
    * - DR10
      - A 2:1 core gives an outline of 1.94:1.
      - low
      - The ratio applies to the outline.
-     - floorplan target check in CI
+     - floorplan check of the placed lane (``make lane-place``, in CI for
+       both revisions)
    * - DR11
      - Quadrant inputs wired straight to the lane pins leave top ports with
        no cell.
      - low
      - One buffer for each port in a 4 um strip along the west edge.
-     - sign-off electrical check at the top
+     - top sign-off ``electrical`` check (port buffers)
    * - R1
      - Two configurations around one frame start: the second was held off
        until the first committed, but the frame start behind it never reached
@@ -115,7 +121,7 @@ runs are named by their ``+test`` argument.
      - At the top each hardened lane carries the power of its own sign-off
        run, SRAMs included, which is the sign-off command's default for a
        hardened block.
-     - top sign-off ``ir`` check (not run yet)
+     - top sign-off ``ir`` check (each lane at the power of its own run)
    * - R4
      - A shortened frame left open segments that the next frame completed,
        so every later frame was stored out of place.
@@ -137,4 +143,5 @@ runs are named by their ``+test`` argument.
        hold about 1,700 and shift time would grow by 70%.
      - low
      - The top has eight chains of its own, so 24 chain ports in all.
-     - scan shift simulation; placed-design check of chain lengths
+     - scan shift simulation of the top (``make scan-shift-top``); chain
+       lengths in the floorplan check of the placed top (``make top-place``)
