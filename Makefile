@@ -261,17 +261,35 @@ handoff_files = $(1).gds $(1).lef $(1).v $(1).func.sdc $(1).shift.sdc \
 
 .PHONY: handoff handoff-revision signoff
 
+# both revisions, then the pins of each level compared on the views in their folders
 handoff:
 	$(MAKE) --no-print-directory handoff-revision REVISION=base
 	$(MAKE) --no-print-directory handoff-revision REVISION=twolevel
+	status=0; \
+	for level in fbc_lane fbc_top; do \
+	  report=$(HANDOFF)/$$level-base/pin_identity.txt; \
+	  for view in def lef gds; do \
+	    $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	      $(HANDOFF)/$$level-base/$$level.$$view $(HANDOFF)/$$level-twolevel/$$level.$$view || status=1; \
+	  done > $$report; \
+	  cat $$report; \
+	  cp $$report $(HANDOFF)/$$level-twolevel/pin_identity.txt; \
+	  for revision in base twolevel; do \
+	    python3 scripts/manifest.py $(HANDOFF)/$$level-$$revision --level $$level --revision $$revision || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
+# the routed database and final DEF beside the views, and a manifest of the folder
 handoff-revision: $(LANE)/views.done $(TOP)/views.done
 	rm -rf $(HANDOFF)/fbc_lane-$(REVISION) $(HANDOFF)/fbc_top-$(REVISION)
 	mkdir -p $(HANDOFF)/fbc_lane-$(REVISION) $(HANDOFF)/fbc_top-$(REVISION)
-	cp $(addprefix $(LANE)/views/,$(call handoff_files,fbc_lane)) $(HANDOFF)/fbc_lane-$(REVISION)/
-	cp $(addprefix $(TOP)/views/,$(call handoff_files,fbc_top)) $(HANDOFF)/fbc_top-$(REVISION)/
-	cd $(HANDOFF)/fbc_lane-$(REVISION) && sha256sum $(call handoff_files,fbc_lane) > SHA256SUMS
-	cd $(HANDOFF)/fbc_top-$(REVISION) && sha256sum $(call handoff_files,fbc_top) > SHA256SUMS
+	cp $(addprefix $(LANE)/views/,$(call handoff_files,fbc_lane)) $(LANE)/final/fbc_lane.def $(HANDOFF)/fbc_lane-$(REVISION)/
+	cp $(LANE_RESULTS)/6_final.odb $(HANDOFF)/fbc_lane-$(REVISION)/fbc_lane.odb
+	cp $(addprefix $(TOP)/views/,$(call handoff_files,fbc_top)) $(TOP)/final/fbc_top.def $(HANDOFF)/fbc_top-$(REVISION)/
+	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/fbc_top-$(REVISION)/fbc_top.odb
+	python3 scripts/manifest.py $(HANDOFF)/fbc_lane-$(REVISION) --level fbc_lane --revision $(REVISION)
+	python3 scripts/manifest.py $(HANDOFF)/fbc_top-$(REVISION) --level fbc_top --revision $(REVISION)
 
 # every level of both revisions built to its views and signed off, one run at a time and each lane
 # before the top that reads its views, then the own checks of the revision; a failing step leaves
@@ -314,22 +332,45 @@ unit-bench:
 	$(UNIT_BENCH)/Vfbc_coder_tb > $(UNIT_BENCH).run.log 2>&1; grep -E 'passed|BENCH' $(UNIT_BENCH).run.log
 	grep -qx 'BENCH PASS' $(UNIT_BENCH).run.log && ! grep -q 'BENCH FAIL' $(UNIT_BENCH).run.log
 
-# pins of the two revisions of each level: the placed layouts, and the abstracts once written
+# pins of the two revisions of each level: the placed and final layouts, and the abstract and GDS
+# once written
 pin-identity:
 	status=0; \
 	for level in fbc_lane fbc_top; do \
-	  for view in placed/$$level.def views/$$level.lef; do \
+	  for view in placed/$$level.def final/$$level.def views/$$level.lef views/$$level.gds; do \
 	    if [ $$view = placed/$$level.def ] || [ -e $(BUILD)/$$level-base/$$view ] || [ -e $(BUILD)/$$level-twolevel/$$view ]; then \
-	      python3 scripts/pin_identity.py $(BUILD)/$$level-base/$$view $(BUILD)/$$level-twolevel/$$view || status=1; \
+	      $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	        $(BUILD)/$$level-base/$$view $(BUILD)/$$level-twolevel/$$view || status=1; \
 	    fi; \
 	  done; \
 	done; \
 	exit $$status
 
+# each pair of cases and what it must give: a pass, or a failure with the difference named
 pin-identity-cases:
-	python3 scripts/pin_identity.py tests/cases/checks/pins_base.def tests/cases/checks/pins_base.def
-	report=$$(python3 scripts/pin_identity.py tests/cases/checks/pins_base.def tests/cases/checks/pins_moved.def); \
-	  test $$? -eq 1 && echo "$$report" | grep '^difference: cw_ready'
+	@status=0; \
+	for case in \
+	  "pins_base.def pins_base.def PASS" \
+	  "pins_base.def pins_moved.def cw_ready:" \
+	  "pins_base.def pins_renamed.def cw_ready only in the first" \
+	  "pins_base.lef pins_rerouted.lef PASS" \
+	  "pins_base.lef pins_moved.lef cw_ready:" \
+	  "pins_base.lef pins_renamed.lef cw_ready only in the first" \
+	  "pins_base.gds pins_rerouted.gds PASS" \
+	  "pins_base.gds pins_label_moved.gds cw_ready:" \
+	  "pins_base.gds pins_shape_moved.gds cw_ready:" \
+	  "pins_base.gds pins_renamed.gds cw_ready only in the first"; do \
+	  set -- $$case; first=$$1; second=$$2; shift 2; expected="$$*"; \
+	  report=$$($${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    tests/cases/checks/$$first tests/cases/checks/$$second); result=$$?; \
+	  if [ "$$expected" = PASS ]; then \
+	    found=$$(echo "$$report" | grep -x 'pin identity PASS'); test $$result -eq 0; \
+	  else \
+	    found=$$(echo "$$report" | grep -F "difference: $$expected"); test $$result -eq 1; \
+	  fi && [ -n "$$found" ] && echo "$$first against $$second: $$found" || \
+	    { echo "$$first against $$second: expected $$expected"; echo "$$report"; status=1; }; \
+	done; \
+	exit $$status
 
 # sign-off: each run gets a folder of its own, since a run empties its folder
 SIGNOFF_OUT := $(BUILD)/signoff

@@ -1,10 +1,25 @@
 import argparse
 import re
 import sys
+import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
 NUMBER = r"(-?[\d.]+)"
 RECTANGLE = rf"\( {NUMBER} {NUMBER} \) \( {NUMBER} {NUMBER} \)"
+
+# GDS property that carries a pin shape's net name
+NET_PROPERTY = 1
+
+
+class Fault(Exception):
+    pass
+
+
+def search(pattern, text, what, flags=0):
+    found = re.search(pattern, text, flags)
+    if found is None:
+        raise Fault(f"no {what} found")
+    return found
 
 
 def orient(x, y, orientation):
@@ -16,12 +31,15 @@ def orient(x, y, orientation):
 
 # pins of a DEF, each a set of (layer, rectangle) in database units on the die, with the outline
 def read_def(text):
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    outline = tuple(int(value) for value in re.search(rf"DIEAREA {RECTANGLE}", text).groups())
-    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, flags=re.S | re.M).group(1)
+    units = int(search(r"UNITS DISTANCE MICRONS (\d+)", text, "DEF units").group(1))
+    outline = tuple(int(value) for value in search(rf"DIEAREA {RECTANGLE}", text, "die area").groups())
+    declared = search(r"^PINS (\d+) ;(.*?)^END PINS", text, "PINS section", re.S | re.M)
     pins = {}
-    for entry in re.split(r"^\s*- ", section, flags=re.M)[1:]:
+    for entry in re.split(r"^\s*- ", declared.group(2), flags=re.M)[1:]:
         name = entry.split()[0]
+        unread = re.search(r"\+ (POLYGON|VIA)\b", entry)
+        if unread:
+            raise Fault(f"pin {name} has a {unread.group(1)} shape, which this check does not read")
         kind = " ".join(re.findall(r"\+ (?:DIRECTION|USE) (\S+)", entry))
         shapes = set()
         for port in re.split(r"\+ PORT", entry):
@@ -34,13 +52,17 @@ def read_def(text):
                     x0, x1, y0, y1 = x0 + px, x1 + px, y0 + py, y1 + py
                 shapes.add((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
         pins[name] = (kind, frozenset(shapes))
+    if len(pins) != int(declared.group(1)):
+        raise Fault(f"the PINS section declares {declared.group(1)} pins, {len(pins)} were read")
     return units, outline, pins
 
 
 def read_lef(text):
     units = 1000
+    if "MACRO" not in text:
+        raise Fault("no MACRO found")
     text = text[text.index("MACRO"):]
-    size = re.search(rf"SIZE {NUMBER} BY {NUMBER}", text)
+    size = search(rf"SIZE {NUMBER} BY {NUMBER}", text, "macro size")
     outline = (0, 0) + tuple(round(float(value) * units) for value in size.groups())
     pins = {}
     for name, body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", text, flags=re.S | re.M):
@@ -49,37 +71,137 @@ def read_lef(text):
         layer = None
         for statement in body.split(";"):
             words = statement.split()
+            while words[:1] in (["PORT"], ["END"]):
+                words = words[1:]
             if words[:1] == ["LAYER"]:
                 layer = words[1]
             elif words[:1] == ["RECT"]:
                 x0, y0, x1, y1 = (round(float(value) * units) for value in words[-4:])
                 shapes.add((layer, x0, y0, x1, y1))
+            elif words[:1] in (["POLYGON"], ["VIA"], ["PATH"]):
+                raise Fault(f"pin {name} has a {words[0]} shape, which this check does not read")
         pins[name] = (kind, frozenset(shapes))
+    declared = len(re.findall(r"^\s*PIN \S+\s*$", text, flags=re.M))
+    if len(pins) != declared:
+        raise Fault(f"the macro has {declared} PIN statements, {len(pins)} pins were read")
     return units, outline, pins
 
 
-def read(path):
+# GDS layers of the pin shapes, the labels and the die area, as the flow's LEF/DEF layer map names them
+def read_layer_map(path):
+    if path is None:
+        raise Fault("a GDS needs the flow's layer map (--layers)")
+    if not Path(path).is_file():
+        raise Fault(f"layer map {path} does not exist")
+    entry = ElementTree.parse(path).getroot().find("reader-options/lefdef/layer-map")
+    if entry is None or not entry.text:
+        raise Fault(f"{path} has no LEF/DEF layer map")
+    layers = {}
+    for name, role, layer, datatype in re.findall(r"'(\w+)\.(PIN|LABEL) : (\d+)/(\d+)'", entry.text):
+        layers[(int(layer), int(datatype))] = (name, role.lower())
+    outline = re.search(r"'DIEAREA : (\d+)/(\d+)'", entry.text)
+    if not layers or outline is None:
+        raise Fault(f"{path} names no pin, label or die area layers")
+    return layers, (int(outline.group(1)), int(outline.group(2)))
+
+
+# pin shapes and labels of the GDS top cell; a label counts as a shape of no size at its origin
+def read_gds(path, layer_map):
+    try:
+        import klayout.db as database
+    except ImportError as error:
+        raise Fault(f"the klayout module can't be imported by {sys.executable} ({error}); run the check with "
+                    "the Python that has it (PYTHON_EXE)")
+    layers, outline_layer = read_layer_map(layer_map)
+    layout = database.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise Fault(f"can't be read as a GDS ({error})")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise Fault(f"{len(tops)} top cells")
+    top = tops[0]
+    units = round(1 / layout.dbu)
+
+    die = layout.find_layer(*outline_layer)
+    if die is None or top.shapes(die).is_empty():
+        raise Fault(f"no die area on {outline_layer[0]}/{outline_layer[1]}")
+    box = database.Region(top.shapes(die)).bbox()
+    outline = (box.left, box.bottom, box.right, box.top)
+
+    labels = {}
+    shapes = []
+    for (layer, datatype), (metal, role) in sorted(layers.items()):
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        for shape in top.shapes(index).each():
+            if role == "label":
+                if not shape.is_text():
+                    raise Fault(f"a shape that is not a text on the label layer {layer}/{datatype}")
+                labels.setdefault(metal, []).append((shape.text_string, shape.text_pos.x, shape.text_pos.y))
+            elif shape.is_box():
+                shapes.append((metal, shape.box, shape.property(NET_PROPERTY)))
+            elif shape.is_polygon() and shape.polygon.is_box():
+                shapes.append((metal, shape.polygon.bbox(), shape.property(NET_PROPERTY)))
+            else:
+                raise Fault(f"a pin shape that is not a rectangle on {layer}/{datatype}: {shape}")
+
+    # a pin shape takes the name of the label on it, since its net name can differ from the pin's;
+    # only shapes without a label (the other stripes of a supply pin) fall back to the net name
+    pins = {}
+    for metal, metal_labels in labels.items():
+        for name, x, y in metal_labels:
+            pins.setdefault(name, set()).add((f"{metal} label", x, y, x, y))
+    for metal, box, net in shapes:
+        names = {name for name, x, y in labels.get(metal, [])
+                 if box.left <= x <= box.right and box.bottom <= y <= box.top}
+        if len(names) > 1:
+            raise Fault(f"the pin shape {metal} {box} carries the labels {', '.join(sorted(names))}")
+        name = names.pop() if names else str(net or "(no name)")
+        pins.setdefault(name, set()).add((metal, box.left, box.bottom, box.right, box.top))
+    return units, outline, {name: ("", frozenset(pin_shapes)) for name, pin_shapes in pins.items()}
+
+
+def read(path, layer_map):
+    if path.endswith(".gds"):
+        return read_gds(path, layer_map)
     text = Path(path).read_text()
-    return read_lef(text) if path.endswith(".lef") else read_def(text)
+    if path.endswith(".lef"):
+        return read_lef(text)
+    if path.endswith(".def"):
+        return read_def(text)
+    raise Fault("not a DEF, LEF or GDS")
 
 
 def describe(pin, units):
     kind, shapes = pin
-    return f"{kind}: " + ", ".join(f"{layer} ({x0 / units:g} {y0 / units:g}) ({x1 / units:g} {y1 / units:g})"
-                                   for layer, x0, y0, x1, y1 in sorted(shapes))
+    places = []
+    for layer, x0, y0, x1, y1 in sorted(shapes):
+        if (x0, y0) == (x1, y1):
+            places.append(f"{layer} ({x0 / units:g} {y0 / units:g})")
+        else:
+            places.append(f"{layer} ({x0 / units:g} {y0 / units:g}) ({x1 / units:g} {y1 / units:g})")
+    return (f"{kind}: " if kind else "") + ", ".join(places)
 
 
 def main():
     parser = argparse.ArgumentParser(description="pins of two layouts of one level must be identical")
+    parser.add_argument("--layers", help="the flow's KLayout technology file, for the GDS layer map")
     parser.add_argument("first")
     parser.add_argument("second")
     arguments = parser.parse_args()
+    views = []
     for path in (arguments.first, arguments.second):
-        if not Path(path).is_file():
-            print(f"fault: {path} does not exist\npin identity FAIL")
+        try:
+            if not Path(path).is_file():
+                raise Fault("does not exist")
+            views.append(read(path, arguments.layers))
+        except Fault as fault:
+            print(f"fault: {path}: {fault}\npin identity FAIL")
             return 1
-    units, outline, pins = read(arguments.first)
-    other_units, other_outline, other_pins = read(arguments.second)
+    (units, outline, pins), (other_units, other_outline, other_pins) = views
 
     differences = []
     if units != other_units:
