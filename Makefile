@@ -126,7 +126,10 @@ $(3)/6_final.odb: $(2)/final.key
 
 # the flow writes pins on the pin datatype only: the drawing layer gets a copy, so that wires
 # of the level above meet metal at the pins
-$(2)/final/$(1).gds: $(3)/6_final.odb flow/gds_pins.py
+$(2)/gds.key: $(3)/6_final.odb FORCE
+	$$(call key,$$< flow/gds_pins.py tools/tools.mk flow/common.mk flow/$(1).mk)
+
+$(2)/final/$(1).gds: $(2)/gds.key
 	rm -f $(3)/6_1_merged.gds $(3)/6_final.gds
 	$$(call orfs,$(1),$(2)) do-gds > $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
 	mkdir -p $(2)/final

@@ -17,5 +17,8 @@ for layer in METALS:
     for shape in top.shapes(pins).each():
         top.shapes(drawing).insert(shape)
         copied += 1
-layout.write(gds_out)
+# no time stamps, so that an unchanged layout streams to the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_out, options)
 print(f"{copied} pin shapes of {top.name} copied to the drawing layers")
