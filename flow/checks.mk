@@ -117,3 +117,57 @@ placed-cases:
 	  test "$$(grep '^fault: ' $$log)" = "fault: $${fault#*:}" || { cat $$log; exit 1; }; \
 	  echo "placed_$$name: failed for its fault"; \
 	done
+
+# the five worst paths of each view by register group, and the top timed with the lane's model
+# against the flat timing; the views are read as they stand, so their sums must match the flow's
+# record, and no stage of the flow runs
+WORST_SESSIONS := lane-slow lane-fast model-slow model-fast flat-slow flat-fast
+WORST_PATHS = $(TIMING_CHECKS)/worst-paths.txt
+worst_log = $(TIMING_CHECKS)/worst-$(1).log
+session_failed = { tail -3 $(1); exit 1; }
+
+.PHONY: worst-paths worst-paths-views worst-paths-cases
+
+worst-paths: worst-paths-views $(addprefix worst-paths-,$(WORST_SESSIONS))
+	rm -f $(WORST_PATHS)
+	python3 scripts/worst_paths.py $(REVISION) $(WORST_PATHS) $(foreach session,$(WORST_SESSIONS),$(call worst_log,$(session)))
+
+worst-paths-views:
+	cd $(LANE)/views && sha256sum --quiet --check ../views.done
+	cd $(TOP)/views && sha256sum --quiet --check ../views.done
+
+worst-paths-lane-%: $(LANE_NETLISTS) $(LANE)/views/fbc_lane_%.spef $(MENDED_SEQUENTIAL)
+	mkdir -p $(TIMING_CHECKS)
+	$(call lane_session,worst_paths.tcl,func-$*,,$(call worst_log,lane-$*)) || $(call session_failed,$(call worst_log,lane-$*))
+
+# the top as the sign-off command times it, with each lane a cell of the lane's Liberty model
+worst-paths-model-%: TIMING_LIBRARIES_slow += $(LANE)/views/fbc_lane_slow.lib
+worst-paths-model-%: TIMING_LIBRARIES_fast += $(LANE)/views/fbc_lane_fast.lib
+
+worst-paths-model-%: $(TOP)/views/fbc_top.v $(TOP)/views/fbc_top_%.spef $(LANE)/views/fbc_lane_%.lib $(MENDED_SEQUENTIAL)
+	mkdir -p $(TIMING_CHECKS)
+	$(call timing_session,worst_paths.tcl,fbc_top,func-$*,$(TOP)/views/fbc_top.v,fbc_top $(TOP)/views/fbc_top_$*.spef,,$(call \
+	  worst_log,model-$*)) || $(call session_failed,$(call worst_log,model-$*))
+
+worst-paths-flat-%: $(FLAT_NETLISTS) $(TOP)/views/fbc_top_%.spef $(LANE)/views/fbc_lane_%.spef $(MENDED_SEQUENTIAL)
+	mkdir -p $(TIMING_CHECKS)
+	$(call flat_session,worst_paths.tcl,func-$*,,$(call worst_log,flat-$*)) || $(call session_failed,$(call worst_log,flat-$*))
+
+# each bad input must stop the worst paths for its own fault: a lane SPEF that is not there, and a
+# session log whose first path record has lost its last field
+WORST_CASES = $(TIMING_CHECKS)/cases/worst-paths
+
+worst-paths-cases: $(LANE_NETLISTS) $(LANE)/views/fbc_lane_slow.spef $(MENDED_SEQUENTIAL)
+	rm -rf $(WORST_CASES)
+	mkdir -p $(WORST_CASES)
+	if $(call timing_session,worst_paths.tcl,fbc_lane,func-slow,$(LANE_NETLISTS),fbc_lane $(WORST_CASES)/missing.spef,, \
+	  $(WORST_CASES)/missing_spef.log); then echo "missing_spef: the session passed"; exit 1; fi
+	if python3 scripts/worst_paths.py $(REVISION) $(WORST_CASES)/missing_spef.txt $(WORST_CASES)/missing_spef.log \
+	  2> $(WORST_CASES)/missing_spef.error; then echo "missing_spef: the summary passed"; exit 1; fi
+	grep 'Error: cannot read file .*/missing.spef' $(WORST_CASES)/missing_spef.error
+	$(call lane_session,worst_paths.tcl,func-slow,,$(WORST_CASES)/good.log) || $(call session_failed,$(WORST_CASES)/good.log)
+	sed '0,/^path\t/{/^path\t/s/\t[^\t]*$$//}' $(WORST_CASES)/good.log > $(WORST_CASES)/cut_record.log
+	if python3 scripts/worst_paths.py $(REVISION) $(WORST_CASES)/cut_record.txt $(WORST_CASES)/cut_record.log \
+	  2> $(WORST_CASES)/cut_record.error; then echo "cut_record: the summary passed"; exit 1; fi
+	grep -F "unparsed line: 'path\\t1\\t" $(WORST_CASES)/cut_record.error
+	@echo "worst-paths-cases: each bad input stopped the worst paths"
