@@ -3,10 +3,9 @@ Suwon-FBC integration notes
 
 One ``fbc_top`` is placed per chip. It sits between the picture-quality
 engine, which abuts its west edge, and the motion engine and the memory NoC,
-which lie across a channel to the east. The hand-off for each revision holds
-the routed database, GDS, LEF, Liberty for each corner, the netlist, SPEF and
-SDC of both levels. Pin positions are the same in both revisions, at both
-levels.
+which lie across a channel to the east. Each revision is handed off as the
+views of both levels, listed under Hand-off. Pin positions are the same in
+both revisions, at both levels.
 
 Clock and reset
 ---------------
@@ -14,11 +13,13 @@ Clock and reset
 ``vclk`` runs at 1.0 GHz in function and at 100 MHz during scan shift. The
 block has no other clock and no asynchronous crossing.
 
-``rst_n`` is synchronous and active low, and must meet a 500 ps input budget
-against ``vclk``. The block registers it once at each level, so it enters
-reset one cycle after ``rst_n`` is sampled low and every port can take a
-transfer from the second edge after ``rst_n`` is sampled high (see the
-interface description, Reset).
+``rst_n`` is synchronous and active low. The port drives the top's own reset
+registers and the ``rst_n`` pin of every lane, and each level registers it
+once, so every unit enters and leaves reset at the same edges. Let A be the
+first edge at which ``rst_n`` is sampled low and R the first at which it is
+sampled high again. Registers are reset at edges A + 1 to R, the ready
+outputs are low from just after A until just after R, and every port can
+take a transfer from edge R + 1 (see the interface description, Reset).
 
 ``rst_n`` is also the reset of the AXI4 write port. A reset can cut a burst
 after its address and part of its data have been sent, so the NoC's port
@@ -47,9 +48,13 @@ of quadrant k's frame has been answered and falls at its next start of frame.
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the block's registers. Inputs
+Budgets count from the mean clock arrival at the top's own registers. Inputs
 are driven by a ``BUFx4_ASAP7_75t_L`` and outputs carry 5 fF, or 10 fF on the
-reconstructed tiles, status and AXI ports.
+reconstructed tiles, status and AXI ports. The table gives the latest input
+arrival and the output delay in function mode. Every budget has a minimum of
+0 ps, so an input may change from the mean clock arrival on, and an output
+does not change before it. In scan shift every port has 4,000 ps (40% of the
+10 ns period) in both directions.
 
 ====================================== ============= ==============
 ports                                  input delay   output delay
@@ -62,21 +67,347 @@ ports                                  input delay   output delay
 ``scan_*``                             40% of period  40% of period
 ====================================== ============= ==============
 
+Clock at the ports
+~~~~~~~~~~~~~~~~~~
+
+The budgets hold only if the chip clocks the registers on the other side of
+each port at the mean arrival of ``vclk`` at the top's own registers. The
+chip's clock tree must therefore reach the ``vclk`` pin earlier than those
+registers by the insertion delay below. Any difference, at any corner, comes
+out of the port budgets. The project's port register check holds the
+registers on port paths, the lanes' ones included, within 50 ps (5% of the
+period) of that mean.
+
+============================================== ========== ==========
+figure                                         base       twolevel
+============================================== ========== ==========
+insertion delay at SS, mean over registers     380 ps     395 ps
+insertion delay at TT                          272 ps     280 ps
+insertion delay at FF                          211 ps     216 ps
+skew of the top's own registers at SS          30.5 ps    30.8 ps
+port registers from the mean at SS, flat       38.7 ps    29.2 ps
+port registers from the mean at FF, flat       18.5 ps    13.2 ps
+============================================== ========== ==========
+
+The delays and the skew are from the sign-off of run 7 (run record
+Sign-off of the four configurations), and the last two rows from the port
+register check of the same builds.
+
 Power
 -----
 
-The block has one supply, VDD, and its ground, VSS. The top's M8 and M9 mesh
-is fed at the chip's bumps, which are assumed to alternate VDD and VSS on a
-40 um grid, each a 16 um pad over a pair of M9 straps. The sign-off analysis
-of static drop uses these points as its sources. The drop within the block
-is held to 2.2% of the supply at the top and 0.8% in each lane, so that the
-chip's own share of the 3% budget is not used.
+The block has one supply, VDD, and its ground, VSS. Its supply pins are the
+top's M9 straps, 1.8 um wide, which run from south to north over the whole
+die with one VDD and one VSS strap every 10 um. The analysis assumes that
+the chip's bumps over the top alternate VDD and VSS on a 40 um grid, each a
+16 um pad over a pair of straps that meets its own net's strap along its
+width. The grid has four columns at x = 21, 61, 101 and 141 um and six rows
+from y = 29 um to y = 229 um, counted from the top's lower left corner, and
+the bump at (21, 29) is VDD. Each bump feeds the analysis at three points
+6 um apart along its strap. Bumps placed otherwise need a new analysis of
+the drop.
+
+Static drop is analysed at the typical corner (0.70 V), with the power of
+the sustained workload, 1.5 mW for each ``fakeregfile_64x64`` and 4 mW for
+each ``fakeram_256x128``. At the top each lane draws the power of its own
+run on its M6 supply pins. The 3% allowed on each rail is shared out as
+0.8% in the lane and 2.2% at the top, since the two drops add. The bumps are
+ideal sources in the analysis, so drop in the bumps and the package is not
+part of these figures.
+
+=================================== ======= ========== ===========
+figure                              limit   base       twolevel
+=================================== ======= ========== ===========
+static drop in a lane               0.8%    0.49%      0.49%
+static drop at the top              2.2%    1.83%      1.89%
+lane and top together               3%      2.32%      2.38%
+power of one lane, TT workload      --      18.5 mW    19.2 mW
+power of the top with its lanes     --      92.4 mW    95.0 mW
+=================================== ======= ========== ===========
+
+The figures are from run 7.
 
 Test
 ----
 
 All flip-flops are on 24 scan chains, four in each lane and eight of the
 top's own. ``scan_en`` also enables every clock gate, so the clock reaches all
-flops during shift. ``scan_en`` is timed as a static signal, so it must be stable
-for one shift period (10 ns) before the first capture or shift edge that
-follows a change.
+flops during shift. ``scan_en`` is timed as a static signal, so it must be
+stable for one shift period (10 ns) before the first capture or shift edge
+that follows a change.
+
+The chains were stitched by location after placement. The kit's scan
+flip-flop has only an inverted output, so a chain of odd length delivers its
+data inverted. The longest chain takes 839 shift cycles (8.39 us at
+100 MHz). ``scan_out`` is numbered as ``scan_in``.
+
+====================== ======================= ============================ ============================
+ports                  chains                  flip-flops, base             flip-flops, twolevel
+====================== ======================= ============================ ============================
+``scan_in[4k+3:4k]``   lane k, chains 0 to 3   525, 526, 525, 525           581, 580, 581, 580
+``scan_in[23:16]``     the top's own           839, and 838 on bit 20       839, and 838 on bit 20
+====================== ======================= ============================ ============================
+
+The lengths are those of the stitch in the layout flow. The scan shift
+simulation of the top shifted data through all 24 chains in both revisions.
+
+Hand-off
+--------
+
+``make handoff`` writes one folder for each level and revision, named
+``build/handoff/LEVEL-REVISION`` (for example ``build/handoff/fbc_top-base``).
+The chip needs the top's folder of the chosen revision. The lane's folder
+serves to time or check the top flat and holds the same files under the name
+``fbc_lane``.
+
+========================== ============================================================================
+file                       content
+========================== ============================================================================
+``fbc_top.odb``            routed database
+``fbc_top.def``            final routed layout
+``fbc_top.gds``            layout, with the lanes' layout merged in
+``fbc_top.lef``            abstract with the outline, the pins and the obstructions
+``fbc_top.v``              final netlist, without fill and tap cells
+``fbc_top.func.sdc``       constraints of function mode
+``fbc_top.shift.sdc``      constraints of scan shift
+``fbc_top_slow.lib``       timing model at the slow corner, and likewise ``_typical`` and ``_fast``
+``fbc_top_slow.spef``      parasitics of the slow corner's session, and likewise ``_typical`` and ``_fast``
+``manifest.csv``           each file's kind, corner or mode and SHA-256 sum, with the commit that wrote
+                           the folder and whether the work tree was clean
+``SHA256SUMS``             the same sums, for ``sha256sum -c``
+``pin_identity.txt``       pins of the DEF, LEF and GDS compared with the other revision's, the same
+                           report in both revisions' folders
+========================== ============================================================================
+
+======== =========== ===============
+view     kit corner  conditions
+======== =========== ===============
+slow     SS          0.63 V, 100 C
+typical  TT          0.70 V, 25 C
+fast     FF          0.77 V, 0 C
+======== =========== ===============
+
+Reading the views
+~~~~~~~~~~~~~~~~~
+
+The database opens only in the layout tool that wrote it (see Tools).
+OpenROAD 26Q2 refuses its newer schema, so OpenROAD reads the layout from
+the LEF and DEF::
+
+  read_lef asap7_tech_1x_201209.lef
+  read_lef asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef asap7sc7p5t_28_R_1x_220121a.lef
+  read_lef asap7sc7p5t_28_SL_1x_220121a.lef
+  read_lef fakeram_256x128.lef
+  read_lef fbc_lane.lef
+  read_def fbc_top.def
+
+In the chip's timing, ``fbc_top`` is a cell of ``fbc_top_slow.lib`` (or the
+typical or fast model), read with ``read_liberty`` beside the chip's own
+libraries. OpenSTA times the top by itself at one corner after the kit's
+Liberty of that corner::
+
+  read_liberty fakeram_256x128.lib
+  read_liberty fbc_lane_slow.lib
+  read_verilog fbc_top.v
+  link_design fbc_top
+  read_spef fbc_top_slow.spef
+  set ::clock_tree_built 1
+  read_sdc fbc_top.func.sdc
+  set_propagated_clock [all_clocks]
+
+For flat timing, ``fbc_lane.v`` and ``fakeregfile_64x64.lib`` are read in
+place of the lane's model, and each lane's parasitics are added with
+``read_spef -path u_laneK fbc_lane_slow.spef``. The SDC files source the
+sign-off command's helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
+which refers each budget to the register nearest the mean clock arrival once
+``::clock_tree_built`` is set, so they read only where that command is
+installed. In scan shift OpenSTA leaves the registers behind the kit's clock
+gates untimed, because the gate's Liberty passes no edge while its test
+enable is high. The project's own checks therefore read copies of the kit's
+sequential Liberty without that condition.
+
+KLayout reads the GDS with the kit's layer properties
+(``klayout -l asap7.lyp fbc_top.gds``). The database unit is 0.25 nm. Pin
+shapes stand on the drawing layer as well as on the pin datatype. The cells
+``fakeram_256x128`` and ``fakeregfile_64x64`` are empty, since the kit's
+memories have no layout, and the chip must merge the layout of its real
+memories in their place.
+
+Placement and outlines
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outlines were frozen with the RTL. The lane is 110 x 55 um and the top
+162 x 258 um, and sign-off holds both die areas. The top's pins assume that
+it is placed unrotated, with the picture-quality engine along its west edge.
+
+The lanes stand in one column behind the 4 um buffer strip along the west
+edge, lane 0 at the north. Their origins lie on the 0.192 um grid that both
+pin layers share, so the channels between them measure 9.896 um, 10.088 um
+and 9.896 um from the north, and the column keeps 4.088 um to the north edge
+and 4.032 um to the south edge. The top's own logic fills the column from
+x = 114 um to 160 um. Origins are the lower left corners of the placed
+outlines.
+
+=================================== =================== ======================= ============
+instance                            master              origin (um)             orientation
+=================================== =================== ======================= ============
+``u_lane0``                         fbc_lane            (4.000, 198.912)        R0
+``u_lane1``                         fbc_lane            (4.000, 134.016)        R0
+``u_lane2``                         fbc_lane            (4.000, 68.928)         R0
+``u_lane3``                         fbc_lane            (4.000, 4.032)          R0
+``u_write_buffer.u_ram0.u_ram``     fakeram_256x128     (130.000, 39.984)       R0
+``u_write_buffer.u_ram1.u_ram``     fakeram_256x128     (130.000, 134.016)      R0
+=================================== =================== ======================= ============
+
+Inside each lane the register files ``u_staging.u_fifo.u_high_ram.u_ram``
+at (2.052, 2.160) and ``u_staging.u_fifo.u_low_ram.u_ram`` at
+(12.420, 24.624) are mirrored (MY), so that their pins face east.
+
+The quadrant ports stand on M6 on the west edge, each straight across from
+its lane's pin. The reconstructed tiles leave on the east edge across from
+their lane, and status and AXI in the spans between, alternating between M4
+and M6. Clock, reset and scan stand on the south edge between x = 114 um and
+160 um, alternating between M5 and M7.
+
+Layers and keep-outs
+~~~~~~~~~~~~~~~~~~~~
+
+=========== ================ ============================================ ==============================
+level       signal wires     supply                                       obstruction in the LEF
+=========== ================ ============================================ ==============================
+lane        M2 to M6         M1 and M2 rails, M5 and M6 straps,           M1 to M6 over the outline
+                             pins on M6
+top         M2 to M7         the lane's layers, M7 straps, M8 and M9      M1 to M9 over the die
+                             mesh, pins on M9
+=========== ================ ============================================ ==============================
+
+M1 carries no signal wire outside the cells. The chip routes nothing over
+the top and meets it only at its pins and its M9 supply straps.
+
+The lane's abstract blocks M1 to M6, so the top routes over a lane on M7
+only. M7 straps at 5.4 um over each lane join its M6 supply pins to the
+mesh, and the top's rows stop 0.5 um short of a lane's edge. Placement
+blockages keep a 2 um channel free along the west, north and south sides of
+each write-buffer memory. Inside the lane, the column west of the upper
+register file and a 2 um channel along its south and east sides are kept
+free of cells.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model describes the level as one cell, timed from its ``vclk`` pin.
+
+- ``vclk`` carries the minimum and maximum clock tree path, which is the
+  clock insertion delay, a minimum period and a minimum pulse width.
+- Each input has a setup and a hold check against the rising edge of
+  ``vclk``, over clock and data transition. The insertion delay is folded
+  in, so at SS a quadrant data input of the top needs about -0.12 ns of
+  setup and 0.21 ns of hold at the ``vclk`` pin.
+- Each output has a clock-to-output arc from the rising edge of ``vclk``,
+  over clock transition and load, early and late. The early times stand in
+  the groups with an ``sdf_cond``.
+- Every pin has its capacitance, with a range for rise and fall. Inputs
+  carry a maximum transition and outputs a maximum capacitance.
+- There is no arc from an input to an output, because every port path
+  starts or ends at a register. The 58 constant outputs of the top (the
+  fixed AXI fields and the six low address bits) have no arc at all.
+- There is no leakage or internal power. The power figures of the block are
+  those under Power.
+- The ``area`` attribute is the area of the instances (15,933 um2 in the
+  top's base model), not of the outline, which the LEF gives.
+
+Each corner's model and SPEF are written in a session of their own, with
+only that corner's Liberty loaded, because with several corners loaded every
+model took the slow clock-to-output. The session extracts the parasitics of
+the routed layout and writes them as the SPEF. ASAP7 has one set of
+extraction rules, so the three SPEF files hold the same values. The clock is
+propagated, and the constraints are those of the flow, which are function
+mode with ``scan_en`` left free, less ``set_driving_cell``. The arcs
+therefore begin at the pins, and the scan ports have their arcs too. The
+setup of ``scan_en`` includes its buffer tree (about 1.14 ns at SS at the
+top), so the chip's timing in function mode must hold ``scan_en`` at 0 by
+case analysis, as the block's own constraints do, or give it the settling
+time stated under Test. The top's models were written with the lanes'
+models of the same corner.
+
+The memories (``fakeram_256x128`` and ``fakeregfile_64x64``) have a typical
+view only, which every corner reads with a derate of 10% (0.90 early,
+1.10 late). No port path passes through a memory, since the memories' read
+data is registered at their pins, so no arc of the models rests on that
+view. Every slack of a path that touches a memory is an estimate, and so are
+the memories' power and, with it, the block's power and static drop.
+
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times the top with the lanes' models as given, so the project times
+the top flat as well, with the netlists and parasitics of both levels. In
+run 7 flat timing passed in both modes at the slow and fast corners. Its
+worst setup slack at SS was 25.6 ps in base and 13.7 ps in twolevel, inside
+a lane, and its worst hold slack at FF 9.3 ps and 9.5 ps, inside the top.
+The worst-paths check (``make worst-paths``) compares the two on the same
+layouts, class by class (paths inside the top, from the top into each lane
+and from each lane into the top), and the lane timed alone with the lanes
+inside the flat design.
+
+=================================== ============ ============
+worst slack, model less flat        base         twolevel
+=================================== ============ ============
+setup at SS, top into a lane        -13.7 ps     -10.0 ps
+setup at SS, lane into the top      +12.8 ps     +8.0 ps
+hold at FF, any class               +3.6 ps      +2.5 ps
+inside the top, inside a lane       0 to -1.5 ps 0 ps
+=================================== ============ ============
+
+The models therefore agree with flat timing within 14 ps of setup and 4 ps
+of hold. Most of the difference is in the port budgets rather than the
+models. The budgets refer to the register nearest the mean clock arrival,
+which is a register of the top (405.3 ps at SS) when the lanes are models
+and a lane register (389.8 ps) when they are flat. Sign-off with the models
+is thus pessimistic on paths into a lane and optimistic on paths out of
+one, whose flat slack is at least 180 ps.
+
+Not checked
+~~~~~~~~~~~
+
+LVS
+  ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  pins of every cell and compared them with the database, and extracted no
+  device. The memories have no layout and were taken as their LEF pins, so
+  nothing inside them was checked. At the top the lanes were traced to
+  their pins, and each lane was checked in its own run.
+
+DRC
+  The kit has no sign-off deck, so the flow's KLayout deck ran, and the
+  markers of the rules that stock ASAP7 blocks also break were not judged.
+  Each run checks a random sample of the 10 um windows (89 of the top's 442
+  and 36 of the lane's 66), so neither level was checked whole.
+
+Antennas
+  ASAP7 has no antenna rules.
+
+Electromigration
+  ASAP7 states no current limits, and sign-off does not judge current
+  density.
+
+Crosstalk
+  No analysis of crosstalk delay or noise was run, and the layout tool's
+  repairs against coupling noise were turned off (Tools, Layout).
+
+Drop and power
+  Only static drop was analysed, with ideal bumps. The activity comes from
+  a simulation without cell delays, so glitch power is left out, and the
+  memories count only with their assumed power.
+
+Memories
+  Their timing rests on the typical view alone.
+
+Parasitics
+  The slow and the fast corner use the same extraction, since the kit has
+  one set of rules.
+
+Test
+  Equivalence was proved with ``scan_en`` at 0 and without the scan
+  outputs. The chains were shown to shift in simulation, but no test
+  patterns were generated, so the fault coverage is not known.
