@@ -71,9 +71,9 @@
       "+test=rotation",
       "+test=early_frame",
       "+test=axi_errors",
+      "+test=dark_direct",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

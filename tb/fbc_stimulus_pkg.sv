@@ -118,6 +118,21 @@ package fbc_stimulus_pkg;
       return special_tile(tile_kind_t'($urandom_range(0, TILE_KINDS - 1)));
     endfunction
 
+    // samples below 8, and below 2 or 4 in two columns of each segment, so the direct coders work at start planes 0 to 2
+    static function logic [95:0] dark_tile(int x, int component, int frame);
+      logic [95:0] tile;
+      int top;
+      case (x % 16)
+        3: top = 2;
+        11: top = 4;
+        default: top = 8;
+      endcase
+      for (int i = 0; i < 8; i++) begin
+        tile[12 * i +: 12] = 12'(noise(4 * x + i % 4, i / 4, component, frame) % top);
+      end
+      return tile;
+    endfunction
+
   endclass
 
 endpackage

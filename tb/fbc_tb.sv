@@ -1325,6 +1325,50 @@ module fbc_tb;
                 "extreme tiles did not reach every mode of this build");
   endtask
 
+  // dark tiles: below 8 modes 1 and 2 code the same values, and mode 2 can win at start plane 2 on its two payload
+  // bits beyond mode 1
+  task automatic test_dark_direct();
+    logic [95:0] worked;
+    int source [8];
+    coding_t coding;
+    int modes [4];
+    watchdog_cycles = 3000;
+
+    // worked tile at a segment start: left half raw, right half group C. Mode 1 has 2 bits left for the last
+    // index of the right half and drops it (error 2), mode 2 sends it (error 1).
+    worked = {12'd0, 12'd0, 12'd0, 12'd0, 12'd5, 12'd1, 12'd3, 12'd4};
+    if (CANDIDATES == 3) begin
+      tile_codec::unpack_tile(worked, source);
+      coding = tile_codec::code_tile(worked, 2048, 2048, 0);
+      expect_true(coding.word == 32'h8ba3_a044 && coding.recon == 96'h000_001_000_000_005_001_003_004 &&
+                  tile_codec::code_window(source).error == 2 && tile_codec::code_direct(source).error == 1,
+                  $sformatf("model: dark worked tile gives %h %h", coding.word, coding.recon));
+    end
+
+    start_block();
+    for (int k = 0; k < 4; k++) begin
+      push_frame_setup(k, 0, 32'h0000_1000, 2);
+      if (k % 2 == 1) begin
+        push_register(k, REG_LANE_CTRL, 32'd1);
+      end
+      for (int x = 0; x < 32; x++) begin
+        for (int c = 0; c < 3; c++) begin
+          push(k, (x % 16 == 0) ? worked : stimulus::dark_tile(x, c, 90 + k), tile_tag(c, x == 0 && c == 0, x == 0 && c == 0));
+        end
+      end
+    end
+    wait_settled();
+
+    modes = '{0, 0, 0, 0};
+    for (int k = 0; k < 4; k++) begin
+      for (int m = 0; m < 4; m++) begin
+        modes[m] += model[k].mode_count[m];
+      end
+    end
+    $display("dark tiles: modes %0d %0d %0d %0d", modes[0], modes[1], modes[2], modes[3]);
+    expect_true(CANDIDATES < 3 || modes[2] > 24, $sformatf("dark tiles: mode 2 taken %0d times, the worked tiles alone give 24", modes[2]));
+  endtask
+
   function void push_components(int k, int first, int count, bit frame_start = 0);
     for (int i = 0; i < count; i++) begin
       push(k, stimulus::picture_tile(i, k, (first + i) % 3, 50), tile_tag((first + i) % 3, frame_start && i == 0, 1'b0));
@@ -1654,6 +1698,7 @@ module fbc_tb;
       "early_frame": test_early_frame();
       "axi_errors": test_axi_errors();
       "random": test_random();
+      "dark_direct": test_dark_direct();
       default: fail({"unknown test ", name});
     endcase
   endtask
