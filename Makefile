@@ -283,14 +283,32 @@ handoff:
 	done; \
 	exit $$status
 
-# the routed database and final DEF beside the views, and a manifest of the folder
+# the routed database and final DEF beside the views, the constraints resolved for the routed layout,
+# and a manifest of the folder; the constraints go in once they time as their source does, and a
+# report of that goes with them
 handoff-revision: $(LANE)/views.done $(TOP)/views.done
-	rm -rf $(HANDOFF)/fbc_lane-$(REVISION) $(HANDOFF)/fbc_top-$(REVISION)
-	mkdir -p $(HANDOFF)/fbc_lane-$(REVISION) $(HANDOFF)/fbc_top-$(REVISION)
-	cp $(addprefix $(LANE)/views/,$(call handoff_files,fbc_lane)) $(LANE)/final/fbc_lane.def $(HANDOFF)/fbc_lane-$(REVISION)/
+	rm -rf $(HANDOFF)/fbc_lane-$(REVISION) $(HANDOFF)/fbc_top-$(REVISION) $(HANDOFF_CHECKS)
+	mkdir -p $(HANDOFF)/fbc_lane-$(REVISION) $(HANDOFF)/fbc_top-$(REVISION) $(HANDOFF_CHECKS)
+	cp $(addprefix $(LANE)/views/,$(filter-out %.sdc,$(call handoff_files,fbc_lane))) $(LANE)/final/fbc_lane.def $(HANDOFF)/fbc_lane-$(REVISION)/
 	cp $(LANE_RESULTS)/6_final.odb $(HANDOFF)/fbc_lane-$(REVISION)/fbc_lane.odb
-	cp $(addprefix $(TOP)/views/,$(call handoff_files,fbc_top)) $(TOP)/final/fbc_top.def $(HANDOFF)/fbc_top-$(REVISION)/
+	cp $(addprefix $(TOP)/views/,$(filter-out %.sdc,$(call handoff_files,fbc_top))) $(TOP)/final/fbc_top.def $(HANDOFF)/fbc_top-$(REVISION)/
 	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/fbc_top-$(REVISION)/fbc_top.odb
+	$(MAKE) --no-print-directory -s $(MENDED_SEQUENTIAL)
+	status=0; \
+	$(foreach level,fbc_lane fbc_top,$(foreach mode,func shift,$(foreach corner,slow fast,$(call handoff_corner,$(level),$(mode),$(corner)) || status=1;))) \
+	for level in fbc_lane fbc_top; do \
+	  for mode in func shift; do \
+	    for session in slow.source slow fast.source fast; do \
+	      grep -h -e '^written: ' -e '^difference: ' -e '^fault: ' -e ': worst [a-z]* slack .*; ' $(HANDOFF_CHECKS)/$$level.$$mode.$$session.log; \
+	    done; \
+	  done > $(HANDOFF_CHECKS)/$$level.txt; \
+	  cat $(HANDOFF_CHECKS)/$$level.txt; \
+	done; \
+	test $$status = 0 || { echo "hand-off constraints: sessions failed, logs in $(HANDOFF_CHECKS)"; exit 1; }
+	for level in fbc_lane fbc_top; do \
+	  cp $(HANDOFF_CHECKS)/$$level.func.sdc $(HANDOFF_CHECKS)/$$level.shift.sdc $(HANDOFF)/$$level-$(REVISION)/ && \
+	  cp $(HANDOFF_CHECKS)/$$level.txt $(HANDOFF)/$$level-$(REVISION)/constraints_check.txt || exit 1; \
+	done
 	python3 scripts/manifest.py $(HANDOFF)/fbc_lane-$(REVISION) --level fbc_lane --revision $(REVISION)
 	python3 scripts/manifest.py $(HANDOFF)/fbc_top-$(REVISION) --level fbc_top --revision $(REVISION)
 

@@ -171,3 +171,54 @@ worst-paths-cases: $(LANE_NETLISTS) $(LANE)/views/fbc_lane_slow.spef $(MENDED_SE
 	  2> $(WORST_CASES)/cut_record.error; then echo "cut_record: the summary passed"; exit 1; fi
 	grep -F "unparsed line: 'path\\t1\\t" $(WORST_CASES)/cut_record.error
 	@echo "worst-paths-cases: each bad input stopped the worst paths"
+
+# hand-off constraints: the slow corner's session writes them as the timer holds them, each budget on
+# the register clock pin that the source picked, and each corner times them against the source in
+# sessions of their own; the top reads the lane's model
+HANDOFF_CHECKS = $(CHECKS)/handoff-$(REVISION)
+handoff_libraries = $(strip $(TIMING_LIBRARIES_$(2)) $(if $(filter fbc_top,$(1)),$(LANE)/views/fbc_lane_$(2).lib))
+
+# one session: $(1) level, $(2) mode, $(3) corner, $(4) constraints, $(5) its log and figures without
+# their suffix
+handoff_session = SDC_LIBRARIES='$(call handoff_libraries,$(1),$(3))' SDC_NETLIST=$(BUILD)/$(1)-$(REVISION)/views/$(1).v \
+  SDC_SPEF=$(BUILD)/$(1)-$(REVISION)/views/$(1)_$(3).spef SDC_TOP=$(1) SDC_MODE=$(2) SDC_CORNER=$(3) SDC_RESOLVED_AT=slow \
+  SDC_CONSTRAINTS=$(4) SDC_FIGURES=$(5).txt sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(5).log 2>&1
+
+# the source at one corner, writing the hand-off constraints at the slow one, then those against the
+# source: $(1) level, $(2) mode, $(3) corner
+handoff_corner = $(if $(filter slow,$(3)),SDC_WRITE=$(HANDOFF_CHECKS)/$(1).$(2).sdc) \
+  $(call handoff_session,$(1),$(2),$(3),constraints/$(1).$(2).sdc,$(HANDOFF_CHECKS)/$(1).$(2).$(3).source) && \
+  SDC_AGAINST=$(HANDOFF_CHECKS)/$(1).$(2).$(3).source.txt \
+  $(call handoff_session,$(1),$(2),$(3),$(HANDOFF_CHECKS)/$(1).$(2).sdc,$(HANDOFF_CHECKS)/$(1).$(2).$(3))
+
+# each bad hand-off file must fail for its own fault: an input budget moved on the worst path, one moved
+# off it, one budget without its reference pin, and the source itself
+HANDOFF_CASES = $(CHECKS)/cases/handoff-sdc
+handoff_case = SDC_AGAINST=$(HANDOFF_CASES)/source.txt \
+  $(call handoff_session,fbc_lane,func,slow,$(HANDOFF_CASES)/$(1).sdc,$(HANDOFF_CASES)/$(1))
+
+.PHONY: handoff-sdc-cases
+
+handoff-sdc-cases: $(LANE_NETLISTS) $(LANE)/views/fbc_lane_slow.spef $(MENDED_SEQUENTIAL)
+	rm -rf $(HANDOFF_CASES)
+	mkdir -p $(HANDOFF_CASES)
+	SDC_WRITE=$(HANDOFF_CASES)/good.sdc $(call handoff_session,fbc_lane,func,slow,constraints/fbc_lane.func.sdc,$(HANDOFF_CASES)/source) \
+	  || $(call session_failed,$(HANDOFF_CASES)/source.log)
+	sed '/-max .* \[get_ports {rst_n}\]$$/s/^set_input_delay 800\.0000 /set_input_delay 850.0000 /' \
+	  $(HANDOFF_CASES)/good.sdc > $(HANDOFF_CASES)/rst_n_late.sdc
+	sed '/-max .* \[get_ports {in_valid}\]$$/s/^set_input_delay 450\.0000 /set_input_delay 500.0000 /' \
+	  $(HANDOFF_CASES)/good.sdc > $(HANDOFF_CASES)/in_valid_late.sdc
+	sed '/^set_output_delay .* -max .* \[get_ports {in_ready}\]$$/s/ -reference_pin \[get_pins {[^}]*}\]//' \
+	  $(HANDOFF_CASES)/good.sdc > $(HANDOFF_CASES)/no_reference.sdc
+	cp constraints/fbc_lane.func.sdc $(HANDOFF_CASES)/unresolved.sdc
+	for case in rst_n_late in_valid_late no_reference; do \
+	  test "$$(diff $(HANDOFF_CASES)/good.sdc $(HANDOFF_CASES)/$$case.sdc | grep -c '^>')" = 1 || \
+	    { echo "$$case: not one line changed"; exit 1; }; \
+	done
+	for fault in rst_n_late:'difference: setup worst: ' in_valid_late:'difference: setup slack at port in_valid: ' \
+	    no_reference:'fault: no reference pin in ' unresolved:'fault: .* names /opt/signoff'; do \
+	  name=$${fault%%:*}; log=$(HANDOFF_CASES)/$$name.log; \
+	  if $(call handoff_case,$$name); then echo "$$name: passed"; exit 1; fi; \
+	  grep -m 1 "^$${fault#*:}" $$log || { cat $$log; exit 1; }; \
+	done
+	@echo "handoff-sdc-cases: each bad hand-off file failed for its fault"

@@ -23,7 +23,8 @@ def expected_files(level):
         f"{level}.v": ("netlist", "-"),
     }
     for mode in MODES:
-        files[f"{level}.{mode}.sdc"] = ("constraints", mode)
+        files[f"{level}.{mode}.sdc"] = ("constraints, resolved", mode)
+    files["constraints_check.txt"] = ("constraints check report", "-")
     for corner in CORNERS:
         files[f"{level}_{corner}.lib"] = ("Liberty timing model", corner)
         files[f"{level}_{corner}.spef"] = ("SPEF parasitics", corner)
