@@ -168,8 +168,10 @@ file                       content
 ``fbc_top.gds``            layout, with the lanes' layout merged in
 ``fbc_top.lef``            abstract with the outline, the pins and the obstructions
 ``fbc_top.v``              final netlist, without fill and tap cells
-``fbc_top.func.sdc``       constraints of function mode
-``fbc_top.shift.sdc``      constraints of scan shift
+``fbc_top.func.sdc``       constraints of function mode, resolved for the routed layout
+``fbc_top.shift.sdc``      constraints of scan shift, likewise
+``constraints_check.txt``  the resolved constraints timed against the project's own in each mode,
+                           setup at the slow corner and hold at the fast corner
 ``fbc_top_slow.lib``       timing model at the slow corner, and likewise ``_typical`` and ``_fast``
 ``fbc_top_slow.spef``      parasitics of the slow corner's session, and likewise ``_typical`` and ``_fast``
 ``manifest.csv``           each file's kind, corner or mode and SHA-256 sum, with the commit that wrote
@@ -212,17 +214,24 @@ Liberty of that corner::
   read_verilog fbc_top.v
   link_design fbc_top
   read_spef fbc_top_slow.spef
-  set ::clock_tree_built 1
   read_sdc fbc_top.func.sdc
   set_propagated_clock [all_clocks]
 
 For flat timing, ``fbc_lane.v`` and ``fakeregfile_64x64.lib`` are read in
 place of the lane's model, and each lane's parasitics are added with
-``read_spef -path u_laneK fbc_lane_slow.spef``. The SDC files source the
-sign-off command's helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
-which refers each budget to the register nearest the mean clock arrival once
-``::clock_tree_built`` is set, so they read only where that command is
-installed. In scan shift OpenSTA leaves the registers behind the kit's clock
+``read_spef -path u_laneK fbc_lane_slow.spef``.
+
+The project's constraints give each port budget against the mean clock
+arrival at the level's registers. In the hand-off files this is resolved for
+the routed layout: every input and output delay names, with
+``-reference_pin``, the clock pin of the register nearest the mean arrival
+at the slow corner. The files source nothing and serve to time the level
+from its netlist and parasitics with propagated clocks. At the slow corner
+they give the same slack at every endpoint and port as the project's
+constraints. At the fast corner the project's constraints refer to the
+register nearest that corner's mean, so port slacks differ by up to 1.9 ps,
+while the worst hold slack and the endpoint counts are the same.
+``constraints_check.txt`` gives the figures of each folder. In scan shift OpenSTA leaves the registers behind the kit's clock
 gates untimed, because the gate's Liberty passes no edge while its test
 enable is high. The project's own checks therefore read copies of the kit's
 sequential Liberty without that condition.
