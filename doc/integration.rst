@@ -89,9 +89,9 @@ port registers from the mean at SS, flat       38.7 ps    29.2 ps
 port registers from the mean at FF, flat       18.5 ps    13.2 ps
 ============================================== ========== ==========
 
-The delays and the skew are from the sign-off of run 7 (run record
-Sign-off of the four configurations), and the last two rows from the port
-register check of the same builds.
+The delays and the skew are from the release sign-off, run 9 (run record
+Release 1.0), and the last two rows from the port register check of the
+same builds in run 8.
 
 Power
 -----
@@ -119,13 +119,13 @@ part of these figures.
 figure                              limit   base       twolevel
 =================================== ======= ========== ===========
 static drop in a lane               0.8%    0.49%      0.49%
-static drop at the top              2.2%    1.83%      1.89%
-lane and top together               3%      2.32%      2.38%
+static drop at the top              2.2%    1.82%      1.89%
+lane and top together               3%      2.31%      2.38%
 power of one lane, TT workload      --      18.5 mW    19.2 mW
-power of the top with its lanes     --      92.4 mW    95.0 mW
+power of the top with its lanes     --      92.3 mW    95.0 mW
 =================================== ======= ========== ===========
 
-The figures are from run 7.
+The figures are from run 9.
 
 Test
 ----
@@ -352,7 +352,7 @@ Models against flat timing
 
 Sign-off times the top with the lanes' models as given, so the project times
 the top flat as well, with the netlists and parasitics of both levels. In
-run 7 flat timing passed in both modes at the slow and fast corners. Its
+run 8 flat timing passed in both modes at the slow and fast corners. Its
 worst setup slack at SS was 25.6 ps in base and 13.7 ps in twolevel, inside
 a lane, and its worst hold slack at FF 9.3 ps and 9.5 ps, inside the top.
 The worst-paths check (``make worst-paths``) compares the two on the same
@@ -390,8 +390,12 @@ LVS
 DRC
   The kit has no sign-off deck, so the flow's KLayout deck ran, and the
   markers of the rules that stock ASAP7 blocks also break were not judged.
-  Each run checks a random sample of the 10 um windows (89 of the top's 442
-  and 36 of the lane's 66), so neither level was checked whole.
+  Each run checks a sample of the 10 um windows (89 of the top's 442 and 36
+  of the lane's 66). Runs with further seeds drew 49 and 51 of the lane's
+  windows and 151 and 119 of the top's in base and twolevel, all without a
+  marker (run 8), so neither level was checked whole. The windows never
+  drawn lie mostly over the memories, along the north and south edges and,
+  at the top, over the lanes.
 
 Antennas
   ASAP7 has no antenna rules.

@@ -37,8 +37,8 @@ the largest candidate count allowed (``CANDIDATES`` = 3) synthesis gives
 13,079 cells twolevel and 11,020 base, which are now the lane's planned
 size. The top's own logic was planned at 15,000 and measures 17,088 cells
 twolevel and 17,053 base, the lanes counted as blocks. All four figures are
-from run 7 (sign-off of the four configurations); the runs table names
-later runs that confirm them. The sign-off limits allow 26,000 cells a lane
+from run 7 (sign-off of the four configurations), and runs 8 and 9
+measured the same. The sign-off limits allow 26,000 cells a lane
 and 30,000 at the top, twice the plan, as a ceiling.
 
 The lane instances are ``u_lane0`` to ``u_lane3``, and lane k serves quadrant

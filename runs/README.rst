@@ -4,9 +4,10 @@ Runs
 Each row is a run that decided something. Runs before commit 751b228 were
 made on the working tree while the RTL and the flow were being written, so
 their figures belong to the snapshot named and cannot be rebuilt exactly.
-Run 7 was built from the committed scripts and is rebuilt by ``make
-signoff``. RTL freeze is at commit 094b0c2: later RTL changes need a reason
-from a report, a review or a failing test.
+Runs 7 to 9 were built from the committed scripts, and runs 8 and 9 from a
+clean checkout with an empty build folder; ``make signoff`` rebuilds them.
+RTL freeze is at commit 094b0c2: later RTL changes need a reason from a
+report, a review or a failing test.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 30 ps setup
 uncertainty and 5% derates, hold at the fast corner. Placed timing uses
 ideal clocks.
@@ -134,3 +135,83 @@ ideal clocks.
      - 0
      - 4,058 own
      - `sign-off <07_signoff.rst>`_
+   * - 8
+     - lane base
+     - GDS, clean sign-off
+     - +19.1
+     - 0
+     - +10.5
+     - --
+     - 0
+     - 1,834
+     - `closure <08_closure.rst>`_
+   * - 8
+     - lane twolevel
+     - GDS, clean sign-off
+     - +18.5
+     - 0
+     - +10.9
+     - --
+     - 0
+     - 2,122
+     - `closure <08_closure.rst>`_
+   * - 8
+     - top base
+     - GDS, clean sign-off
+     - +37.1
+     - 0
+     - +9.5
+     - --
+     - 0
+     - 4,010 own
+     - `closure <08_closure.rst>`_
+   * - 8
+     - top twolevel
+     - GDS, clean sign-off
+     - +70.9
+     - 0
+     - +7.3
+     - --
+     - 0
+     - 4,058 own
+     - `closure <08_closure.rst>`_
+   * - 9
+     - lane base
+     - release sign-off
+     - +19.1
+     - 0
+     - +10.5
+     - --
+     - 0
+     - 1,834
+     - `release 1.0 <09_release.rst>`_
+   * - 9
+     - lane twolevel
+     - release sign-off
+     - +18.5
+     - 0
+     - +10.9
+     - --
+     - 0
+     - 2,122
+     - `release 1.0 <09_release.rst>`_
+   * - 9
+     - top base
+     - release sign-off
+     - +37.1
+     - 0
+     - +9.5
+     - --
+     - 0
+     - 4,010 own
+     - `release 1.0 <09_release.rst>`_
+   * - 9
+     - top twolevel
+     - release sign-off
+     - +70.9
+     - 0
+     - +7.3
+     - --
+     - 0
+     - 4,058 own
+     - `release 1.0 <09_release.rst>`_

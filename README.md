@@ -9,75 +9,108 @@ lane partitions (`fbc_lane`, one per 4K120 quadrant) sit inside the top
 `base`, and `twolevel`, which adds a two-level tile mode for text and
 graphics.
 
-![Routed top, base revision](doc/images/fbc_top-base.png)
+This is version 1.0. Both revisions are signed off at both levels and handed
+off as views for chip integration.
+
+![Routed top, base revision, from run 7; runs 8 and 9 rebuilt the same layout](doc/images/fbc_top-base.png)
 
 ## Targets and results
 
-All four configurations give SIGNOFF PASS in the whole `signoff run`
-(run 7 in [runs/](runs/07_signoff.rst), built from the scripts of commit
-b61c5ee with the RTL frozen at commit 094b0c2). Report excerpts are in
+All four configurations give SIGNOFF PASS in the release run
+(`signoff run --release`, run 9 in [runs/](runs/09_release.rst)), on the
+clean build of commit f721502 that run 8 made with `make signoff`
+([runs/08_closure.rst](runs/08_closure.rst)). Report excerpts are in
 [runs/signoff/](runs/signoff/).
 
 | target | limit | lane base | lane twolevel | top base | top twolevel |
 |---|---|---|---|---|---|
 | setup at SS 0.63 V 100 C, 1.0 GHz, OCV | 0 ps | +19.1 ps | +18.5 ps | +37.1 ps | +70.9 ps |
-| hold at SS and FF | 0 ps | +10.5 ps | +10.9 ps | +9.5 ps | +7.3 ps |
-| static IR drop | 0.8% lane, 2.2% top, 3% in all | 0.49% | 0.49% | 1.83% | 1.89% |
+| hold at SS, TT and FF | 0 ps | +10.5 ps | +10.9 ps | +9.5 ps | +7.3 ps |
+| static IR drop | 0.8% lane, 2.2% top, 3% in all | 0.49% | 0.49% | 1.82% | 1.89% |
+| outline (die area goal) | lane 110 x 55 um, top 162 x 258 um | 110 x 55 um | 110 x 55 um | 162 x 258 um | 162 x 258 um |
 | utilization, placed, before the tree | 48% twolevel, about 44% base | 41.7% | 47.2% | | |
-| outline | lane 2:1 east-west | 110 x 55 um | 110 x 55 um | 162 x 258 um | 162 x 258 um |
-| SLVT share | 32% of cells | 14.9% | 10.1% | 0.7% | 0.4% |
-| channels between lanes | 12 um | | | 10 um | 10 um |
-| lane throughput | 4.0 samples a cycle | 4.0 | 4.0 | | |
-| reconstruction latency, idle lane | 10 cycles | 8 | 8 | | |
+| synthesized cells | 26,000 a lane, 30,000 at the top | 11,020 | 13,079 | 17,053 own | 17,088 own |
+| SLVT share | at most 32% of cells | 14.9% | 10.1% | 0.7% | 0.4% |
+| channels between lanes | at most 12 um | | | 9.9 to 10.1 um | 9.9 to 10.1 um |
+| lane throughput | at least 4.0 samples a cycle | 4.0 | 4.0 | 4.0 | 4.0 |
+| reconstruction latency, idle lane | at most 10 cycles | 8 | 8 | 8 | 8 |
 | scan chains | about 1,000 flops | 4 of 525 or 526 | 4 of 580 or 581 | 8 of 838 or 839 own | 8 of 838 or 839 own |
-| power on the workload, TT | | 18.5 mW | 19.2 mW | 92.4 mW | 95.0 mW |
+| coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| mutants caught, all and control | 85%, 70% | 100%, 100% | 100%, 100% | 100%, 95% | 100%, 95% |
+| power on the workload, TT | | 18.5 mW | 19.2 mW | 92.3 mW | 95.0 mW |
 
 The project's own checks passed on the same builds: scan shift through every
 chain, the four-state reset simulation, flat timing across the levels, skew
-of the port registers, and identical pins in both revisions at both levels.
-Figures come from the runs named; the bench figures from its `workload` and
-`latency` runs.
+of the port registers, and identical pins in both revisions at both levels,
+on the placed and final layouts, the abstracts and the GDS. The bench
+figures come from its `workload` and `latency` runs.
+
+## Hand-off
+
+`make handoff` writes one folder for each level and revision under
+`build/handoff/` (`fbc_top-base`, `fbc_top-twolevel`, `fbc_lane-base`,
+`fbc_lane-twolevel`). Each holds the routed database and final DEF, the GDS,
+the LEF abstract, the netlist, constraints of function and scan-shift mode
+resolved for the routed layout, Liberty models and SPEF at the slow, typical
+and fast corners, a manifest with every file's checksum and the commit, and
+the pin comparison between the revisions. The
+[integration notes](doc/integration.rst) say how to read them in, and give
+the placement, port budgets, clocking, scan, reset, power and what was not
+checked.
 
 ## Status
 
 Closed:
 - specification with floorplan, power and clocking, interface, integration
-  notes and review table, in [doc/](doc/);
+  notes with the hand-off, and review table, in [doc/](doc/);
 - bit-exact reference model with its tests and vectors;
 - RTL of both levels and both revisions at full size, with `CANDIDATES` = 3
   set from trial synthesis; RTL freeze at commit 094b0c2;
-- self-checking bench of twelve runs, 100% line and branch coverage, mutants
-  over the bars at three draws;
+- self-checking bench of twelve runs, 100% line and branch coverage, every
+  drawn lane mutant caught;
 - constraints by mode; floorplan, power grid, scan, clock trees, routing, GDS
-  and hand-off views of both levels (`make handoff`);
-- sign-off of all four configurations, and the own checks.
+  and hand-off views of both levels;
+- a clean `make signoff` (run 8) and the release sign-off (run 9) of all four
+  configurations, and the own checks.
 
 Open:
-- one surviving control mutant, bit 16 of the frame-done response count,
-  which only a frame of over 65,536 segment triples reaches (6.3 million
-  cycles); the bench's runs cannot reach it in their time budget;
+- one surviving control mutant at the top, bit 16 of the frame-done response
+  count, which only a frame of over 65,536 segment triples on one lane
+  reaches (6.3 million cycles); the bench's runs cannot reach it in their
+  time budget;
+- the sign-off's DRC judges a sample of each die's 10 um windows; with
+  further seeds the runs drew 49 and 51 of the lanes' 66 windows and 151 and
+  119 of the top's 442 (run 8), all without a marker; the rest, mostly over
+  the memories, along the die edges and, at the top, over the lanes, were
+  never drawn;
+- the memories have no layout and only typical timing views, so their
+  timing, power and drop are estimates (integration notes, Not checked);
 - the lane synthesizes to 11,000 to 13,000 cells, under the first plan of
   20,000, at the largest candidate count the specification allows; the
-  specification's planned size now follows the trial synthesis, and no logic
-  was added to reach a size;
-- no ECO has been needed yet, so `eco/` does not exist.
+  specification's planned size follows the trial synthesis, and no logic was
+  added to reach a size;
+- no ECO has been needed, so `eco/` does not exist.
 
 ## Building and testing
 
 The test command is `make ci` (also `.ci/run`). It needs the machine's
 synthesis, layout, simulation and equivalence tools, OpenROAD with
-OpenROAD-flow-scripts (`FLOW_HOME`), Verilator, Python 3, and the sign-off
-command `signoff`, which is the project's sign-off. [tools/](tools/README.rst)
-says which tool runs each step and holds their command lines.
+OpenROAD-flow-scripts (`FLOW_HOME`), OpenSTA, KLayout with its Python
+module, Verilator, Python 3, and the sign-off command `signoff`, which is the
+project's sign-off. [tools/](tools/README.rst) says which tool runs each
+step and holds their command lines. Link `build/` to a folder of your own
+first if it should outlive the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI steps, ending with a count of passed and failed steps |
+| `make ci` | the CI steps, ending with a count of passed and failed steps (about 8 minutes) |
+| `make signoff` | every level of both revisions built and signed off, then the own checks (about two hours with four threads) |
+| `make handoff` | the hand-off folders of both levels and revisions, after `make signoff` (about 10 minutes) |
 | `make lane-place`, `make top-place REVISION=twolevel` | a level through placement, with the floorplan and scan checks |
 | `make lane-gds`, `make top-gds`, `make lane-views` | routing, GDS and the lane's hand-off views |
 | `make model-test`, `make unit-bench` | the reference model's tests, the coder's unit bench |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and constraints of both levels and revisions |
-| `make signoff` | every level of both revisions built and signed off, then the own checks |
+| `make worst-paths REVISION=base` | the five worst paths of each view by register group, and the lane models against flat timing |
 | `signoff run signoff/fbc_top.toml -D revision=base` | the sign-off of one configuration |
 
-Results go to `build/`. Open sign-off items would stand in `signoff/pending`; there are none.
+Results go to `build/`. Open sign-off items would stand in `signoff/pending`;
+there are none.
