@@ -392,7 +392,7 @@ DRC
   markers of the rules that stock ASAP7 blocks also break were not judged.
   Each run checks a sample of the 10 um windows (89 of the top's 442 and 36
   of the lane's 66). Runs with further seeds drew 49 and 51 of the lane's
-  windows and 151 and 119 of the top's in base and twolevel, all without a
+  windows and 171 and 154 of the top's in base and twolevel, all without a
   marker (run 8), so neither level was checked whole. The windows never
   drawn lie mostly over the memories, along the north and south edges and,
   at the top, over the lanes.

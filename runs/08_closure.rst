@@ -105,17 +105,18 @@ its time stamps.
 configuration      seeds            windows not drawn before, by run   covered       markers
 ================== ================ ================================== ============= ========
 fbc_lane-base      none, 1 to 6     36, 8, 2, 1, 0, 0, 2               49 of 66      0
-fbc_lane-twolevel  none, 1 to 3     36, 10, 4, 1                       51 of 66      0
-fbc_top-base       none, 1 to 3     89, 26, 19, 17                     151 of 442    0
-fbc_top-twolevel   none, 1          89, 30                             119 of 442    0
+fbc_lane-twolevel  none, 1 to 5     36, 10, 4, 1, 0, 0                 51 of 66      0
+fbc_top-base       none, 1 to 5     89, 26, 19, 17, 10, 10             171 of 442    0
+fbc_top-twolevel   none, 1 to 3     89, 30, 20, 15                     154 of 442    0
 ================== ================ ================================== ============= ========
 
 The windows do not cover either die, and the item stays open. The draw
-favours windows dense in shapes, so further seeds add few: the base lane's
-last four seeds added three windows. The lane windows never drawn lie along
+appears to favour windows dense in shapes, so further seeds add few: the
+base lane's last four seeds added three windows, the twolevel lane's last
+two none, and the base top's last two ten each. The lane windows never drawn lie along
 the west edge, over and around the register files, which are black boxes
-without layout, and along the north and south edges. At the top 255 of the
-291 windows never drawn in base lie over the lanes, which the lanes' own
+without layout, and along the north and south edges. At the top 242 of the
+271 windows never drawn in base lie over the lanes, which the lanes' own
 runs sample, and most of the rest over the write-buffer memories and along the
 north and south edges. At about 25 minutes of four cores for each top seed,
 covering the top's die by seeds is out of reach.

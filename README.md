@@ -79,8 +79,8 @@ Open:
   reaches (6.3 million cycles); the bench's runs cannot reach it in their
   time budget;
 - the sign-off's DRC judges a sample of each die's 10 um windows; with
-  further seeds the runs drew 49 and 51 of the lanes' 66 windows and 151 and
-  119 of the top's 442 (run 8), all without a marker; the rest, mostly over
+  further seeds the runs drew 49 and 51 of the lanes' 66 windows and 171 and
+  154 of the top's 442 (run 8), all without a marker; the rest, mostly over
   the memories, along the die edges and, at the top, over the lanes, were
   never drawn;
 - the memories have no layout and only typical timing views, so their
