@@ -19,9 +19,12 @@ scan-shift-lane: $(LANE)/checked
 	SIMULATE='$(SIMULATE_NETLIST)' python3 scripts/scan_shift.py --top fbc_lane --work $(CHECKS)/scan-fbc_lane-$(REVISION) \
 	  --models $(CELL_MODELS) $(MACRO_MODELS) -- $(LANE)/placed/fbc_lane.v
 
-scan-shift-top: $(TOP)/checked $(LANE)/views.done
+SCAN_TOP_NETLIST = $(TOP)/placed/fbc_top.v
+SCAN_TOP_READY = $(TOP)/checked
+
+scan-shift-top: $(SCAN_TOP_READY) $(LANE)/views.done
 	SIMULATE='$(SIMULATE_NETLIST)' python3 scripts/scan_shift.py --top fbc_top --work $(CHECKS)/scan-fbc_top-$(REVISION) \
-	  --models $(CELL_MODELS) $(MACRO_MODELS) -- $(TOP)/placed/fbc_top.v $(LANE)/views/fbc_lane.v
+	  --models $(CELL_MODELS) $(MACRO_MODELS) -- $(SCAN_TOP_NETLIST) $(LANE)/views/fbc_lane.v
 
 # control outputs after reset from an unknown start: the top's RTL, and the lane's synthesized netlist
 reset-check:
