@@ -43,7 +43,7 @@ port                dir   width   edge   function
 ``axi_bid``         in    2       east   lane number of the answered write
 ``axi_bresp``       in    2       east   response; anything but OKAY sets the sticky error
 ``sts_frame_done``  out   4       east   bit K: frame of quadrant K written and answered
-``sts_error``       out   1       east   sticky error, cleared by reset only
+``sts_error``       out   1       east   sticky error, cleared by reset, and in release 1.1 also by ``ERROR_CLEAR``
 =================== ===== ======= ====== ==========================================================================
 
 Timing budgets at the top, in function mode, count from the mean clock
@@ -110,6 +110,15 @@ start of frame with writes still pending           the word enters the top's int
 quarter writes and AXI reads on one SRAM           arbitrated inside the top; only throughput is visible
 B response with no write outstanding on its ID     ignored, and the sticky error is set
 reset during a burst                               the burst is cut; the NoC port must be reset with the block
+error clear and a cause in the same quadrant's     release 1.1: stream order; a cause before the clear beat is
+stream                                             cleared, one after it sets ``sts_error`` again
+error clear and a B response or another            release 1.1: order is free while the cause comes after the
+quadrant's cause                                   clear beat is accepted and before the clear acts (at most 13
+                                                   edges later with the lane idle, see the specification, Error
+                                                   clear)
+error clear and a cause in the same cycle          release 1.1: the cause wins, and ``sts_error`` is 1
+error clears from several quadrants                release 1.1: each acts when its own word is taken; the flag
+                                                   is one for the whole block
 ================================================== ===========================================================
 
 Reset

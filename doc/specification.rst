@@ -21,6 +21,20 @@ pattern codebooks). The thesis codes 8-bit samples. This specification widens
 the scheme to 12-bit samples, adds prediction and a clamp window, and changes
 the rounding, as stated below.
 
+Releases
+--------
+
+============ ===========================================================================================
+release      content
+============ ===========================================================================================
+1.0          both levels of both revisions, routed and signed off
+1.1          release 1.0 with the error clear (``ERROR_CLEAR``), made as a functional ECO on the routed
+             top of each revision; the lanes are those of release 1.0
+============ ===========================================================================================
+
+Everything below holds for both releases unless a behaviour is marked as
+release 1.1.
+
 Levels and sizes
 ----------------
 
@@ -326,12 +340,15 @@ tile of the lane's stream. Every configuration beat also leaves on the
 lane's coded-word port, in stream order, as three consecutive words (bits
 31:0, then 63:32, then 95:64), each with the beat's tag. The top takes the
 other registers from these words into a staged set, which becomes active at
-the quadrant's next start of frame. Writes to other addresses are ignored.
+the quadrant's next start of frame. ``ERROR_CLEAR`` is a command, not a
+register (see Errors). Writes to other addresses are ignored, and release
+1.0 ignores writes to 0x01 as well.
 
 ==== ================= ===== ========================================================================
 addr name              reset fields
 ==== ================= ===== ========================================================================
 0x00 LANE_CTRL         0     bit 0 ``TWO_LEVEL_EN``: the two-level mode (``twolevel`` revision; ignored in ``base``)
+0x01 ERROR_CLEAR       --    release 1.1: bit 0 = 1 clears ``sts_error``, bit 0 = 0 does nothing; bits 31:1 reserved
 0x02 LINE_PITCH        0     bytes from one tile row of a plane to the next; bits 5:0 are ignored
 0x03 FRAME_SEGMENTS    0     bits 19:0: segments of each component plane in a frame
 0x04 BASE0_LO          0     component 0 plane, address bits 31:6 (bits 5:0 ignored)
@@ -347,7 +364,8 @@ Addresses wrap at 2^40.
 Errors
 ------
 
-``sts_error`` is sticky and is cleared only by reset. It is set by:
+``sts_error`` is sticky. Release 1.0 clears it only by reset, and release
+1.1 also by ``ERROR_CLEAR``. It is set by:
 
 - a broken rotation: a component tile other than the expected one, unless it
   is a component 0 tile with the start-of-frame bit (the top checks the tags
@@ -364,6 +382,42 @@ one component (see Lane). After reset the first expected component is 0.
 count. ``sts_error`` is set after its cause is taken inside the block, which
 for a broken rotation or a dropped segment can be later than the beat at the
 quadrant port.
+
+Error clear (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration beat of any quadrant that writes 1 in bit 0 to address 0x01
+clears ``sts_error``. The write may be the first register of the beat
+(A = 0x01, value in bits 63:32, and with bit 8 set ``LINE_PITCH`` is staged
+from bits 95:64 as before) or the second of a pair (A = 0x00 with bit 8 set,
+value in bits 95:64). The clear acts when the top takes the word that carries
+the value from the head of the quadrant's intake, not at a start of frame,
+and it changes nothing but the flag. Frame-done flags, response counts,
+staged and active registers, the lanes and the AXI port are as without it.
+
+The point at which the clear acts is inside the block, so the rules are
+stated as the ports show them. Let C be the rising edge at which the clear's
+configuration beat is accepted on ``qK_valid`` and ``qK_ready``.
+
+- A cause that comes in quadrant K's stream before the clear beat is
+  cleared, and one that comes after it sets the flag again. Both follow from
+  stream order, because the top takes a quadrant's words one at a time and
+  a broken rotation or a dropped segment is taken no later than the word
+  that shows it.
+- A B response, or a cause from another quadrant, that arrives after edge C
+  and before the clear acts may be cleared or not. The order is free.
+- A cause that reaches the status register in the same cycle as the clear
+  wins, and the flag is set. An assertion in the status unit checks this.
+- With lane K idle (no beat waiting for S1 and none in S1 to S6) and
+  ``cw_ready`` high, the lane passes the beat's three words on at edges
+  C + 10, C + 11 and C + 12, and the top takes each at the next edge. The
+  clear therefore acts at edge C + 12 when it is the first register and at
+  C + 13 when it is the second of a pair, and ``sts_error`` reads 0 at every
+  edge from C + 14 on, unless a cause comes in that window.
+
+Behind queued tiles, a full coded-word queue or a start of frame that waits
+at the head of the intake, the clear acts later by the time those take, and
+the window of the second rule grows with it.
 
 Lane
 ----
@@ -426,12 +480,12 @@ Top
 =================== =====================================================================================================
 unit                function
 =================== =====================================================================================================
-packet decode       staged and active registers per quadrant from the configuration words; rotation check
+packet decode       staged and active registers per quadrant from the configuration words; rotation check; error clear (release 1.1)
 segment assembly    twelve 128-bit quarter accumulators (four lanes, three components), slot allocation, write queue
 write buffer        two ``fakeram_256x128`` side by side: one 256-bit beat an address, two beats a segment, 32 slots a lane
 address generation  per quadrant and component plane: row start and column, stepped as segments leave the buffer
 AXI4 write master   one 2-beat INCR burst of 32-byte beats a segment, AWID = lane, register slices on every channel
-status              frame done per quadrant, sticky error
+status              frame done per quadrant, sticky error and its clear (release 1.1)
 =================== =====================================================================================================
 
 A quarter is four tiles (128 bits). Quarters 0 and 2 of a segment go to the
