@@ -123,7 +123,10 @@ $(3)/6_final.odb: $(2)/final.key
 	$$(call stage_report,$(1),$(2),6_final,6_final,extracted)
 	mkdir -p $(2)/final
 	cp $(2)/stages/6_final.def $(2)/final/$(1).def
+endef
 
+# GDS, pictures and hand-off views of a final database: $(1) level, $(2) build folder, $(3) flow results folder
+define level_outputs
 # the flow writes pins on the pin datatype only: the drawing layer gets a copy, so that wires
 # of the level above meet metal at the pins
 $(2)/gds.key: $(3)/6_final.odb FORCE
@@ -202,6 +205,7 @@ $(LANE)/floorplan.key: $(LANE)/synth/fbc_lane.v FORCE
 	  flow/fbc_lane.pins.tcl flow/scan_swap.tcl flow/fbc_lane.pdn.tcl constraints/fbc_lane.func.sdc flow/scan_free.sdc)
 
 $(eval $(call level_stages,fbc_lane,$(LANE),$(LANE_RESULTS)))
+$(eval $(call level_outputs,fbc_lane,$(LANE),$(LANE_RESULTS)))
 
 $(LANE)/equivalence.key: $(LANE)/checked FORCE
 	$(call key,$(LANE)/placed/fbc_lane.v $(RTL_FILES) tools/equivalence.sh,$(DEFINES))
@@ -247,6 +251,7 @@ $(TOP)/floorplan.key: $(TOP)/synth/fbc_top.v FORCE
 	  flow/scan_free.sdc)
 
 $(eval $(call level_stages,fbc_top,$(TOP),$(TOP_RESULTS)))
+$(eval $(call level_outputs,fbc_top,$(TOP),$(TOP_RESULTS)))
 
 $(TOP)/equivalence.key: $(TOP)/checked FORCE
 	$(call key,$(TOP)/placed/fbc_top.v $(LANE)/views.done $(RTL_FILES) tools/equivalence.sh,$(DEFINES))
@@ -257,8 +262,11 @@ $(TOP)/equivalence.done: $(TOP)/equivalence.key
 	  $(call equivalence,fbc_top,$(TOP)/equivalence,$(TOP)/placed/fbc_top.v) > $(TOP)/equivalence.log 2>&1
 	touch $@
 
-# hand-off views of each level in each revision, in a folder of their own with their sums
+# hand-off views of each level in each revision, in a folder of their own with their sums; from
+# release 1.1 on the top is the ECO database
 HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP = $(ECO)
+HANDOFF_TOP_RESULTS = $(ECO_RESULTS)
 handoff_files = $(1).gds $(1).lef $(1).v $(1).func.sdc $(1).shift.sdc \
   $(foreach corner,slow typical fast,$(1)_$(corner).lib $(1)_$(corner).spef)
 
@@ -277,6 +285,16 @@ handoff:
 	  done > $$report; \
 	  cat $$report; \
 	  cp $$report $(HANDOFF)/$$level-twolevel/pin_identity.txt; \
+	  if [ $$level = fbc_top ]; then \
+	    for revision in base twolevel; do \
+	      report=$(HANDOFF)/$$level-$$revision/pin_identity_release_1.0.txt; \
+	      for view in final/fbc_top.def views/fbc_top.lef views/fbc_top.gds; do \
+	        $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	          $(BUILD)/$$level-$$revision/$$view $(HANDOFF)/$$level-$$revision/$$level.$${view##*.} || status=1; \
+	      done > $$report; \
+	      cat $$report; \
+	    done; \
+	  fi; \
 	  for revision in base twolevel; do \
 	    python3 scripts/manifest.py $(HANDOFF)/$$level-$$revision --level $$level --revision $$revision || status=1; \
 	  done; \
@@ -286,13 +304,14 @@ handoff:
 # the routed database and final DEF beside the views, the constraints resolved for the routed layout,
 # and a manifest of the folder; the constraints go in once they time as their source does, and a
 # report of that goes with them
-handoff-revision: $(LANE)/views.done $(TOP)/views.done
+handoff-revision: $(LANE)/views.done $(HANDOFF_TOP)/views.done
 	rm -rf $(HANDOFF)/fbc_lane-$(REVISION) $(HANDOFF)/fbc_top-$(REVISION) $(HANDOFF_CHECKS)
 	mkdir -p $(HANDOFF)/fbc_lane-$(REVISION) $(HANDOFF)/fbc_top-$(REVISION) $(HANDOFF_CHECKS)
 	cp $(addprefix $(LANE)/views/,$(filter-out %.sdc,$(call handoff_files,fbc_lane))) $(LANE)/final/fbc_lane.def $(HANDOFF)/fbc_lane-$(REVISION)/
 	cp $(LANE_RESULTS)/6_final.odb $(HANDOFF)/fbc_lane-$(REVISION)/fbc_lane.odb
-	cp $(addprefix $(TOP)/views/,$(filter-out %.sdc,$(call handoff_files,fbc_top))) $(TOP)/final/fbc_top.def $(HANDOFF)/fbc_top-$(REVISION)/
-	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/fbc_top-$(REVISION)/fbc_top.odb
+	cp $(addprefix $(HANDOFF_TOP)/views/,$(filter-out %.sdc,$(call handoff_files,fbc_top))) $(HANDOFF_TOP)/final/fbc_top.def \
+	  $(HANDOFF)/fbc_top-$(REVISION)/
+	cp $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF)/fbc_top-$(REVISION)/fbc_top.odb
 	$(MAKE) --no-print-directory -s $(MENDED_SEQUENTIAL)
 	status=0; \
 	$(foreach level,fbc_lane fbc_top,$(foreach mode,func shift,$(foreach corner,slow fast,$(call handoff_corner,$(level),$(mode),$(corner)) || status=1;))) \
@@ -312,28 +331,54 @@ handoff-revision: $(LANE)/views.done $(TOP)/views.done
 	python3 scripts/manifest.py $(HANDOFF)/fbc_lane-$(REVISION) --level fbc_lane --revision $(REVISION)
 	python3 scripts/manifest.py $(HANDOFF)/fbc_top-$(REVISION) --level fbc_top --revision $(REVISION)
 
-# every level of both revisions built to its views and signed off, one run at a time and each lane
-# before the top that reads its views, then the own checks of the revision; a failing step leaves
-# the others to run, and the target fails at the end; the configurations read build/ by name
-SIGNOFF_CONFIGURATIONS := fbc_lane-base fbc_top-base fbc_lane-twolevel fbc_top-twolevel
+# every level of a revision built to its views and signed off, one run at a time and the lane
+# before the top that reads its views, then the own checks of the top, then the ECO of the top and
+# its own checks; a failing step leaves the others to run, and the target fails at the end; the
+# configurations read build/ by name
+SIGNOFF_LEVELS := fbc_lane fbc_top fbc_top_eco
 OWN_CHECKS := scan-shift-lane scan-shift-top reset-check reset-check-lane flat-timing port-skew
+views_target_fbc_lane := lane-views
+views_target_fbc_top := top-views
+views_target_fbc_top_eco := eco-views
+own_checks_fbc_top := $(OWN_CHECKS)
+own_checks_fbc_top_eco := eco-checks
 
-signoff:
+.PHONY: signoff-revision signoff-base signoff-twolevel
+
+signoff-revision:
 	status=0; \
-	for configuration in $(SIGNOFF_CONFIGURATIONS); do \
-	  level=$${configuration%-*}; revision=$${configuration#*-}; \
-	  $(MAKE) --no-print-directory $${level#fbc_}-views REVISION=$$revision || { status=1; continue; }; \
-	  signoff run signoff/$$level.toml -D revision=$$revision -j $(THREADS) \
-	    --out $(SIGNOFF_OUT)/$$configuration || status=1; \
-	  if [ $$level = fbc_top ]; then \
-	    $(MAKE) --no-print-directory $(OWN_CHECKS) REVISION=$$revision || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  case $$level in \
+	    fbc_lane) views=$(views_target_fbc_lane); checks= ;; \
+	    fbc_top) views=$(views_target_fbc_top); checks="$(own_checks_fbc_top)" ;; \
+	    fbc_top_eco) views=$(views_target_fbc_top_eco); checks="$(own_checks_fbc_top_eco)" ;; \
+	  esac; \
+	  $(MAKE) --no-print-directory $$views || { status=1; continue; }; \
+	  signoff run signoff/$$level.toml -D revision=$(REVISION) -j $(THREADS) \
+	    --out $(SIGNOFF_OUT)/$$level-$(REVISION) || status=1; \
+	  if [ -n "$$checks" ]; then \
+	    $(MAKE) --no-print-directory $$checks || status=1; \
 	  fi; \
 	done; \
-	$(MAKE) --no-print-directory pin-identity || status=1; \
+	exit $$status
+
+signoff-base signoff-twolevel: signoff-%:
+	$(MAKE) --no-print-directory signoff-revision REVISION=$* > $(BUILD)/signoff-$*.log 2>&1 || \
+	  { tail -30 $(BUILD)/signoff-$*.log; exit 1; }
+
+# both revisions side by side, each with its log in build/, after the files that they share
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory eco-source mended-liberty || exit 1; \
+	$(MAKE) --no-print-directory mended-liberty CHECKS=$(ECO_CHECKS) || exit 1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-twolevel || status=1; \
+	grep -h '^SIGNOFF ' $(BUILD)/signoff-base.log $(BUILD)/signoff-twolevel.log; \
+	$(MAKE) --no-print-directory pin-identity eco-pin-identity || status=1; \
 	exit $$status
 
 include tools/simulation.mk
 include flow/checks.mk
+include flow/eco.mk
 
 # verification
 
@@ -397,6 +442,7 @@ pin-identity-cases:
 SIGNOFF_OUT := $(BUILD)/signoff
 FUNCTION_CHECKS_fbc_lane := lock,design,bench
 FUNCTION_CHECKS_fbc_top := lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_fbc_top_eco := lock,design,bench,coverage,mutants
 level_of = $(firstword $(subst -, ,$(1)))
 revision_of = $(lastword $(subst -, ,$(1)))
 
@@ -416,8 +462,9 @@ early-top: $(TOP)/synth/fbc_top.v
 	  --out $(SIGNOFF_OUT)/early-fbc_top-$(REVISION)
 
 # continuous integration: every step runs, and the summary counts the ones that failed
-CI_STEPS := model-test unit-bench/base unit-bench/twolevel \
+CI_STEPS := model-test eco-model-test unit-bench/base unit-bench/twolevel \
   function-fbc_lane-base function-fbc_lane-twolevel function-fbc_top-base function-fbc_top-twolevel \
+  function-fbc_top_eco-base function-fbc_top_eco-twolevel \
   lane-place/base lane-equivalence/base early-lane/base lane-place/twolevel early-lane/twolevel early-top/base \
   reset-check/base reset-check/twolevel simulation-cases pin-identity-cases placed-cases lane-pin-identity
 
@@ -428,6 +475,7 @@ lane-pin-identity:
 
 ci:
 	@mkdir -p $(BUILD)/ci
+	@$(MAKE) --no-print-directory eco-source > $(BUILD)/ci/eco-source.log 2>&1 || { cat $(BUILD)/ci/eco-source.log; exit 1; }
 	@for step in $(filter function-%,$(CI_STEPS)); do \
 	  { $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status; } & \
 	done; \

@@ -9,6 +9,9 @@ MENDED_LIBERTY = $(CHECKS)/liberty
 sequential_library = $(MENDED_LIBERTY)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
 MENDED_SEQUENTIAL = $(foreach corner,SS FF,$(foreach flavour,LVT RVT SLVT,$(call sequential_library,$(flavour),$(corner))))
 
+.PHONY: mended-liberty
+mended-liberty: $(MENDED_SEQUENTIAL)
+
 $(MENDED_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	mkdir -p $(@D)
 	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $< > $@
@@ -31,9 +34,10 @@ session_corner = $(word 2,$(subst -, ,$(1)))
 
 # the routed levels as their views give them: netlists, and parasitics by module at a corner
 LANE_NETLISTS = $(LANE)/views/fbc_lane.v
-FLAT_NETLISTS = $(TOP)/views/fbc_top.v $(LANE)/views/fbc_lane.v
+TIMED_TOP = $(TOP)
+FLAT_NETLISTS = $(TIMED_TOP)/views/fbc_top.v $(LANE)/views/fbc_lane.v
 lane_parasitics = fbc_lane $(LANE)/views/fbc_lane_$(1).spef
-flat_parasitics = fbc_top $(TOP)/views/fbc_top_$(1).spef fbc_lane $(LANE)/views/fbc_lane_$(1).spef
+flat_parasitics = fbc_top $(TIMED_TOP)/views/fbc_top_$(1).spef fbc_lane $(LANE)/views/fbc_lane_$(1).spef
 
 # one timing session: $(1) script, $(2) level, $(3) mode and corner, $(4) netlists, $(5) parasitics,
 # $(6) constraints added to the mode's own, $(7) log
@@ -62,7 +66,7 @@ verdicts = status=0; \
 flat-timing: $(addprefix flat-timing-,$(TIMING_SESSIONS))
 	@$(call verdicts,$(TIMING_SESSIONS:%=$(TIMING_CHECKS)/flat-%.log))
 
-flat-timing-%: $(TOP)/views.done $(LANE)/views.done $(MENDED_SEQUENTIAL)
+flat-timing-%: $(TIMED_TOP)/views.done $(LANE)/views.done $(MENDED_SEQUENTIAL)
 	mkdir -p $(TIMING_CHECKS)
 	-$(call flat_session,flat_timing.tcl,$*,,$(TIMING_CHECKS)/flat-$*.log)
 
@@ -79,7 +83,7 @@ port-skew-lane-%: $(LANE)/views.done $(MENDED_SEQUENTIAL)
 	mkdir -p $(TIMING_CHECKS)
 	-$(call lane_session,port_skew.tcl,$*,,$(TIMING_CHECKS)/skew-fbc_lane-$*.log)
 
-port-skew-top-%: $(TOP)/views.done $(LANE)/views.done $(MENDED_SEQUENTIAL)
+port-skew-top-%: $(TIMED_TOP)/views.done $(LANE)/views.done $(MENDED_SEQUENTIAL)
 	mkdir -p $(TIMING_CHECKS)
 	-$(call flat_session,port_skew.tcl,$*,,$(TIMING_CHECKS)/skew-fbc_top-$*.log)
 
@@ -134,7 +138,7 @@ worst-paths: worst-paths-views $(addprefix worst-paths-,$(WORST_SESSIONS))
 
 worst-paths-views:
 	cd $(LANE)/views && sha256sum --quiet --check ../views.done
-	cd $(TOP)/views && sha256sum --quiet --check ../views.done
+	cd $(TIMED_TOP)/views && sha256sum --quiet --check ../views.done
 
 worst-paths-lane-%: $(LANE_NETLISTS) $(LANE)/views/fbc_lane_%.spef $(MENDED_SEQUENTIAL)
 	mkdir -p $(TIMING_CHECKS)
@@ -144,12 +148,12 @@ worst-paths-lane-%: $(LANE_NETLISTS) $(LANE)/views/fbc_lane_%.spef $(MENDED_SEQU
 worst-paths-model-%: TIMING_LIBRARIES_slow += $(LANE)/views/fbc_lane_slow.lib
 worst-paths-model-%: TIMING_LIBRARIES_fast += $(LANE)/views/fbc_lane_fast.lib
 
-worst-paths-model-%: $(TOP)/views/fbc_top.v $(TOP)/views/fbc_top_%.spef $(LANE)/views/fbc_lane_%.lib $(MENDED_SEQUENTIAL)
+worst-paths-model-%: $(TIMED_TOP)/views/fbc_top.v $(TIMED_TOP)/views/fbc_top_%.spef $(LANE)/views/fbc_lane_%.lib $(MENDED_SEQUENTIAL)
 	mkdir -p $(TIMING_CHECKS)
-	$(call timing_session,worst_paths.tcl,fbc_top,func-$*,$(TOP)/views/fbc_top.v,fbc_top $(TOP)/views/fbc_top_$*.spef,,$(call \
+	$(call timing_session,worst_paths.tcl,fbc_top,func-$*,$(TIMED_TOP)/views/fbc_top.v,fbc_top $(TIMED_TOP)/views/fbc_top_$*.spef,,$(call \
 	  worst_log,model-$*)) || $(call session_failed,$(call worst_log,model-$*))
 
-worst-paths-flat-%: $(FLAT_NETLISTS) $(TOP)/views/fbc_top_%.spef $(LANE)/views/fbc_lane_%.spef $(MENDED_SEQUENTIAL)
+worst-paths-flat-%: $(FLAT_NETLISTS) $(TIMED_TOP)/views/fbc_top_%.spef $(LANE)/views/fbc_lane_%.spef $(MENDED_SEQUENTIAL)
 	mkdir -p $(TIMING_CHECKS)
 	$(call flat_session,worst_paths.tcl,func-$*,,$(call worst_log,flat-$*)) || $(call session_failed,$(call worst_log,flat-$*))
 
@@ -180,8 +184,10 @@ handoff_libraries = $(strip $(TIMING_LIBRARIES_$(2)) $(if $(filter fbc_top,$(1))
 
 # one session: $(1) level, $(2) mode, $(3) corner, $(4) constraints, $(5) its log and figures without
 # their suffix
-handoff_session = SDC_LIBRARIES='$(call handoff_libraries,$(1),$(3))' SDC_NETLIST=$(BUILD)/$(1)-$(REVISION)/views/$(1).v \
-  SDC_SPEF=$(BUILD)/$(1)-$(REVISION)/views/$(1)_$(3).spef SDC_TOP=$(1) SDC_MODE=$(2) SDC_CORNER=$(3) SDC_RESOLVED_AT=slow \
+handoff_views_fbc_lane = $(LANE)/views
+handoff_views_fbc_top = $(HANDOFF_TOP)/views
+handoff_session = SDC_LIBRARIES='$(call handoff_libraries,$(1),$(3))' SDC_NETLIST=$(handoff_views_$(1))/$(1).v \
+  SDC_SPEF=$(handoff_views_$(1))/$(1)_$(3).spef SDC_TOP=$(1) SDC_MODE=$(2) SDC_CORNER=$(3) SDC_RESOLVED_AT=slow \
   SDC_CONSTRAINTS=$(4) SDC_FIGURES=$(5).txt sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(5).log 2>&1
 
 # the source at one corner, writing the hand-off constraints at the slow one, then those against the

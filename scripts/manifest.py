@@ -31,7 +31,8 @@ def expected_files(level):
     return files
 
 
-OPTIONAL_FILES = {"pin_identity.txt": ("pin identity report", "-")}
+OPTIONAL_FILES = {"pin_identity.txt": ("pin identity report", "-"),
+                  "pin_identity_release_1.0.txt": ("pin identity report against release 1.0", "-")}
 
 
 def checksum(path):
