@@ -262,6 +262,8 @@ $(TOP)/equivalence.done: $(TOP)/equivalence.key
 	  $(call equivalence,fbc_top,$(TOP)/equivalence,$(TOP)/placed/fbc_top.v) > $(TOP)/equivalence.log 2>&1
 	touch $@
 
+include flow/eco.mk
+
 # hand-off views of each level in each revision, in a folder of their own with their sums; from
 # release 1.1 on the top is the ECO database
 HANDOFF := $(BUILD)/handoff
@@ -378,7 +380,6 @@ signoff:
 
 include tools/simulation.mk
 include flow/checks.mk
-include flow/eco.mk
 
 # verification
 
