@@ -63,3 +63,35 @@ fbc_top-twolevel,setup_slack_ns,0.070885
 fbc_top-twolevel,synth_cells,17088
 fbc_top-twolevel,timed_endpoints,30252
 fbc_top-twolevel,wire_length_um,220677
+fbc_top_eco-base,bench_cycles,4051
+fbc_top_eco-base,bench_lane_samples_per_cycle,4
+fbc_top_eco-base,bench_recon_latency_cycles,8
+fbc_top_eco-base,bench_stall_coding_cycles,893
+fbc_top_eco-base,cell_area_um2,4025.58
+fbc_top_eco-base,core_area_um2,41319.4
+fbc_top_eco-base,die_area_um2,41796
+fbc_top_eco-base,excepted_endpoints,0
+fbc_top_eco-base,exceptions,2
+fbc_top_eco-base,hold_slack_ns,0.009631
+fbc_top_eco-base,period_ns,1
+fbc_top_eco-base,power_mw,92.2777
+fbc_top_eco-base,setup_slack_ns,0.038131
+fbc_top_eco-base,synth_cells,17108
+fbc_top_eco-base,timed_endpoints,30252
+fbc_top_eco-base,wire_length_um,214095
+fbc_top_eco-twolevel,bench_cycles,4051
+fbc_top_eco-twolevel,bench_lane_samples_per_cycle,4
+fbc_top_eco-twolevel,bench_recon_latency_cycles,8
+fbc_top_eco-twolevel,bench_stall_coding_cycles,893
+fbc_top_eco-twolevel,cell_area_um2,4073.21
+fbc_top_eco-twolevel,core_area_um2,41319.4
+fbc_top_eco-twolevel,die_area_um2,41796
+fbc_top_eco-twolevel,excepted_endpoints,0
+fbc_top_eco-twolevel,exceptions,2
+fbc_top_eco-twolevel,hold_slack_ns,0.007278
+fbc_top_eco-twolevel,period_ns,1
+fbc_top_eco-twolevel,power_mw,95.0487
+fbc_top_eco-twolevel,setup_slack_ns,0.065777
+fbc_top_eco-twolevel,synth_cells,17056
+fbc_top_eco-twolevel,timed_endpoints,30252
+fbc_top_eco-twolevel,wire_length_um,222942
