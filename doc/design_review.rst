@@ -145,3 +145,63 @@ by their name in the sign-off command.
      - The top has eight chains of its own, so 24 chain ports in all.
      - scan shift simulation of the top (``make scan-shift-top``); chain
        lengths in the floorplan check of the placed top (``make top-place``)
+
+Error clear (ECO 1)
+-------------------
+
+The change for release 1.1 (``ERROR_CLEAR``, made as an ECO on the routed
+top) was reviewed in the same way against the plan's change and the
+released specification, interface and top RTL, before the patches were
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Quadrant 0 idle with one write outstanding. The clear beat enters at
+       edge C and its value word reaches the top at T, which grows to
+       hundreds of cycles behind a full FIFO or a waiting frame start. A
+       SLVERR response at T - 1 is cleared by a decode at the head of the
+       intake and kept by one at the coded-word handshake, so no bench can
+       judge the flag after a bad response.
+     - high
+     - The specification states the clear by what the ports show: causes in
+       the clearing quadrant's stream are ordered with it, a B response or
+       another quadrant's cause between C and the clear acting is order
+       free (the integration notes give the window and what software should
+       do), and with the lane idle the flag reads 0 from edge C + 14. A
+       cause in the clear's cycle wins, checked by an assertion in the
+       status unit.
+     - bench ``axi_errors`` (a SLVERR then a clear from each idle quadrant,
+       the flag sampled from C + 14; a cause in the clear's cycle), bench
+       ``rotation`` and ``early_frame`` (a cause just before and just after
+       a clear), bench ``reset`` (a clear at R + 1)
+   * - E2
+     - Moving the D input of ``sts_error`` onto copied logic leaves the old
+       merge of the ten error causes, and the gates that fed only it,
+       without a load. The sweep removes them, and a removed start cell
+       fails the frozen placement. Copying the whole fan-in also adds tens
+       of cells, not a handful.
+     - medium
+     - The removed cells are listed under ``except`` for each revision, by
+       the names that the first run printed and with the reason, and the
+       ECO's goals on cells added and removed are set from that run.
+     - ECO sign-off ``frozen`` and ``goals`` (``fbc_top_eco``); run 10
+       names each removed cell
+   * - E3
+     - A new register address put in ``fbc_pkg``, which the lane compiles
+       too, makes the lane's RTL differ from what its release 1.0 run
+       signed off, so the top's ``levels`` check fails and both lanes need
+       new sign-offs.
+     - medium
+     - The RTL patch changes only packet decode, status and the top, with
+       the address as a local parameter of packet decode, and the ECO's
+       file list takes every lane file from ``rtl/`` unchanged.
+     - ECO sign-off ``levels`` (``fbc_top_eco``, against the lane's own
+       runs)

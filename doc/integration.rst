@@ -7,6 +7,11 @@ which lie across a channel to the east. Each revision is handed off as the
 views of both levels, listed under Hand-off. Pin positions are the same in
 both revisions, at both levels.
 
+This is release 1.1. Its top is the routed top of release 1.0 changed by an
+ECO that adds the error clear (Memory and programming). The ECO kept the
+ports, pins, outline, placement and clock tree of release 1.0 and changed
+about 200 gates, and the lanes are those of release 1.0, file for file.
+
 Clock and reset
 ---------------
 
@@ -43,7 +48,22 @@ Segments of one plane are written in stream order. Writes of different
 quadrants and planes interleave freely on the port, with the quadrant number
 on ``axi_awid``. ``sts_frame_done[k]`` is a level that rises when every write
 of quadrant k's frame has been answered and falls at its next start of frame.
-``sts_error`` is sticky until reset.
+``sts_error`` is sticky. In release 1.0 only a reset clears it. In release
+1.1 a configuration beat of any quadrant that writes 1 to ``ERROR_CLEAR``
+(address 0x01, see the specification, Error clear) clears it without a
+reset, so the AXI port and the other quadrants go on undisturbed.
+
+The clear acts inside the top when it takes the beat's value word, which is
+13 edges after the beat is accepted at the quadrant port when the lane is
+idle, and later behind queued tiles or a waiting start of frame. A cause in
+the same quadrant's stream is ordered with the clear. A B response, or a
+cause from another quadrant, that comes between the beat and the clear
+acting may be lost. To clear without losing an error, send the clear while
+every quadrant's ``sts_frame_done`` is high, so that no write of a frame is
+outstanding, send no tile on any quadrant until the flag has been read, and
+read ``sts_error`` 14 cycles after the beat. A clear sent during traffic
+covers only the causes that come after it has acted, and a 1 read after
+that point is a new error.
 
 Port timing
 -----------
@@ -158,28 +178,32 @@ Hand-off
 ``build/handoff/LEVEL-REVISION`` (for example ``build/handoff/fbc_top-base``).
 The chip needs the top's folder of the chosen revision. The lane's folder
 serves to time or check the top flat and holds the same files under the name
-``fbc_lane``.
+``fbc_lane``. In release 1.1 the top's files come from the ECO database, and
+every file of the lanes' folders has the checksum that it had in release
+1.0.
 
-========================== ============================================================================
-file                       content
-========================== ============================================================================
-``fbc_top.odb``            routed database
-``fbc_top.def``            final routed layout
-``fbc_top.gds``            layout, with the lanes' layout merged in
-``fbc_top.lef``            abstract with the outline, the pins and the obstructions
-``fbc_top.v``              final netlist, without fill and tap cells
-``fbc_top.func.sdc``       constraints of function mode, resolved for the routed layout
-``fbc_top.shift.sdc``      constraints of scan shift, likewise
-``constraints_check.txt``  the resolved constraints timed against the project's own in each mode,
-                           setup at the slow corner and hold at the fast corner
-``fbc_top_slow.lib``       timing model at the slow corner, and likewise ``_typical`` and ``_fast``
-``fbc_top_slow.spef``      parasitics of the slow corner's session, and likewise ``_typical`` and ``_fast``
-``manifest.csv``           each file's kind, corner or mode and SHA-256 sum, with the commit that wrote
-                           the folder and whether the work tree was clean
-``SHA256SUMS``             the same sums, for ``sha256sum -c``
-``pin_identity.txt``       pins of the DEF, LEF and GDS compared with the other revision's, the same
-                           report in both revisions' folders
-========================== ============================================================================
+================================== ================================================================================
+file                               content
+================================== ================================================================================
+``fbc_top.odb``                    routed database
+``fbc_top.def``                    final routed layout
+``fbc_top.gds``                    layout, with the lanes' layout merged in
+``fbc_top.lef``                    abstract with the outline, the pins and the obstructions
+``fbc_top.v``                      final netlist, without fill and tap cells
+``fbc_top.func.sdc``               constraints of function mode, resolved for the routed layout
+``fbc_top.shift.sdc``              constraints of scan shift, likewise
+``constraints_check.txt``          the resolved constraints timed against the project's own in each mode,
+                                   setup at the slow corner and hold at the fast corner
+``fbc_top_slow.lib``               timing model at the slow corner, and likewise ``_typical`` and ``_fast``
+``fbc_top_slow.spef``              parasitics of the slow corner's session, and likewise ``_typical`` and ``_fast``
+``manifest.csv``                   each file's kind, corner or mode and SHA-256 sum, with the commit that wrote
+                                   the folder and whether the work tree was clean
+``SHA256SUMS``                     the same sums, for ``sha256sum -c``
+``pin_identity.txt``               pins of the DEF, LEF and GDS compared with the other revision's, the same
+                                   report in both revisions' folders
+``pin_identity_release_1.0.txt``   the top only: pins of the DEF, LEF and GDS compared with release 1.0's top
+                                   of the same revision
+================================== ================================================================================
 
 ======== =========== ===============
 view     kit corner  conditions
@@ -418,7 +442,19 @@ Memories
 
 Parasitics
   The slow and the fast corner use the same extraction, since the kit has
-  one set of rules.
+  one set of rules. The views' SPEF is extracted by the layout tool from
+  the routed database, and sign-off extracts the same layout from its DEF
+  with OpenROAD. Both use the kit's rules and the same via resistances, and
+  resistance agrees within 2%, but the views carry about 11% more
+  capacitance in the lane and 9% more at the top, mostly on M2, because
+  their extraction counts more of the metal on the layers above and below
+  each wire, the cells' own obstructions included. Register paths
+  therefore show 4 to 8 ps less setup slack at SS with the views than in
+  sign-off (24.1 ps against 30.8 ps on the base lane's worst path, and
+  13.7 ps against 18.5 ps in twolevel). Plan the chip's setup on the views'
+  figures. Hold agrees within 3 ps, and for hold take the lower of the two.
+  Which extraction is nearer silicon is not known, since the kit has no
+  reference for it.
 
 Test
   Equivalence was proved with ``scan_en`` at 0 and without the scan
