@@ -368,12 +368,17 @@ signoff-base signoff-twolevel: signoff-%:
 	$(MAKE) --no-print-directory signoff-revision REVISION=$* > $(BUILD)/signoff-$*.log 2>&1 || \
 	  { tail -30 $(BUILD)/signoff-$*.log; exit 1; }
 
-# both revisions side by side, each with its log in build/, after the files that they share
+# both revisions side by side, each with its log in build/, after the files that they share; the
+# two run as jobs of the shell, not of make, because the flow's own make would take its goals in
+# parallel under a job server (the floorplan before the netlist it reads)
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory eco-source mended-liberty || exit 1; \
 	$(MAKE) --no-print-directory mended-liberty CHECKS=$(ECO_CHECKS) || exit 1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-twolevel || status=1; \
+	$(MAKE) --no-print-directory signoff-base & base=$$!; \
+	$(MAKE) --no-print-directory signoff-twolevel & twolevel=$$!; \
+	wait $$base || status=1; \
+	wait $$twolevel || status=1; \
 	grep -h '^SIGNOFF ' $(BUILD)/signoff-base.log $(BUILD)/signoff-twolevel.log; \
 	$(MAKE) --no-print-directory pin-identity eco-pin-identity || status=1; \
 	exit $$status
