@@ -31,11 +31,12 @@ TOP := $(BUILD)/fbc_top-$(REVISION)
 .PHONY: top-views top-routed-image FORCE
 
 # A key holds the sums of a stage's inputs and its settings and is written only when they
-# change, so that a stage is redone for a change of content and not of date.
+# change, so that a stage is redone for a change of content and not of date. The new sums go to
+# a file of the shell's own, since CI's parallel steps can renew one key at the same time.
 define key
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.next.$$$$; \
+	  if cmp -s $@.next.$$$$ $@; then rm $@.next.$$$$; else mv $@.next.$$$$ $@; fi
 endef
 
 SYNTH_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
