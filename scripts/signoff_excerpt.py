@@ -4,7 +4,7 @@ import re
 import sys
 
 # the verdict lines of a sign-off run's log, then the items of the layout and goal checks from its report
-ITEMS = ("slack", "ir", "power", "drc", "lvs", "routing", "goals", "mutants")
+ITEMS = ("slack", "ir", "power", "drc", "lvs", "routing", "frozen", "levels", "goals", "mutants")
 SETUP_HOLD = re.compile(r"^(setup|hold)/func/(SS|FF)$")
 
 
