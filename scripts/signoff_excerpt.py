@@ -1,11 +1,14 @@
 import argparse
 import json
+import os
 import re
 import sys
 
 # the verdict lines of a sign-off run's log, then the items of the layout and goal checks from its report
 ITEMS = ("slack", "ir", "power", "drc", "lvs", "routing", "frozen", "levels", "goals", "mutants")
 SETUP_HOLD = re.compile(r"^(setup|hold)/func/(SS|FF)$")
+# the build folder wherever its link points, as the run's notes write it from their own folder
+BUILD_PATH = re.compile(r"(?:\.\./)*/?" + re.escape(os.path.realpath("build").lstrip("/")))
 
 
 def main():
@@ -39,7 +42,7 @@ def main():
             print(f"{check:<8} {item['name']:<28} {text}")
         if check in ("drc", "mutants"):
             for note in report["checks"][check].get("notes", []):
-                print(f"{check:<8} {'note':<28} {note}")
+                print(f"{check:<8} {'note':<28} {BUILD_PATH.sub('build', note)}")
     return 0
 
 
