@@ -102,16 +102,17 @@ period) of that mean.
 figure                                         base       twolevel
 ============================================== ========== ==========
 insertion delay at SS, mean over registers     380 ps     395 ps
-insertion delay at TT                          272 ps     280 ps
+insertion delay at TT                          272 ps     281 ps
 insertion delay at FF                          211 ps     216 ps
 skew of the top's own registers at SS          30.5 ps    30.8 ps
 port registers from the mean at SS, flat       38.7 ps    29.2 ps
 port registers from the mean at FF, flat       18.5 ps    13.2 ps
 ============================================== ========== ==========
 
-The delays and the skew are from the release sign-off, run 9 (run record
-Release 1.0), and the last two rows from the port register check of the
-same builds in run 8.
+The delays are from the sign-off of release 1.1, run 11 (run record
+Release 1.1), the skew from that of release 1.0, run 9, whose clock tree
+the ECO kept, and the last two rows from the port register check of the
+ECO tops in run 11.
 
 Power
 -----
@@ -142,10 +143,10 @@ static drop in a lane               0.8%    0.49%      0.49%
 static drop at the top              2.2%    1.82%      1.89%
 lane and top together               3%      2.31%      2.38%
 power of one lane, TT workload      --      18.5 mW    19.2 mW
-power of the top with its lanes     --      92.3 mW    95.0 mW
+power of the top with its lanes     --      92.3 mW    95.1 mW
 =================================== ======= ========== ===========
 
-The figures are from run 9.
+The figures are from run 11, the sign-off of release 1.1.
 
 Test
 ----
@@ -375,14 +376,16 @@ Models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off times the top with the lanes' models as given, so the project times
-the top flat as well, with the netlists and parasitics of both levels. In
-run 8 flat timing passed in both modes at the slow and fast corners. Its
-worst setup slack at SS was 25.6 ps in base and 13.7 ps in twolevel, inside
-a lane, and its worst hold slack at FF 9.3 ps and 9.5 ps, inside the top.
+the top flat as well, with the netlists and parasitics of both levels. With
+the ECO tops (run 11) flat timing passed in both modes at the slow and fast
+corners. Its worst setup slack at SS was 25.6 ps in base and 13.7 ps in
+twolevel, inside a lane, and its worst hold slack at FF 9.4 ps in both,
+inside the top (release 1.0's tops, run 8: 25.6, 13.7, 9.3 and 9.5 ps).
 The worst-paths check (``make worst-paths``) compares the two on the same
 layouts, class by class (paths inside the top, from the top into each lane
 and from each lane into the top), and the lane timed alone with the lanes
-inside the flat design.
+inside the flat design. The table below is from run 8, on release 1.0's
+tops; it was not made again for the ECO tops.
 
 =================================== ============ ============
 worst slack, model less flat        base         twolevel
