@@ -4,8 +4,11 @@ Runs
 Each row is a run that decided something. Runs before commit 751b228 were
 made on the working tree while the RTL and the flow were being written, so
 their figures belong to the snapshot named and cannot be rebuilt exactly.
-Runs 7 to 9 were built from the committed scripts, and runs 8 and 9 from a
-clean checkout with an empty build folder; ``make signoff`` rebuilds them.
+Runs 7 to 11 were built from the committed scripts, and runs 8, 9 and 11
+from a clean checkout with an empty build folder; ``make signoff`` rebuilds
+them. Run 10's figures for the ECO are those of run 11, whose clean build
+gave the same figures as run 10's builds of the working tree; its first row
+is the ECO's first twolevel run.
 RTL freeze is at commit 094b0c2: later RTL changes need a reason from a
 report, a review or a failing test.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 30 ps setup
@@ -215,3 +218,73 @@ ideal clocks.
      - 0
      - 4,058 own
      - `release 1.0 <09_release.rst>`_
+   * - 10
+     - top twolevel, ECO with 20 ps repair margin
+     - ECO, routed (flow report)
+     - -5.6
+     - -5.6
+     - +9.5
+     - --
+     - --
+     - --
+     - `ECO 1 <10_eco.rst>`_
+   * - 10
+     - top base, ECO
+     - ECO sign-off
+     - +38.1
+     - 0
+     - +9.6
+     - --
+     - 0
+     - 4,026 own
+     - `ECO 1 <10_eco.rst>`_
+   * - 10
+     - top twolevel, ECO
+     - ECO sign-off
+     - +65.8
+     - 0
+     - +7.3
+     - --
+     - 0
+     - 4,073 own
+     - `ECO 1 <10_eco.rst>`_
+   * - 11
+     - lane base
+     - release sign-off
+     - +19.1
+     - 0
+     - +10.5
+     - --
+     - 0
+     - 1,834
+     - `release 1.1 <11_release.rst>`_
+   * - 11
+     - lane twolevel
+     - release sign-off
+     - +18.5
+     - 0
+     - +10.9
+     - --
+     - 0
+     - 2,122
+     - `release 1.1 <11_release.rst>`_
+   * - 11
+     - top base, ECO
+     - release sign-off
+     - +38.1
+     - 0
+     - +9.6
+     - --
+     - 0
+     - 4,026 own
+     - `release 1.1 <11_release.rst>`_
+   * - 11
+     - top twolevel, ECO
+     - release sign-off
+     - +65.8
+     - 0
+     - +7.3
+     - --
+     - 0
+     - 4,073 own
+     - `release 1.1 <11_release.rst>`_
