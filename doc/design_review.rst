@@ -192,8 +192,8 @@ written.
      - The removed cells are listed under ``except`` for each revision, by
        the names that the first run printed and with the reason, and the
        ECO's goals on cells added and removed are set from that run.
-     - ECO sign-off ``frozen`` and ``goals`` (``fbc_top_eco``); run 10
-       names each removed cell
+     - ECO sign-off ``frozen`` and ``goals`` (``fbc_top_eco``), passed in
+       the release runs of run 11; run 10 names each removed cell
    * - E3
      - A new register address put in ``fbc_pkg``, which the lane compiles
        too, makes the lane's RTL differ from what its release 1.0 run
@@ -204,4 +204,5 @@ written.
        the address as a local parameter of packet decode, and the ECO's
        file list takes every lane file from ``rtl/`` unchanged.
      - ECO sign-off ``levels`` (``fbc_top_eco``, against the lane's own
-       runs)
+       runs), passed in run 11, whose lane hand-off files have release
+       1.0's checksums

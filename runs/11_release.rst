@@ -86,16 +86,46 @@ antenna violation; these equal the figures of the ECO record.
 Hand-off
 --------
 
-``make handoff`` runs in the same checkout once it holds the release
-commit; its results are recorded in the commit that follows the release
-commit.
+The release commit is 2443b8b (tagged v1.1 where it was made). After
+commit 5e89d51 it and the two commits before it change only the README,
+the integration notes, the run records and excerpts, the layout picture and
+two scripts that write records, so nothing that the build or the sign-off
+reads.
+``make handoff`` then ran in the same checkout, moved to 2443b8b, with four
+threads, in 22 minutes. It wrote the four folders from the same build:
+
+=================== ======= ==================== ====================== ==============================
+folder              files   pins (DEF/LEF/GDS)   constraints,           manifest
+                            to the other         func and shift
+                            revision
+=================== ======= ==================== ====================== ==============================
+fbc_lane-base       15      identical            as the source          commit 2443b8b, clean
+fbc_lane-twolevel   15      identical            as the source          commit 2443b8b, clean
+fbc_top-base        16      identical            as the source          commit 2443b8b, clean
+fbc_top-twolevel    16      identical            as the source          commit 2443b8b, clean
+=================== ======= ==================== ====================== ==============================
+
+The tops' sixteenth file compares the pins of the ECO top with the release
+1.0 top on the DEF, the LEF and the GDS: 1,231 pins, identical in both
+revisions. The LEF abstract of each ECO top has the same SHA-256 sum as
+release 1.0's. The resolved constraints gave the source's worst slack and
+endpoint counts at SS and FF in both modes (setup at SS 33.4 and 59.5 ps,
+hold at FF 9.4 ps in both), and port slacks at FF up to 1.3 and 2.0 ps
+apart, as in release 1.0, since the source refers each budget to the
+register nearest that corner's mean arrival.
+
+The lanes' folders were compared with those of release 1.0: the second
+clean checkout, of fd061ea, ran ``make handoff`` (above), and each lane
+folder's ``SHA256SUMS`` is identical to its release 1.0 counterpart, every
+file included; the manifests differ only in the commit that they name.
 
 Continuous integration
 ----------------------
 
-``.ci/run`` on a clean checkout of commit 5e89d51 with an empty home folder
-gave 22 passed and 0 failed in 16 minutes 21 seconds, while ``make
-signoff`` of this run used eight of the machine's cores.
+``.ci/run`` on a clean checkout with an empty home folder gave 22 passed
+and 0 failed, at commit 5e89d51 in 16 minutes 21 seconds while ``make
+signoff`` used eight of the machine's cores, and at the release commit
+2443b8b in 13 minutes 3 seconds beside ``make handoff``.
 
 Not checked
 -----------

@@ -13,8 +13,10 @@ This is version 1.1. Both revisions are signed off at both levels and handed
 off as views for chip integration. Release 1.1 adds a clear of the sticky
 error flag (`ERROR_CLEAR`, configuration address 0x01), made as a functional
 ECO on the routed top of release 1.0; the lanes are those of release 1.0.
-The release commit is named in the [release record](runs/11_release.rst);
-the figures below come from commit 5e89d51.
+The release commit is 2443b8b (tagged v1.1 where it was made; see the
+[release record](runs/11_release.rst)); the figures below come from the
+clean build of commit 5e89d51, whose build and sign-off inputs 2443b8b
+leaves unchanged.
 
 ![Routed top, base revision, release 1.1 (run 11)](doc/images/fbc_top-base.png)
 
