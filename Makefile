@@ -3,6 +3,16 @@ include tools/tools.mk
 BUILD ?= build
 REVISION ?= base
 THREADS ?= 4
+
+# release 1.2 lays out both levels again for power, with settings, hooks and build folders of its
+# own; RELEASE=1.1 builds release 1.0's lanes and top and the ECO top of release 1.1 from files
+# that release 1.2 leaves as they were
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
+LP := _lp
+else ifneq ($(RELEASE),1.1)
+$(error RELEASE is 1.1 or 1.2)
+endif
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 ifeq ($(REVISION),twolevel)
@@ -22,8 +32,13 @@ RAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
-LANE := $(BUILD)/fbc_lane-$(REVISION)
-TOP := $(BUILD)/fbc_top-$(REVISION)
+LANE := $(BUILD)/fbc_lane$(LP)-$(REVISION)
+TOP := $(BUILD)/fbc_top$(LP)-$(REVISION)
+
+# hooks of release 1.2 by the stage that reads them
+PLACE_HOOKS := $(if $(LP),flow/spare_cells.tcl)
+CTS_HOOKS := $(if $(LP),flow/clock_tree_prepare_lp.tcl flow/clock_tree_lp.tcl flow/scan_order.tcl)
+RECOVERY_HOOKS := $(if $(LP),flow/power_recovery.tcl)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-gds lane-views
 .PHONY: lane-equivalence lane-image lane-routed-image
@@ -43,7 +58,7 @@ SYNTH_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) SYNTH_EFF
   SYNTH_DEFINES='$(DEFINES)' SYNTH_RTL='$(RTL_FILES)' SIGNOFF_SDC_DIR=/opt/signoff
 
 # the layout flow of one level: $(1) level, $(2) its build folder
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)$(LP).mk \
   LEVEL_BUILD=$(abspath $(2)) LANE_VIEWS=$(abspath $(LANE))/views WORK_HOME=$(abspath $(2))/flow \
   FLOW_VARIANT=$(REVISION) NUM_CORES=$(THREADS) CONSTRAINTS_DIR=$(CURDIR)/constraints \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN*' $(FLOW_TOOL_SETTINGS)
@@ -61,7 +76,7 @@ $(3)/2_floorplan.odb: $(2)/floorplan.key
 	$$(call orfs,$(1),$(2)) do-1_synth do-floorplan
 
 $(2)/place.key: $(3)/2_floorplan.odb FORCE
-	$$(call key,$$< $(3)/2_floorplan.sdc flow/scan_stitch.tcl)
+	$$(call key,$$< $(3)/2_floorplan.sdc flow/scan_stitch.tcl $(PLACE_HOOKS))
 
 $(3)/3_place.odb: $(2)/place.key
 	rm -f $(3)/3_*
@@ -91,7 +106,7 @@ $(2)/image.png: $(2)/checked flow/layout_image.tcl
 # database; each stage leaves its database, a DEF and its figures in stages/
 $(2)/cts.key: $(3)/3_place.odb FORCE
 	$$(call key,$$< $(2)/flow.sdc flow/clock_tree_prepare.tcl flow/clock_tree.tcl tools/tools.mk flow/common.mk \
-	  flow/$(1).mk)
+	  flow/$(1).mk $(if $(LP),flow/$(1)$(LP).mk) $(CTS_HOOKS))
 
 $(3)/4_cts.odb: $(2)/cts.key
 	rm -f $(3)/4_*
@@ -99,7 +114,7 @@ $(3)/4_cts.odb: $(2)/cts.key
 	$$(call stage_report,$(1),$(2),4_cts,4_cts,placement)
 
 $(2)/grt.key: $(3)/4_cts.odb FORCE
-	$$(call key,$$< tools/tools.mk flow/common.mk flow/$(1).mk)
+	$$(call key,$$< tools/tools.mk flow/common.mk flow/$(1).mk $(if $(LP),flow/$(1)$(LP).mk))
 
 $(3)/5_1_grt.odb: $(2)/grt.key
 	rm -f $(3)/5_1_*
@@ -107,19 +122,30 @@ $(3)/5_1_grt.odb: $(2)/grt.key
 	$$(call stage_report,$(1),$(2),5_1_grt,5_1_grt,global_routing)
 
 $(2)/route.key: $(3)/5_1_grt.odb FORCE
-	$$(call key,$$< tools/tools.mk flow/common.mk flow/$(1).mk)
+	$$(call key,$$< tools/tools.mk flow/common.mk flow/$(1).mk $(if $(LP),flow/$(1)$(LP).mk))
 
 $(3)/5_2_route.odb: $(2)/route.key
 	rm -f $(3)/5_2_*
 	$$(call orfs,$(1),$(2)) do-5_2_route > $(2)/route.log 2>&1 || { tail -20 $(2)/route.log; exit 1; }
 	$$(call stage_report,$(1),$(2),5_2_route,5_1_grt,extracted)
 
-$(2)/final.key: $(3)/5_2_route.odb FORCE
-	$$(call key,$$< tools/tools.mk flow/common.mk flow/$(1).mk)
+# release 1.2: sizes and thresholds recovered on the routed layout, the changed nets routed
+# again, and filler cells placed, as a stage of its own
+$(2)/recovery.key: $(3)/5_2_route.odb FORCE
+	$$(call key,$$< tools/tools.mk flow/common.mk flow/$(1).mk $(if $(LP),flow/$(1)$(LP).mk) $(RECOVERY_HOOKS))
+
+$(3)/5_3_fillcell.odb: $(2)/recovery.key
+	rm -f $(3)/5_3_*
+	$$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/power_recovery.tcl RUN_LOG_NAME_STEM=5_3_recovery \
+	  > $(2)/recovery.log 2>&1 || { tail -20 $(2)/recovery.log; exit 1; }
+	$$(call stage_report,$(1),$(2),5_3_fillcell,5_1_grt,extracted)
+
+$(2)/final.key: $(3)/$(if $(LP),5_3_fillcell,5_2_route).odb FORCE
+	$$(call key,$$< tools/tools.mk flow/common.mk flow/$(1).mk $(if $(LP),flow/$(1)$(LP).mk))
 
 $(3)/6_final.odb: $(2)/final.key
-	rm -f $(3)/5_3_* $(3)/5_route.* $(3)/6_*
-	$$(call orfs,$(1),$(2)) do-5_3_fillcell do-5_route do-5_route.sdc do-finish > $(2)/final.log 2>&1 || \
+	rm -f $(if $(LP),,$(3)/5_3_*) $(3)/5_route.* $(3)/6_*
+	$$(call orfs,$(1),$(2)) $(if $(LP),,do-5_3_fillcell) do-5_route do-5_route.sdc do-finish > $(2)/final.log 2>&1 || \
 	  { tail -20 $(2)/final.log; exit 1; }
 	$$(call stage_report,$(1),$(2),6_final,6_final,extracted)
 	mkdir -p $(2)/final
@@ -190,18 +216,18 @@ lane-equivalence: $(LANE)/equivalence.done
 lane-image: $(LANE)/image.png
 lane-routed-image: $(LANE)/routed.png $(LANE)/routed_small.png
 
-$(LANE)/synth.key: FORCE
-	$(call key,$(RTL_FILES) tools/synth.tcl constraints/fbc_lane.func.sdc,$(DEFINES))
+$(LANE)/synth.key: $(if $(LP),$(BUILD)/lp/source/applied) FORCE
+	$(call key,$(LEVEL_RTL_FILES) tools/synth.tcl constraints/fbc_lane.func.sdc,$(DEFINES))
 
 $(LANE)/synth/fbc_lane.v: $(LANE)/synth.key
 	rm -rf $(LANE)/synth
 	mkdir -p $(LANE)/synth
-	$(SYNTH_SETTINGS) SYNTH_SDC=constraints/fbc_lane.func.sdc SYNTH_BLACKBOXES='' \
+	$(SYNTH_SETTINGS) SYNTH_RTL='$(LEVEL_RTL_FILES)' SYNTH_SDC=constraints/fbc_lane.func.sdc SYNTH_BLACKBOXES='' \
 	  SYNTH_MACRO_LIBS='$(REGFILE)' SYNTH_MACRO_LEFS='$(REGFILE_LEF)' \
 	  $(call synthesize,fbc_lane,$(LANE)/synth)
 
 $(LANE)/floorplan.key: $(LANE)/synth/fbc_lane.v FORCE
-	$(call key,$< tools/tools.mk tools/layout_setup.tcl flow/floorplan.py flow/common.mk flow/fbc_lane.mk \
+	$(call key,$< tools/tools.mk tools/layout_setup.tcl flow/floorplan.py flow/common.mk flow/fbc_lane.mk $(if $(LP),flow/fbc_lane_lp.mk) \
 	  flow/fbc_lane.floorplan.tcl flow/pin_slots.tcl \
 	  flow/fbc_lane.pins.tcl flow/scan_swap.tcl flow/fbc_lane.pdn.tcl constraints/fbc_lane.func.sdc flow/scan_free.sdc)
 
@@ -209,10 +235,10 @@ $(eval $(call level_stages,fbc_lane,$(LANE),$(LANE_RESULTS)))
 $(eval $(call level_outputs,fbc_lane,$(LANE),$(LANE_RESULTS)))
 
 $(LANE)/equivalence.key: $(LANE)/checked FORCE
-	$(call key,$(LANE)/placed/fbc_lane.v $(RTL_FILES) tools/equivalence.sh,$(DEFINES))
+	$(call key,$(LANE)/placed/fbc_lane.v $(LEVEL_RTL_FILES) tools/equivalence.sh,$(DEFINES))
 
 $(LANE)/equivalence.done: $(LANE)/equivalence.key
-	EQUIVALENCE_RTL='$(RTL_FILES)' EQUIVALENCE_DEFINES='$(DEFINES)' EQUIVALENCE_THREADS=$(THREADS) \
+	EQUIVALENCE_RTL='$(LEVEL_RTL_FILES)' EQUIVALENCE_DEFINES='$(DEFINES)' EQUIVALENCE_THREADS=$(THREADS) \
 	  EQUIVALENCE_LIBS='$(SLOW_LIBS) $(REGFILE)' EQUIVALENCE_HINTS=$(LANE)/synth/stages \
 	  $(call equivalence,fbc_lane,$(LANE)/equivalence,$(LANE)/placed/fbc_lane.v) > $(LANE)/equivalence.log 2>&1
 	touch $@
@@ -235,19 +261,19 @@ top-equivalence: $(TOP)/equivalence.done
 top-image: $(TOP)/image.png
 top-routed-image: $(TOP)/routed.png $(TOP)/routed_small.png
 
-$(TOP)/synth.key: $(LANE)/views.done FORCE
-	$(call key,$< $(RTL_FILES) tools/synth.tcl constraints/fbc_top.func.sdc,$(DEFINES))
+$(TOP)/synth.key: $(LANE)/views.done $(if $(LP),$(BUILD)/lp/source/applied) FORCE
+	$(call key,$< $(TOP_RTL_FILES) tools/synth.tcl constraints/fbc_top.func.sdc,$(DEFINES))
 
 $(TOP)/synth/fbc_top.v: $(TOP)/synth.key
 	rm -rf $(TOP)/synth
 	mkdir -p $(TOP)/synth
-	$(SYNTH_SETTINGS) SYNTH_SDC=constraints/fbc_top.func.sdc SYNTH_BLACKBOXES=fbc_lane \
+	$(SYNTH_SETTINGS) SYNTH_RTL='$(TOP_RTL_FILES)' SYNTH_SDC=constraints/fbc_top.func.sdc SYNTH_BLACKBOXES=fbc_lane \
 	  SYNTH_MACRO_LIBS='$(RAM) $(LANE)/views/fbc_lane_slow.lib' SYNTH_MACRO_LEFS='$(RAM_LEF) $(LANE)/views/fbc_lane.lef' \
 	  $(call synthesize,fbc_top,$(TOP)/synth)
 
 $(TOP)/floorplan.key: $(TOP)/synth/fbc_top.v FORCE
 	$(call key,$< $(LANE)/views.done tools/tools.mk tools/layout_setup.tcl flow/floorplan.py flow/common.mk \
-	  flow/fbc_top.mk flow/fbc_top.floorplan.tcl \
+	  flow/fbc_top.mk $(if $(LP),flow/fbc_top_lp.mk) flow/fbc_top.floorplan.tcl \
 	  flow/pin_slots.tcl flow/fbc_top.pins.tcl flow/scan_swap.tcl flow/fbc_top.pdn.tcl constraints/fbc_top.func.sdc \
 	  flow/scan_free.sdc)
 
@@ -255,21 +281,46 @@ $(eval $(call level_stages,fbc_top,$(TOP),$(TOP_RESULTS)))
 $(eval $(call level_outputs,fbc_top,$(TOP),$(TOP_RESULTS)))
 
 $(TOP)/equivalence.key: $(TOP)/checked FORCE
-	$(call key,$(TOP)/placed/fbc_top.v $(LANE)/views.done $(RTL_FILES) tools/equivalence.sh,$(DEFINES))
+	$(call key,$(TOP)/placed/fbc_top.v $(LANE)/views.done $(TOP_RTL_FILES) tools/equivalence.sh,$(DEFINES))
 
 $(TOP)/equivalence.done: $(TOP)/equivalence.key
-	EQUIVALENCE_RTL='$(RTL_FILES)' EQUIVALENCE_DEFINES='$(DEFINES)' EQUIVALENCE_THREADS=$(THREADS) \
+	EQUIVALENCE_RTL='$(TOP_RTL_FILES)' EQUIVALENCE_DEFINES='$(DEFINES)' EQUIVALENCE_THREADS=$(THREADS) \
 	  EQUIVALENCE_LIBS='$(SLOW_LIBS) $(RAM) $(LANE)/views/fbc_lane_slow.lib' EQUIVALENCE_HINTS=$(TOP)/synth/stages \
 	  $(call equivalence,fbc_top,$(TOP)/equivalence,$(TOP)/placed/fbc_top.v) > $(TOP)/equivalence.log 2>&1
 	touch $@
 
 include flow/eco.mk
 
-# hand-off views of each level in each revision, in a folder of their own with their sums; from
-# release 1.1 on the top is the ECO database
+# release 1.2's RTL: release 1.1's, the ECO's patch included, with the power patch, in a copy;
+# the top of release 1.2 is laid out from it with the error clear, not changed by the ECO
+LP_PATCHES :=
+LP_SOURCE := $(BUILD)/lp/source
+LP_CHANGED := $(ECO_TOP_FILES) fbc_ram_64x64_1r1w.sv fbc_tile_fifo.sv fbc_ram_256x128.sv fbc_write_buffer.sv
+LP_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(LP_CHANGED)),$(LP_SOURCE)/rtl/$(notdir $(file)),$(file)))
+LEVEL_RTL_FILES = $(if $(LP),$(LP_RTL_FILES),$(RTL_FILES))
+TOP_RTL_FILES = $(LEVEL_RTL_FILES)
+
+.PHONY: lp-source
+
+$(BUILD)/lp/source.key: $(ECO_SOURCE)/applied FORCE
+	$(call key,$(ECO_SOURCE)/applied $(ECO_PATCHES) $(LP_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv model/*.py)))
+
+$(LP_SOURCE)/applied: $(BUILD)/lp/source.key
+	rm -rf $(LP_SOURCE)
+	mkdir -p $(LP_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(LP_SOURCE)/
+	for patch in $(LP_PATCHES); do \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(LP_SOURCE) < $$patch || exit 1; \
+	done
+	touch $@
+
+lp-source: $(LP_SOURCE)/applied
+
+# hand-off views of each level in each revision, in a folder of their own with their sums; in
+# release 1.1 the top is the ECO database
 HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP = $(ECO)
-HANDOFF_TOP_RESULTS = $(ECO_RESULTS)
+HANDOFF_TOP = $(if $(LP),$(TOP),$(ECO))
+HANDOFF_TOP_RESULTS = $(if $(LP),$(TOP_RESULTS),$(ECO_RESULTS))
 handoff_files = $(1).gds $(1).lef $(1).v $(1).func.sdc $(1).shift.sdc \
   $(foreach corner,slow typical fast,$(1)_$(corner).lib $(1)_$(corner).spef)
 
@@ -288,21 +339,31 @@ handoff:
 	  done > $$report; \
 	  cat $$report; \
 	  cp $$report $(HANDOFF)/$$level-twolevel/pin_identity.txt; \
-	  if [ $$level = fbc_top ]; then \
-	    for revision in base twolevel; do \
-	      report=$(HANDOFF)/$$level-$$revision/pin_identity_release_1.0.txt; \
-	      for view in final/fbc_top.def views/fbc_top.lef views/fbc_top.gds; do \
-	        $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	          $(BUILD)/$$level-$$revision/$$view $(HANDOFF)/$$level-$$revision/$$level.$${view##*.} || status=1; \
-	      done > $$report; \
-	      cat $$report; \
-	    done; \
-	  fi; \
+	$(if $(LP),$(call handoff_against_release,1.1),$(call handoff_against_release,1.0)) \
 	  for revision in base twolevel; do \
 	    python3 scripts/manifest.py $(HANDOFF)/$$level-$$revision --level $$level --revision $$revision || status=1; \
 	  done; \
 	done; \
 	exit $$status
+
+# pins of each folder against the release before: release 1.0's top from its build (release 1.1,
+# whose lanes are release 1.0's), or release 1.1's pin lists (release 1.2)
+handoff_release_pins_1.0 = $(BUILD)/$$level-$$revision/$$view
+handoff_release_pins_1.1 = $(RELEASE_PINS)/1.1-$$level-$$revision.$${view\#\#*.}.pins
+handoff_release_levels_1.0 = fbc_top
+handoff_release_levels_1.1 = fbc_lane fbc_top
+define handoff_against_release
+	  if echo $(handoff_release_levels_$(1)) | grep -qw $$level; then \
+	    for revision in base twolevel; do \
+	      report=$(HANDOFF)/$$level-$$revision/pin_identity_release_$(1).txt; \
+	      for view in $(call release_pin_views,$$level); do \
+	        $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	          $(handoff_release_pins_$(1)) $(HANDOFF)/$$level-$$revision/$$level.$${view##*.} || status=1; \
+	      done > $$report; \
+	      cat $$report; \
+	    done; \
+	  fi;
+endef
 
 # the routed database and final DEF beside the views, the constraints resolved for the routed layout,
 # and a manifest of the folder; the constraints go in once they time as their source does, and a
@@ -338,51 +399,68 @@ handoff-revision: $(LANE)/views.done $(HANDOFF_TOP)/views.done
 # before the top that reads its views, then the own checks of the top, then the ECO of the top and
 # its own checks; a failing step leaves the others to run, and the target fails at the end; the
 # configurations read build/ by name
-SIGNOFF_LEVELS := fbc_lane fbc_top fbc_top_eco
+SIGNOFF_LEVELS := $(if $(LP),fbc_lane_lp fbc_top_lp,fbc_lane fbc_top fbc_top_eco)
 OWN_CHECKS := scan-shift-lane scan-shift-top reset-check reset-check-lane flat-timing port-skew
 views_target_fbc_lane := lane-views
 views_target_fbc_top := top-views
 views_target_fbc_top_eco := eco-views
+views_target_fbc_lane_lp := lane-views
+views_target_fbc_top_lp := top-views
 own_checks_fbc_top := $(OWN_CHECKS)
 own_checks_fbc_top_eco := eco-checks
+own_checks_fbc_top_lp := $(OWN_CHECKS) spare-cells
 
 .PHONY: signoff-revision signoff-base signoff-twolevel
 
 signoff-revision:
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  case $$level in \
-	    fbc_lane) views=$(views_target_fbc_lane); checks= ;; \
-	    fbc_top) views=$(views_target_fbc_top); checks="$(own_checks_fbc_top)" ;; \
-	    fbc_top_eco) views=$(views_target_fbc_top_eco); checks="$(own_checks_fbc_top_eco)" ;; \
-	  esac; \
-	  $(MAKE) --no-print-directory $$views || { status=1; continue; }; \
-	  signoff run signoff/$$level.toml -D revision=$(REVISION) -j $(THREADS) \
-	    --out $(SIGNOFF_OUT)/$$level-$(REVISION) || status=1; \
-	  if [ -n "$$checks" ]; then \
-	    $(MAKE) --no-print-directory $$checks || status=1; \
-	  fi; \
-	done; \
+	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_level,$(level))) \
 	exit $$status
 
+# one level: its views built, the whole run, then its own checks; $(1) configuration
+signoff_level = if $(MAKE) --no-print-directory $(views_target_$(1)); then \
+	  signoff run signoff/$(1).toml -D revision=$(REVISION) -j $(THREADS) --out $(SIGNOFF_OUT)/$(1)-$(REVISION) || status=1; \
+	  $(if $(own_checks_$(1)),$(MAKE) --no-print-directory $(own_checks_$(1)) || status=1;) \
+	else status=1; fi;
+
 signoff-base signoff-twolevel: signoff-%:
-	$(MAKE) --no-print-directory signoff-revision REVISION=$* > $(BUILD)/signoff-$*.log 2>&1 || \
-	  { tail -30 $(BUILD)/signoff-$*.log; exit 1; }
+	$(MAKE) --no-print-directory signoff-revision REVISION=$* > $(BUILD)/signoff$(LP)-$*.log 2>&1 || \
+	  { tail -30 $(BUILD)/signoff$(LP)-$*.log; exit 1; }
 
 # both revisions side by side, each with its log in build/, after the files that they share; the
 # two run as jobs of the shell, not of make, because the flow's own make would take its goals in
 # parallel under a job server (the floorplan before the netlist it reads)
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory eco-source mended-liberty || exit 1; \
-	$(MAKE) --no-print-directory mended-liberty CHECKS=$(ECO_CHECKS) || exit 1; \
+	$(if $(LP),$(MAKE) --no-print-directory lp-source mended-liberty || exit 1;, \
+	  $(MAKE) --no-print-directory eco-source mended-liberty || exit 1; \
+	  $(MAKE) --no-print-directory mended-liberty CHECKS=$(ECO_CHECKS) || exit 1;) \
 	$(MAKE) --no-print-directory signoff-base & base=$$!; \
 	$(MAKE) --no-print-directory signoff-twolevel & twolevel=$$!; \
 	wait $$base || status=1; \
 	wait $$twolevel || status=1; \
-	grep -h '^SIGNOFF ' $(BUILD)/signoff-base.log $(BUILD)/signoff-twolevel.log; \
-	$(MAKE) --no-print-directory pin-identity eco-pin-identity || status=1; \
+	grep -h '^SIGNOFF ' $(BUILD)/signoff$(LP)-base.log $(BUILD)/signoff$(LP)-twolevel.log; \
+	$(MAKE) --no-print-directory pin-identity $(if $(LP),pin-identity-release,eco-pin-identity) || status=1; \
 	exit $$status
+
+# releases 1.0 and 1.1 rebuilt and signed off from the files that release 1.2 left as they were, and
+# their layouts compared with the checksums that run 12 recorded
+.PHONY: signoff-releases
+signoff-releases:
+	status=0; \
+	$(MAKE) --no-print-directory signoff RELEASE=1.1 || status=1; \
+	sha256sum --check runs/release_1.1.sha256 || status=1; \
+	exit $$status
+
+# release 1.2 orders the chains again after the clock tree, so its scan checks read the final
+# netlists; its checks keep their own folder
+ifneq ($(LP),)
+CHECKS ?= $(BUILD)/checks-lp
+SCAN_LANE_NETLIST ?= $(LANE)/views/fbc_lane.v
+SCAN_LANE_READY ?= $(LANE)/views.done
+SCAN_TOP_NETLIST ?= $(TOP)/views/fbc_top.v
+SCAN_TOP_READY ?= $(TOP)/views.done
+endif
 
 include tools/simulation.mk
 include flow/checks.mk
@@ -411,13 +489,100 @@ pin-identity:
 	status=0; \
 	for level in fbc_lane fbc_top; do \
 	  for view in placed/$$level.def final/$$level.def views/$$level.lef views/$$level.gds; do \
-	    if [ $$view = placed/$$level.def ] || [ -e $(BUILD)/$$level-base/$$view ] || [ -e $(BUILD)/$$level-twolevel/$$view ]; then \
+	    if [ $$view = placed/$$level.def ] || [ -e $(BUILD)/$$level$(LP)-base/$$view ] || [ -e $(BUILD)/$$level$(LP)-twolevel/$$view ]; then \
 	      $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	        $(BUILD)/$$level-base/$$view $(BUILD)/$$level-twolevel/$$view || status=1; \
+	        $(BUILD)/$$level$(LP)-base/$$view $(BUILD)/$$level$(LP)-twolevel/$$view || status=1; \
 	    fi; \
 	  done; \
 	done; \
 	exit $$status
+
+# release 1.1's pins, as lists of the final DEF, the abstract and the GDS of each level and revision
+# (the tops from the ECO), written from a build with RELEASE=1.1 and committed, so that later releases
+# are compared with them without that build
+RELEASE_PINS := runs/pins
+release_pin_views = final/$(1).def views/$(1).lef views/$(1).gds
+
+.PHONY: release-pins pin-identity-release
+
+release-pins:
+	test -z "$(LP)" || { echo "release-pins: run with RELEASE=1.1"; exit 1; }
+	mkdir -p $(RELEASE_PINS)
+	for revision in base twolevel; do \
+	  for build in fbc_lane-$$revision fbc_top_eco-$$revision; do \
+	    level=$${build%%-*}; level=$${level%_eco}; \
+	    for view in $(call release_pin_views,$$level); do \
+	      $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	        --write $(RELEASE_PINS)/1.1-$$level-$$revision.$${view##*.}.pins $(BUILD)/$$build/$$view || exit 1; \
+	    done; \
+	  done; \
+	done
+
+# each level and revision of this release against release 1.1's pins
+pin-identity-release:
+	status=0; \
+	for revision in base twolevel; do \
+	  for level in fbc_lane fbc_top; do \
+	    for view in $(call release_pin_views,$$level); do \
+	      $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	        $(RELEASE_PINS)/1.1-$$level-$$revision.$${view##*.}.pins $(BUILD)/$$level$(LP)-$$revision/$$view || status=1; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
+
+# spare cells of this release at each level: their list for the hand-off, and the largest distance
+# from a logic cell to an island, which must stay within 20 um
+SPARE_LIST = $(CHECKS)/spare_cells-$(1)-$(REVISION).csv
+spare_lefs_fbc_lane = $(CELL_LEFS) $(REGFILE_LEF)
+spare_lefs_fbc_top = $(CELL_LEFS) $(RAM_LEF) $(LANE)/views/fbc_lane.lef
+
+.PHONY: spare-cells spare-cells-cases hold-buffers clock-gating clock-gating-cases power-table power-table-cases
+
+spare-cells: $(LANE)/views.done $(TOP)/views.done
+	mkdir -p $(CHECKS)
+	python3 scripts/spare_cells.py $(LANE)/final/fbc_lane.def --lef $(spare_lefs_fbc_lane) --csv $(call SPARE_LIST,fbc_lane)
+	python3 scripts/spare_cells.py $(TOP)/final/fbc_top.def --lef $(spare_lefs_fbc_top) --csv $(call SPARE_LIST,fbc_top)
+
+# each bad layout must fail the spare check, and the good one pass
+spare-cells-cases:
+	python3 scripts/spare_cells.py tests/cases/spares/pass.def --lef $(spare_lefs_fbc_lane)
+	for case in 'no_components:no COMPONENTS section' 'no_spares:no spare cell' 'missing_xor2:holds 0 xor2' \
+	    'far_logic_cell:u_core_far at' 'resized_flop:is SDFHx2_ASAP7_75t_R, planned' 'moved_gate:is placed, not fixed'; do \
+	  name=$${case%%:*}; \
+	  report=$$(python3 scripts/spare_cells.py tests/cases/spares/$$name.def --lef $(spare_lefs_fbc_lane)) && \
+	    { echo "$$name: passed"; exit 1; }; \
+	  echo "$$report" | grep -m 1 -F "$${case#*:}" || { echo "$$name: not failed for its fault"; echo "$$report"; exit 1; }; \
+	done
+	@echo "spare-cells-cases: each bad layout failed for its fault"
+
+# hold buffers of the final netlists by where they sit
+hold-buffers: $(LANE)/views.done $(TOP)/views.done
+	python3 scripts/hold_buffers.py $(LANE)/views/fbc_lane.v
+	python3 scripts/hold_buffers.py $(TOP)/views/fbc_top.v
+
+# the share of cycles each clock gate is open on the workload, from the sign-off's power run
+clock-gating:
+	python3 scripts/clock_gating.py $(SIGNOFF_OUT)/fbc_lane$(LP)-$(REVISION)/activity/activity.tcl $(LANE)/views/fbc_lane.v
+	python3 scripts/clock_gating.py $(SIGNOFF_OUT)/fbc_top$(LP)-$(REVISION)/activity/activity.tcl $(TOP)/views/fbc_top.v
+
+clock-gating-cases:
+	python3 scripts/clock_gating.py tests/cases/clock_gating/good.tcl tests/cases/clock_gating/gated.v
+	for case in garbled no_gate; do \
+	  if python3 scripts/clock_gating.py tests/cases/clock_gating/$$case.tcl tests/cases/clock_gating/gated.v; then \
+	    echo "$$case: passed"; exit 1; \
+	  fi; \
+	done
+	@echo "clock-gating-cases: each bad input failed"
+
+# power by group and unit from the sign-off's whole runs of this release, each beside the release
+# before it where POWER_BEFORE names those runs
+power-table:
+	python3 scripts/power_table.py $(foreach level,fbc_lane fbc_top,$(SIGNOFF_OUT)/$(level)$(LP)-$(REVISION)) \
+	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE))
+
+power-table-cases:
+	tests/cases/power_table/run_cases.sh
 
 # each pair of cases and what it must give: a pass, or a failure with the difference named
 pin-identity-cases:
@@ -443,6 +608,13 @@ pin-identity-cases:
 	  fi && [ -n "$$found" ] && echo "$$first against $$second: $$found" || \
 	    { echo "$$first against $$second: expected $$expected"; echo "$$report"; status=1; }; \
 	done; \
+	mkdir -p $(CHECKS)/cases; \
+	list=$(CHECKS)/cases/pins_base.pins; \
+	python3 scripts/pin_identity.py --write $$list tests/cases/checks/pins_base.def > /dev/null || status=1; \
+	python3 scripts/pin_identity.py $$list tests/cases/checks/pins_base.def | grep -x 'pin identity PASS' || status=1; \
+	report=$$(python3 scripts/pin_identity.py $$list tests/cases/checks/pins_moved.def); \
+	test $$? -eq 1 && echo "$$report" | grep -F 'difference: cw_ready:' || \
+	  { echo "pin list against pins_moved.def: expected cw_ready"; echo "$$report"; status=1; }; \
 	exit $$status
 
 # sign-off: each run gets a folder of its own, since a run empties its folder

@@ -1,4 +1,5 @@
 import argparse
+import json
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -164,7 +165,29 @@ def read_gds(path, layer_map):
     return units, outline, {name: ("", frozenset(pin_shapes)) for name, pin_shapes in pins.items()}
 
 
+# a pin list written by --write from one of the views, so that a release's pins can be compared
+# without its build
+def read_list(text):
+    try:
+        record = json.loads(text)
+        pins = {name: (kind, frozenset(tuple(shape) for shape in shapes)) for name, (kind, shapes) in record["pins"].items()}
+        return record["units"], tuple(record["outline"]), pins
+    except (ValueError, KeyError, TypeError) as error:
+        raise Fault(f"not a pin list ({error})")
+
+
+def write_list(path, source, units, outline, pins):
+    # one pin a line, so that a later difference reads as a change of lines
+    head = [f'"written by": {json.dumps(f"scripts/pin_identity.py --write from {source}")}',
+            f'"units": {units}', f'"outline": {json.dumps(list(outline))}']
+    entries = [f"{json.dumps(name)}: {json.dumps([kind, sorted(list(shape) for shape in shapes)])}"
+               for name, (kind, shapes) in sorted(pins.items())]
+    Path(path).write_text("{\n" + ",\n".join(head) + ',\n"pins": {\n' + ",\n".join(entries) + "\n}}\n")
+
+
 def read(path, layer_map):
+    if path.endswith(".pins"):
+        return read_list(Path(path).read_text())
     if path.endswith(".gds"):
         return read_gds(path, layer_map)
     text = Path(path).read_text()
@@ -189,9 +212,22 @@ def describe(pin, units):
 def main():
     parser = argparse.ArgumentParser(description="pins of two layouts of one level must be identical")
     parser.add_argument("--layers", help="the flow's KLayout technology file, for the GDS layer map")
+    parser.add_argument("--write", metavar="LIST", help="write the pins of the one view given to a pin list (.pins)")
     parser.add_argument("first")
-    parser.add_argument("second")
+    parser.add_argument("second", nargs="?")
     arguments = parser.parse_args()
+    if arguments.write:
+        try:
+            if arguments.second is not None or not arguments.write.endswith(".pins"):
+                raise Fault("--write takes one view and a list named .pins")
+            write_list(arguments.write, arguments.first, *read(arguments.first, arguments.layers))
+        except Fault as fault:
+            print(f"fault: {arguments.first}: {fault}")
+            return 1
+        print(f"pins of {arguments.first} written to {arguments.write}")
+        return 0
+    if arguments.second is None:
+        parser.error("two views to compare, or --write and one view")
     views = []
     for path in (arguments.first, arguments.second):
         try:

@@ -1,0 +1,1 @@
+utl::info FLW 950 "no spare cells"
