@@ -293,7 +293,7 @@ include flow/eco.mk
 
 # release 1.2's RTL: release 1.1's, the ECO's patch included, with the power patch, in a copy;
 # the top of release 1.2 is laid out from it with the error clear, not changed by the ECO
-LP_PATCHES :=
+LP_PATCHES := lp/rtl.patch
 LP_SOURCE := $(BUILD)/lp/source
 LP_CHANGED := $(ECO_TOP_FILES) fbc_ram_64x64_1r1w.sv fbc_tile_fifo.sv fbc_ram_256x128.sv fbc_write_buffer.sv
 LP_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(LP_CHANGED)),$(LP_SOURCE)/rtl/$(notdir $(file)),$(file)))

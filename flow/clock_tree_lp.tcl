@@ -27,10 +27,11 @@ proc tree_root {net} {
   return $net
 }
 
-# Each memory's clock gate is clocked from a buffer beside it, driven two stages above the leaf
-# driver nearest to it. The gate's own delay then brings the memory's clock edge to about a stage
-# ahead of the registers beside it, as release 1.1 clocked the memory itself, so that the
-# memory's 50 ps input hold time is met with few delay cells.
+# Each memory's clock gate is clocked from a buffer beside it, driven MEMORY_GATE_LEVELS stages
+# above the leaf driver nearest to it, or from the root where the tree is shallower. The memory's
+# clock edge then comes ahead of the registers beside it, as in release 1.1, so that its 50 ps
+# input hold time is met with few delay cells: two stages above the leaf, which the gate's delay
+# brings to the registers' time, took 628 hold buffers in the base lane where three took 463.
 set clock [[$block findBTerm vclk] getNet]
 set leaf_drivers [lmap inst [$block getInsts] {
   expr {[string match clkbuf_leaf_* [$inst getName]] && [tree_root [input_net $inst]] eq $clock ? $inst : [continue]}
@@ -52,7 +53,7 @@ foreach iterm $::memory_gate_pins {
     utl::error FLW 934 "no leaf driver for [[$iterm getInst] getName]"
   }
   set source [input_net $best]
-  for {set level 0} {$level < 2} {incr level} {
+  for {set level 0} {$level < $::env(MEMORY_GATE_LEVELS)} {incr level} {
     set parent [buffer_driving $source]
     if {$parent eq "NULL"} {
       break

@@ -7,3 +7,4 @@ export POST_CTS_TCL = $(FLOW_DIR)clock_tree_lp.tcl
 
 # clock tree: the memories' clock gates are held off the tree and clocked beside the memories
 export PRE_CTS_TCL = $(FLOW_DIR)clock_tree_prepare_lp.tcl
+export MEMORY_GATE_LEVELS = 3
