@@ -13,14 +13,18 @@ CASES := tests/cases/checks
 
 .PHONY: scan-shift-lane scan-shift-top reset-check reset-check-lane simulation-cases
 
-# every chain of a level, from the netlist written after stitching; at the top the lanes' chains
-# run through the lane's hand-off netlist
-scan-shift-lane: $(LANE)/checked
-	SIMULATE='$(SIMULATE_NETLIST)' python3 scripts/scan_shift.py --top fbc_lane --work $(CHECKS)/scan-fbc_lane-$(REVISION) \
-	  --models $(CELL_MODELS) $(MACRO_MODELS) -- $(LANE)/placed/fbc_lane.v
+# every chain of a level, from the netlist written after stitching, or the final one where the
+# chains are ordered again after the clock tree; at the top the lanes' chains run through the
+# lane's hand-off netlist
+SCAN_LANE_NETLIST ?= $(LANE)/placed/fbc_lane.v
+SCAN_LANE_READY ?= $(LANE)/checked
 
-SCAN_TOP_NETLIST = $(TOP)/placed/fbc_top.v
-SCAN_TOP_READY = $(TOP)/checked
+scan-shift-lane: $(SCAN_LANE_READY)
+	SIMULATE='$(SIMULATE_NETLIST)' python3 scripts/scan_shift.py --top fbc_lane --work $(CHECKS)/scan-fbc_lane-$(REVISION) \
+	  --models $(CELL_MODELS) $(MACRO_MODELS) -- $(SCAN_LANE_NETLIST)
+
+SCAN_TOP_NETLIST ?= $(TOP)/placed/fbc_top.v
+SCAN_TOP_READY ?= $(TOP)/checked
 
 scan-shift-top: $(SCAN_TOP_READY) $(LANE)/views.done
 	SIMULATE='$(SIMULATE_NETLIST)' python3 scripts/scan_shift.py --top fbc_top --work $(CHECKS)/scan-fbc_top-$(REVISION) \
@@ -29,7 +33,7 @@ scan-shift-top: $(SCAN_TOP_READY) $(LANE)/views.done
 # control outputs after reset from an unknown start: the top's RTL, and the lane's synthesized netlist
 reset-check:
 	SIMULATE='$(SIMULATE) $(addprefix -D,$(DEFINES))' python3 scripts/reset_unknowns.py --top fbc_top \
-	  --work $(CHECKS)/reset-fbc_top-$(REVISION) $(RTL_FILES) $(MACRO_MODELS) $(RTL_CELL_MODELS)
+	  --work $(CHECKS)/reset-fbc_top-$(REVISION) $(TOP_RTL_FILES) $(MACRO_MODELS) $(RTL_CELL_MODELS)
 
 reset-check-lane: $(LANE)/synth/fbc_lane.v
 	SIMULATE='$(SIMULATE_NETLIST)' python3 scripts/reset_unknowns.py --top fbc_lane \
