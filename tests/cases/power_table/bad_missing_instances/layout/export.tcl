@@ -1,0 +1,1 @@
+set ::so::lefs [list "cells.lef"]
