@@ -37,7 +37,7 @@ TOP := $(BUILD)/fbc_top$(LP)-$(REVISION)
 
 # hooks of release 1.2 by the stage that reads them
 PLACE_HOOKS := $(if $(LP),flow/spare_cells.tcl)
-CTS_HOOKS := $(if $(LP),flow/clock_tree_prepare_lp.tcl flow/clock_trunk.tcl flow/clock_tree_lp.tcl flow/scan_order.tcl)
+CTS_HOOKS := $(if $(LP),flow/clock_tree_prepare_lp.tcl flow/clock_tree_lp.tcl flow/scan_order.tcl)
 RECOVERY_HOOKS := $(if $(LP),flow/power_recovery.tcl)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-gds lane-views

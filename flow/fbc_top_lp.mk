@@ -5,9 +5,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))fbc_top.mk
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)spare_cells.tcl
 export POST_CTS_TCL = $(FLOW_DIR)clock_tree_lp.tcl
 
-# clock tree: the memories' clock gates are held off the tree and clocked beside the memories, and
-# the delay that meets the lanes' latency stands in a trunk from the clock port
-export PRE_CTS_TCL = $(FLOW_DIR)clock_trunk.tcl
+# clock tree: the memories' clock gates are held off the tree and clocked beside the memories
+export PRE_CTS_TCL = $(FLOW_DIR)clock_tree_prepare_lp.tcl
 export MEMORY_GATE_LEVELS = 3
-export CLOCK_TRUNK_BUFFER = BUFx4f_ASAP7_75t_R
-export CLOCK_TRUNK_STAGES = 8
