@@ -316,6 +316,35 @@ $(LP_SOURCE)/applied: $(BUILD)/lp/source.key
 
 lp-source: $(LP_SOURCE)/applied
 
+# release 1.2's RTL against release 1.1's: every register, output and memory pin of each level
+# (the memories' clock pins, which the patch gates, compared at the clock they are gated from), and
+# each patched memory wrapper with its memory model against the released one, by a formal proof
+RTL_EQUIVALENCE := $(BUILD)/rtl_equivalence
+rtl_equivalence_libs_fbc_lane := $(SLOW_LIBS) $(REGFILE)
+rtl_equivalence_libs_fbc_top := $(SLOW_LIBS) $(RAM)
+rtl_equivalence_boxes_fbc_top := fbc_lane
+rtl_equivalence_wrapper_fbc_lane := fbc_ram_64x64_1r1w
+rtl_equivalence_wrapper_fbc_top := fbc_ram_256x128
+
+.PHONY: rtl-equivalence
+
+rtl-equivalence: $(RTL_EQUIVALENCE)/fbc_lane-$(REVISION).done $(RTL_EQUIVALENCE)/fbc_top-$(REVISION).done \
+  $(RTL_EQUIVALENCE)/fbc_ram_64x64_1r1w.done $(RTL_EQUIVALENCE)/fbc_ram_256x128.done
+
+$(RTL_EQUIVALENCE)/fbc_lane-$(REVISION).done $(RTL_EQUIVALENCE)/fbc_top-$(REVISION).done: \
+  $(RTL_EQUIVALENCE)/%-$(REVISION).done: $(LP_SOURCE)/applied
+	mkdir -p $(RTL_EQUIVALENCE)
+	EQUIVALENCE_LIBS='$(rtl_equivalence_libs_$*)' EQUIVALENCE_DEFINES='$(DEFINES)' EQUIVALENCE_THREADS=$(THREADS) \
+	  EQUIVALENCE_BLACKBOXES='$(rtl_equivalence_boxes_$*)' EQUIVALENCE_WRAPPERS=$(rtl_equivalence_wrapper_$*) \
+	  RTL_RELEASED='$(ECO_RTL_FILES)' RTL_PATCHED='$(LP_RTL_FILES)' \
+	  tools/rtl_equivalence.sh $* $(basename $@) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	touch $@
+
+$(RTL_EQUIVALENCE)/fbc_ram_64x64_1r1w.done $(RTL_EQUIVALENCE)/fbc_ram_256x128.done: \
+  $(RTL_EQUIVALENCE)/%.done: $(LP_SOURCE)/applied scripts/wrapper_equivalence.sh
+	scripts/wrapper_equivalence.sh $* $(basename $@) $(ECO_SOURCE) $(LP_SOURCE)
+	touch $@
+
 # hand-off views of each level in each revision, in a folder of their own with their sums; in
 # release 1.1 the top is the ECO database
 HANDOFF := $(BUILD)/handoff
