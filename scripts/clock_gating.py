@@ -29,7 +29,7 @@ def read_activity(path):
     return rates
 
 
-# registers behind each clock gate, through the buffers of the tree below it
+# registers behind each clock gate, through the buffers and inverters of the tree below it
 def registers_behind(path):
     text = open(path).read()
     masters, pins, loads = {}, {}, collections.defaultdict(list)
@@ -49,7 +49,7 @@ def registers_behind(path):
         count, nets = 0, [pins[name]["GCLK"]]
         while nets:
             for load, pin in loads[nets.pop()]:
-                if re.match(r"(BUF|HB)", masters[load]) and pin == "A":
+                if re.match(r"(BUF|HB|INV|CKINV)", masters[load]) and pin == "A":
                     nets.append(pins[load]["Y"])
                 elif pin == "CLK":
                     count += 1
