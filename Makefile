@@ -421,6 +421,8 @@ handoff-revision: $(LANE)/views.done $(HANDOFF_TOP)/views.done
 	  cp $(HANDOFF_CHECKS)/$$level.func.sdc $(HANDOFF_CHECKS)/$$level.shift.sdc $(HANDOFF)/$$level-$(REVISION)/ && \
 	  cp $(HANDOFF_CHECKS)/$$level.txt $(HANDOFF)/$$level-$(REVISION)/constraints_check.txt || exit 1; \
 	done
+	$(if $(LP),$(foreach level,fbc_lane fbc_top,python3 scripts/spare_cells.py $(HANDOFF)/$(level)-$(REVISION)/$(level).def \
+	  --lef $(spare_lefs_$(level)) --csv $(HANDOFF)/$(level)-$(REVISION)/spare_cells.csv &&) true)
 	python3 scripts/manifest.py $(HANDOFF)/fbc_lane-$(REVISION) --level fbc_lane --revision $(REVISION)
 	python3 scripts/manifest.py $(HANDOFF)/fbc_top-$(REVISION) --level fbc_top --revision $(REVISION)
 
@@ -566,7 +568,7 @@ SPARE_LIST = $(CHECKS)/spare_cells-$(1)-$(REVISION).csv
 spare_lefs_fbc_lane = $(CELL_LEFS) $(REGFILE_LEF)
 spare_lefs_fbc_top = $(CELL_LEFS) $(RAM_LEF) $(LANE)/views/fbc_lane.lef
 
-.PHONY: spare-cells spare-cells-cases hold-buffers clock-gating clock-gating-cases power-table power-table-cases
+.PHONY: spare-cells spare-cells-cases hold-buffers hold-buffers-cases clock-gating clock-gating-cases power-table power-table-cases
 
 spare-cells: $(LANE)/views.done $(TOP)/views.done
 	mkdir -p $(CHECKS)
@@ -613,6 +615,16 @@ power-table:
 power-table-cases:
 	tests/cases/power_table/run_cases.sh
 
+# the hold buffer count on a netlist with one of each kind, and the bad netlists it must refuse
+hold-buffers-cases:
+	python3 scripts/hold_buffers.py tests/cases/hold_buffers/good.v | diff - tests/cases/hold_buffers/good.expected
+	for case in 'no_cells:has no cells' 'unparsed:cannot parse' 'truncated:no module'; do \
+	  name=$${case%%:*}; \
+	  report=$$(python3 scripts/hold_buffers.py tests/cases/hold_buffers/$$name.v 2>&1) && { echo "$$name: passed"; exit 1; }; \
+	  echo "$$report" | grep -m 1 -F "$${case#*:}" || { echo "$$name: not failed for its fault"; echo "$$report"; exit 1; }; \
+	done
+	@echo "hold-buffers-cases: each bad netlist failed for its fault"
+
 # each pair of cases and what it must give: a pass, or a failure with the difference named
 pin-identity-cases:
 	@status=0; \
@@ -651,6 +663,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 FUNCTION_CHECKS_fbc_lane := lock,design,bench
 FUNCTION_CHECKS_fbc_top := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_fbc_top_eco := lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_fbc_lane_lp := lock,design,bench
+FUNCTION_CHECKS_fbc_top_lp := lock,design,bench
 level_of = $(firstword $(subst -, ,$(1)))
 revision_of = $(lastword $(subst -, ,$(1)))
 
@@ -660,30 +674,35 @@ function-%:
 
 signoff-function: function-fbc_lane-base function-fbc_lane-twolevel function-fbc_top-base function-fbc_top-twolevel
 
+function-fbc_lane_lp-base function-fbc_lane_lp-twolevel function-fbc_top_lp-base function-fbc_top_lp-twolevel: \
+  $(LP_SOURCE)/applied
+
 # constraints and taps of each level before routing: the lane as placed, the top as synthesized
 early-lane: $(LANE)/checked
-	signoff run signoff/fbc_lane.toml -D revision=$(REVISION) --early $(LANE)/placed/fbc_lane.def -j $(THREADS) \
-	  --out $(SIGNOFF_OUT)/early-fbc_lane-$(REVISION)
+	signoff run signoff/fbc_lane$(LP).toml -D revision=$(REVISION) --early $(LANE)/placed/fbc_lane.def -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/early-fbc_lane$(LP)-$(REVISION)
 
 early-top: $(TOP)/synth/fbc_top.v
-	signoff run signoff/fbc_top.toml -D revision=$(REVISION) --early $(TOP)/synth/fbc_top.v -j $(THREADS) \
-	  --out $(SIGNOFF_OUT)/early-fbc_top-$(REVISION)
+	signoff run signoff/fbc_top$(LP).toml -D revision=$(REVISION) --early $(TOP)/synth/fbc_top.v -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/early-fbc_top$(LP)-$(REVISION)
 
 # continuous integration: every step runs, and the summary counts the ones that failed
 CI_STEPS := model-test eco-model-test unit-bench/base unit-bench/twolevel \
   function-fbc_lane-base function-fbc_lane-twolevel function-fbc_top-base function-fbc_top-twolevel \
   function-fbc_top_eco-base function-fbc_top_eco-twolevel \
+  function-fbc_lane_lp-base function-fbc_lane_lp-twolevel function-fbc_top_lp-base function-fbc_top_lp-twolevel \
   lane-place/base lane-equivalence/base early-lane/base lane-place/twolevel early-lane/twolevel early-top/base \
-  reset-check/base reset-check/twolevel simulation-cases pin-identity-cases placed-cases lane-pin-identity
+  reset-check/base reset-check/twolevel simulation-cases pin-identity-cases placed-cases lane-pin-identity \
+  spare-cells-cases hold-buffers-cases clock-gating-cases power-table-cases
 
 .PHONY: ci lane-pin-identity
 
 lane-pin-identity:
-	python3 scripts/pin_identity.py $(BUILD)/fbc_lane-base/placed/fbc_lane.def $(BUILD)/fbc_lane-twolevel/placed/fbc_lane.def
+	python3 scripts/pin_identity.py $(BUILD)/fbc_lane$(LP)-base/placed/fbc_lane.def $(BUILD)/fbc_lane$(LP)-twolevel/placed/fbc_lane.def
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@$(MAKE) --no-print-directory eco-source > $(BUILD)/ci/eco-source.log 2>&1 || { cat $(BUILD)/ci/eco-source.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-source lp-source > $(BUILD)/ci/eco-source.log 2>&1 || { cat $(BUILD)/ci/eco-source.log; exit 1; }
 	@for step in $(filter function-%,$(CI_STEPS)); do \
 	  { $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status; } & \
 	done; \
