@@ -259,6 +259,10 @@ figures swapped
 # Cells whose input drivers are near the hold margin are kept, since a smaller load speeds those
 # drivers up, and so are cells within 10 ps of the setup margin, which the repair otherwise
 # overshoots and then takes back as a whole.
+# Resized cells move and their nets are routed again, which also moves the wires beside them:
+# at the top, 2,862 cells resized on paths 10 ps over the margin left setup 3 ps under it after
+# the new route, so sizes are recovered only on paths 30 ps over the margin.
+set resize_margin [expr {$setup_margin + 30}]
 set resize_kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -269,7 +273,7 @@ foreach inst [$block getInsts] {
   if {$cell eq "" || [[$inst getMaster] getType] ne "CORE" || [[$inst getMaster] isBlock]} {
     continue
   }
-  if {[driver_slack $cell min] < $hold_margin + $hold_guard || [output_slack $cell] < $setup_margin + 10} {
+  if {[driver_slack $cell min] < $hold_margin + $hold_guard || [output_slack $cell] < $resize_margin} {
     set_dont_touch $cell
     lappend resize_kept $cell
   }
@@ -283,7 +287,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin $setup_margin -hold_margin $hold_margin -skip_vt_swap
+repair_timing -recover_power 100 -setup_margin $resize_margin -hold_margin $hold_margin -skip_vt_swap
 
 # legal places for resized and new cells only
 set locked {}
