@@ -326,10 +326,11 @@ rtl_equivalence_boxes_fbc_top := fbc_lane
 rtl_equivalence_wrapper_fbc_lane := fbc_ram_64x64_1r1w
 rtl_equivalence_wrapper_fbc_top := fbc_ram_256x128
 
-.PHONY: rtl-equivalence
+.PHONY: rtl-equivalence rtl-equivalence-levels rtl-equivalence-wrappers
 
-rtl-equivalence: $(RTL_EQUIVALENCE)/fbc_lane-$(REVISION).done $(RTL_EQUIVALENCE)/fbc_top-$(REVISION).done \
-  $(RTL_EQUIVALENCE)/fbc_ram_64x64_1r1w.done $(RTL_EQUIVALENCE)/fbc_ram_256x128.done
+rtl-equivalence: rtl-equivalence-levels rtl-equivalence-wrappers
+rtl-equivalence-levels: $(RTL_EQUIVALENCE)/fbc_lane-$(REVISION).done $(RTL_EQUIVALENCE)/fbc_top-$(REVISION).done
+rtl-equivalence-wrappers: $(RTL_EQUIVALENCE)/fbc_ram_64x64_1r1w.done $(RTL_EQUIVALENCE)/fbc_ram_256x128.done
 
 $(RTL_EQUIVALENCE)/fbc_lane-$(REVISION).done $(RTL_EQUIVALENCE)/fbc_top-$(REVISION).done: \
   $(RTL_EQUIVALENCE)/%-$(REVISION).done: $(LP_SOURCE)/applied
@@ -439,7 +440,7 @@ views_target_fbc_lane_lp := lane-views
 views_target_fbc_top_lp := top-views
 own_checks_fbc_top := $(OWN_CHECKS)
 own_checks_fbc_top_eco := eco-checks
-own_checks_fbc_top_lp := $(OWN_CHECKS) spare-cells
+own_checks_fbc_top_lp := $(OWN_CHECKS) spare-cells rtl-equivalence-levels
 
 .PHONY: signoff-revision signoff-base signoff-twolevel
 
@@ -471,7 +472,8 @@ signoff:
 	wait $$base || status=1; \
 	wait $$twolevel || status=1; \
 	grep -h '^SIGNOFF ' $(BUILD)/signoff$(LP)-base.log $(BUILD)/signoff$(LP)-twolevel.log; \
-	$(MAKE) --no-print-directory pin-identity $(if $(LP),pin-identity-release,eco-pin-identity) || status=1; \
+	$(MAKE) --no-print-directory pin-identity $(if $(LP),pin-identity-release rtl-equivalence-wrappers,eco-pin-identity) \
+	  || status=1; \
 	exit $$status
 
 # releases 1.0 and 1.1 rebuilt and signed off from the files that release 1.2 left as they were, and
@@ -488,9 +490,9 @@ signoff-releases:
 ifneq ($(LP),)
 CHECKS ?= $(BUILD)/checks-lp
 SCAN_LANE_NETLIST ?= $(LANE)/views/fbc_lane.v
-SCAN_LANE_READY ?= $(LANE)/views.done
+SCAN_LANE_READY ?= $(LANE)/checked $(LANE)/views.done
 SCAN_TOP_NETLIST ?= $(TOP)/views/fbc_top.v
-SCAN_TOP_READY ?= $(TOP)/views.done
+SCAN_TOP_READY ?= $(TOP)/checked $(TOP)/views.done
 endif
 
 include tools/simulation.mk
