@@ -1,8 +1,8 @@
 name,figure,value
-fbc_lane-base,bench_cycles,4017
+fbc_lane-base,bench_cycles,4051
 fbc_lane-base,bench_lane_samples_per_cycle,4
 fbc_lane-base,bench_recon_latency_cycles,8
-fbc_lane-base,bench_stall_coding_cycles,908
+fbc_lane-base,bench_stall_coding_cycles,893
 fbc_lane-base,cell_area_um2,1834.02
 fbc_lane-base,core_area_um2,4823.11
 fbc_lane-base,die_area_um2,6050
@@ -31,6 +31,38 @@ fbc_lane-twolevel,setup_slack_ns,0.018494
 fbc_lane-twolevel,synth_cells,13079
 fbc_lane-twolevel,timed_endpoints,9894
 fbc_lane-twolevel,wire_length_um,76883.3
+fbc_lane_lp-base,bench_cycles,4051
+fbc_lane_lp-base,bench_lane_samples_per_cycle,4
+fbc_lane_lp-base,bench_recon_latency_cycles,8
+fbc_lane_lp-base,bench_stall_coding_cycles,893
+fbc_lane_lp-base,cell_area_um2,1844.28
+fbc_lane_lp-base,core_area_um2,4823.11
+fbc_lane_lp-base,die_area_um2,6050
+fbc_lane_lp-base,excepted_endpoints,0
+fbc_lane_lp-base,exceptions,2
+fbc_lane_lp-base,hold_slack_ns,0.010058
+fbc_lane_lp-base,period_ns,1
+fbc_lane_lp-base,power_mw,12.7847
+fbc_lane_lp-base,setup_slack_ns,0.014564
+fbc_lane_lp-base,synth_cells,10982
+fbc_lane_lp-base,timed_endpoints,9024
+fbc_lane_lp-base,wire_length_um,65714.9
+fbc_lane_lp-twolevel,bench_cycles,4051
+fbc_lane_lp-twolevel,bench_lane_samples_per_cycle,4
+fbc_lane_lp-twolevel,bench_recon_latency_cycles,8
+fbc_lane_lp-twolevel,bench_stall_coding_cycles,893
+fbc_lane_lp-twolevel,cell_area_um2,2121.94
+fbc_lane_lp-twolevel,core_area_um2,4823.11
+fbc_lane_lp-twolevel,die_area_um2,6050
+fbc_lane_lp-twolevel,excepted_endpoints,0
+fbc_lane_lp-twolevel,exceptions,2
+fbc_lane_lp-twolevel,hold_slack_ns,0.010572
+fbc_lane_lp-twolevel,period_ns,1
+fbc_lane_lp-twolevel,power_mw,13.4718
+fbc_lane_lp-twolevel,setup_slack_ns,0.018399
+fbc_lane_lp-twolevel,synth_cells,12865
+fbc_lane_lp-twolevel,timed_endpoints,9918
+fbc_lane_lp-twolevel,wire_length_um,74657.2
 fbc_top-base,bench_cycles,4051
 fbc_top-base,bench_lane_samples_per_cycle,4
 fbc_top-base,bench_recon_latency_cycles,8
@@ -95,3 +127,35 @@ fbc_top_eco-twolevel,setup_slack_ns,0.065777
 fbc_top_eco-twolevel,synth_cells,17056
 fbc_top_eco-twolevel,timed_endpoints,30252
 fbc_top_eco-twolevel,wire_length_um,222942
+fbc_top_lp-base,bench_cycles,4051
+fbc_top_lp-base,bench_lane_samples_per_cycle,4
+fbc_top_lp-base,bench_recon_latency_cycles,8
+fbc_top_lp-base,bench_stall_coding_cycles,893
+fbc_top_lp-base,cell_area_um2,3871.03
+fbc_top_lp-base,core_area_um2,41319.4
+fbc_top_lp-base,die_area_um2,41796
+fbc_top_lp-base,excepted_endpoints,0
+fbc_top_lp-base,exceptions,2
+fbc_top_lp-base,hold_slack_ns,0.010307
+fbc_top_lp-base,period_ns,1
+fbc_top_lp-base,power_mw,66.7491
+fbc_top_lp-base,setup_slack_ns,0.027491
+fbc_top_lp-base,synth_cells,17112
+fbc_top_lp-base,timed_endpoints,30296
+fbc_top_lp-base,wire_length_um,208526
+fbc_top_lp-twolevel,bench_cycles,4051
+fbc_top_lp-twolevel,bench_lane_samples_per_cycle,4
+fbc_top_lp-twolevel,bench_recon_latency_cycles,8
+fbc_top_lp-twolevel,bench_stall_coding_cycles,893
+fbc_top_lp-twolevel,cell_area_um2,3920.72
+fbc_top_lp-twolevel,core_area_um2,41319.4
+fbc_top_lp-twolevel,die_area_um2,41796
+fbc_top_lp-twolevel,excepted_endpoints,0
+fbc_top_lp-twolevel,exceptions,2
+fbc_top_lp-twolevel,hold_slack_ns,0.011763
+fbc_top_lp-twolevel,period_ns,1
+fbc_top_lp-twolevel,power_mw,69.7667
+fbc_top_lp-twolevel,setup_slack_ns,0.020811
+fbc_top_lp-twolevel,synth_cells,17063
+fbc_top_lp-twolevel,timed_endpoints,30296
+fbc_top_lp-twolevel,wire_length_um,208272
