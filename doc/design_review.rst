@@ -206,3 +206,77 @@ written.
      - ECO sign-off ``levels`` (``fbc_top_eco``, against the lane's own
        runs), passed in run 11, whose lane hand-off files have release
        1.0's checksums
+
+Power recovery and spare cells (release 1.2)
+--------------------------------------------
+
+The change for release 1.2 (all layers of both levels laid out again for
+power, with spare cells) was reviewed in the same way against the plan's
+change and the release 1.1 layouts, before its scripts were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The stitch chains every scan flop, so a spare flop with its clock
+       tied sits on a chain and never shifts, and the scan shift fails that
+       chain. Left off the chains, it fails the placed check and the scan
+       shift, which count every scan flop. A dont-touch on it also stops
+       the tree builder.
+     - high
+     - The spare flop takes the clock net, so the tree hangs it on its
+       nearest leaf, and is stitched with D tied low; only the spare gates
+       are dont-touch.
+     - scan shift through every chain of the final netlists of both levels
+       (``make scan-shift-lane scan-shift-top``), and the placed check's
+       chain count, in run 14
+   * - P2
+     - The top's registers are clocked at 380 to 395 ps at SS because they
+       are balanced to the lanes' registers. A top register taken off that
+       balance comes about 170 ps earlier, while the port-register skew
+       (38.7 ps against 50) lets the mean move only about 11 ps, and the
+       chip's tree is set for that latency.
+     - high
+     - The balance stays. Only where the delay sits in the top's tree may
+       change. A trunk of eight buffers from the clock port was tried and
+       not kept, because the tree builder balanced every branch below it
+       as before and added the trunk on top (run 13).
+     - port-register skew check (``make port-skew``) and the insertion
+       delay at each corner against release 1.1 in the integration notes,
+       run 14
+   * - P3
+     - The release 1.0 build keys hash the level settings, floorplan, scan
+       and clock tree scripts and the RTL. A change to them gives a rebuilt
+       release 1.0 top other gate names, so the ECO's ``except`` names
+       match nothing, its added-cell goal no longer holds, and checksums
+       differ from the released layouts.
+     - high
+     - Release 1.2 has its own settings, hooks, build folders and RTL patch
+       (``RELEASE=1.2``), and no file that the release 1.0 and 1.1 builds
+       read changes.
+     - ``make signoff-releases`` rebuilds releases 1.0 and 1.1 and checks
+       their DEF and GDS against ``runs/release_1.1.sha256``, in run 14
+   * - P4
+     - At a 21 um pitch the top's rows (logic column, west strip, channels,
+       margins) need about 50 islands, some 650 cells or 3% of the top.
+     - medium
+     - Islands cover only the areas that hold logic, on the fewest tiles
+       that keep every logic cell within 20 um of an island; the lane's
+       islands count in its utilization.
+     - spare check of the final layouts (``make spare-cells``, largest
+       distance) and the floorplan check's utilization, run 14
+   * - P5
+     - Hold read on the views or flat is 3 to 6 ps lower than a level's own
+       sign-off, so a lane signed off at 0 ps of hold can fail flat timing.
+     - medium
+     - Hold at least +6 ps at every corner in both modes at each level,
+       setup at least +10 ps, and the flow keeps its 10 ps hold repair
+       margin; recovery stops short of them.
+     - the goals on hold and setup slack in the release 1.2 limits, and
+       flat timing (``make flat-timing``), run 14

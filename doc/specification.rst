@@ -30,10 +30,14 @@ release      content
 1.0          both levels of both revisions, routed and signed off
 1.1          release 1.0 with the error clear (``ERROR_CLEAR``), made as a functional ECO on the routed
              top of each revision; the lanes are those of release 1.0
+1.2          release 1.1's function, both levels of both revisions laid out again for power: clock gates
+             on the memories' clock pins, chains ordered by clock leaf, thresholds recovered after
+             routing, and spare cells for metal-only fixes; outlines, pins, constraints and clock
+             latency as in release 1.1
 ============ ===========================================================================================
 
-Everything below holds for both releases unless a behaviour is marked as
-release 1.1.
+Everything below holds for every release unless a behaviour is marked with
+its release.
 
 Levels and sizes
 ----------------
@@ -524,6 +528,14 @@ written data into the array. Read data is registered at the SRAM pins. The
 FIFO never reads an address in the cycle in which it is written. The SRAMs
 have only a typical timing view, so they carry a derate of 10%.
 
+From release 1.2 each clock pin of an SRAM sits behind a clock gate in the
+wrapper, enabled by that port's own enable (write and read enable of the
+register file, the enable of the write buffer RAM), with ``scan_en`` as test
+enable. The models take 1.345 pJ on each clock edge, so an ungated pin costs
+2.7 mW at 1 GHz; the four pins of a lane's register files were 10.8 of its
+18.5 mW in release 1.1. An SRAM ignores an edge while that enable is low, so
+the gates change no stored value, read data or port cycle.
+
 Clocks, reset and modes
 -----------------------
 
@@ -610,12 +622,25 @@ sustained workload, with 1.5 mW for each ``fakeregfile_64x64`` and 4 mW for
 each ``fakeram_256x128``. At the top each lane carries the power of its own
 sign-off run, register files included, on its M6 supply pins.
 
+Power is judged on the sustained workload at TT, as the sign-off reports it:
+the cells' internal, switching and leakage power from the workload's
+activity, the SRAM models' own pin energy, and the figures above added for
+each SRAM. Release 1.2 draws at least 10% less than release 1.1 in each
+configuration (lane base 16.61 mW, lane twolevel 17.26 mW, top base
+83.05 mW, top twolevel 85.54 mW, the top with its four lanes), and its
+leakage at TT is no higher than release 1.1's.
+
 Clock tree
 ----------
 
 Each lane builds its own tree. The memories' clock pins are held off the
 register tree and driven by a buffer of their own one stage above the
 nearest register leaf, since their pin load would otherwise clock them late.
+From release 1.2 the memories' clock gates are held off the tree instead,
+and each is driven by a buffer beside it three stages above the nearest
+register leaf (or from the root where the tree is shallower), so that the
+gate's delay still leaves the memory clocked ahead of the registers around
+it.
 The top builds its tree after the lanes and balances its own registers to
 the clock latency that the lanes' timing views give at their clock pins, so
 that paths between a lane and the top see little skew.
@@ -626,8 +651,39 @@ Scan
 Every flip-flop is a scan flip-flop. Each lane has four chains, and the top
 eight of its own, of at most about 1,000 flops each, so the top has 24 chain
 ports: ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` belong to lane k, and
-bits 23:16 to the top's own chains. The top holds about 6,700 flops of its
+bits 23:16 to the top's own chains. Release 1.2 stitches the chains again
+once the clock tree stands, so that neighbours on a chain share a clock leaf
+and the shift paths need few hold buffers; the chain count and ports stay,
+and the lengths follow the flops of each level. The top holds about 6,700 flops of its
 own (write queue, quarter accumulators, plane addresses, staged and active
 registers, AXI slices), so four chains would hold about 1,700 each. A chain
 stays within one level. The scan ports stand in the RTL with their outputs
 tied low, and the chains are stitched in the layout.
+
+Spare cells
+-----------
+
+From release 1.2 each level carries islands of spare cells for later
+metal-only fixes. An island holds a tie-low and a tie-high cell, two NAND2,
+two NOR2, two inverters, an AOI22, an OAI22, an XOR2, a buffer and a scan
+flip-flop, all RVT. The islands stand at the centres of a regular grid over
+the areas that hold logic (the lane's core east of its memories, the top's
+column east of the lanes), with the fewest tiles whose half diagonal is
+under 17.5 um, so that no logic cell is more than 20 um from an island once
+the island is placed legally. That gives eight islands in a lane (4 by 2)
+and 20 at the top (2 by 10), and the lane's islands count in its
+utilization.
+
+================== ===================================================================
+item               rule
+================== ===================================================================
+names              ``spare_ISLAND_KIND_N``, tie nets ``spare_ISLAND_low`` and ``_high``
+place              fixed before global placement, never moved or resized
+gate inputs        tied to the island's tie cells (NAND and AOI low, NOR and OAI high)
+gate outputs       open
+flip-flop          D tied low, clocked from its nearest leaf, stitched into a chain
+================== ===================================================================
+
+The gates are kept from repair. The flip-flop is not, so that the tree
+builder can clock it. The hand-off lists every spare with its place.
+
