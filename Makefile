@@ -522,9 +522,9 @@ pin-identity:
 	status=0; \
 	for level in fbc_lane fbc_top; do \
 	  for view in placed/$$level.def final/$$level.def views/$$level.lef views/$$level.gds; do \
-	    if [ $$view = placed/$$level.def ] || [ -e $(BUILD)/$$level$(LP)-base/$$view ] || [ -e $(BUILD)/$$level$(LP)-twolevel/$$view ]; then \
+	    if [ $$view = placed/$$level.def ] || [ -e $(BUILD)/$${level}$(LP)-base/$$view ] || [ -e $(BUILD)/$${level}$(LP)-twolevel/$$view ]; then \
 	      $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	        $(BUILD)/$$level$(LP)-base/$$view $(BUILD)/$$level$(LP)-twolevel/$$view || status=1; \
+	        $(BUILD)/$${level}$(LP)-base/$$view $(BUILD)/$${level}$(LP)-twolevel/$$view || status=1; \
 	    fi; \
 	  done; \
 	done; \
@@ -558,7 +558,7 @@ pin-identity-release:
 	  for level in fbc_lane fbc_top; do \
 	    for view in $(call release_pin_views,$$level); do \
 	      $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	        $(RELEASE_PINS)/1.1-$$level-$$revision.$${view##*.}.pins $(BUILD)/$$level$(LP)-$$revision/$$view || status=1; \
+	        $(RELEASE_PINS)/1.1-$$level-$$revision.$${view##*.}.pins $(BUILD)/$${level}$(LP)-$$revision/$$view || status=1; \
 	    done; \
 	  done; \
 	done; \
