@@ -98,21 +98,29 @@ out of the port budgets. The project's port register check holds the
 registers on port paths, the lanes' ones included, within 50 ps (5% of the
 period) of that mean.
 
-============================================== ========== ==========
-figure                                         base       twolevel
-============================================== ========== ==========
-insertion delay at SS, mean over registers     380 ps     395 ps
-insertion delay at TT                          272 ps     281 ps
-insertion delay at FF                          211 ps     216 ps
-skew of the top's own registers at SS          30.5 ps    30.8 ps
-port registers from the mean at SS, flat       38.7 ps    29.2 ps
-port registers from the mean at FF, flat       18.5 ps    13.2 ps
-============================================== ========== ==========
+=============================================== ================ ================
+figure                                          base             twolevel
+=============================================== ================ ================
+insertion delay at SS, mean over registers      356 ps (1.1 380) 406 ps (1.1 395)
+insertion delay at TT                           259 ps (1.1 272) 290 ps (1.1 281)
+insertion delay at FF                           204 ps (1.1 211) 224 ps (1.1 216)
+port registers from the mean at SS              17.5 ps          14.5 ps
+port registers from the mean at TT              15.0 ps          10.6 ps
+port registers from the mean at FF              14.0 ps          8.1 ps
+port registers from the mean at SS, flat        28.7 ps (1.1 39) 17.7 ps (1.1 29)
+port registers from the mean at FF, flat        14.1 ps (1.1 19) 8.7 ps (1.1 13)
+=============================================== ================ ================
 
-The delays are from the sign-off of release 1.1, run 11 (run record
-Release 1.1), the skew from that of release 1.0, run 9, whose clock tree
-the ECO kept, and the last two rows from the port register check of the
-ECO tops in run 11.
+The figures are from the sign-off of release 1.2, run 14, and the last two
+rows from the project's port register check with the lanes read flat, beside
+release 1.1's from run 11 (run record Release 1.1). The chip's tree must take the
+release 1.2 delays: release 1.2 moved them by 24 ps earlier in base and
+11 ps later in twolevel at SS, because the lanes' own trees, with their
+memories' clock gates, changed and the top is balanced to them (run record
+Power recovery and spare cells). Inside a lane the registers are clocked
+205 and 204 ps after the lane's clock pin at SS (170 and 176 ps in release
+1.1), and 110 and 111 ps at FF (93 and 96 ps), by the flow's figures after
+routing.
 
 Power
 -----
@@ -136,17 +144,23 @@ run on its M6 supply pins. The 3% allowed on each rail is shared out as
 ideal sources in the analysis, so drop in the bumps and the package is not
 part of these figures.
 
-=================================== ======= ========== ===========
-figure                              limit   base       twolevel
-=================================== ======= ========== ===========
-static drop in a lane               0.8%    0.49%      0.49%
-static drop at the top              2.2%    1.82%      1.89%
-lane and top together               3%      2.31%      2.38%
-power of one lane, TT workload      --      18.5 mW    19.2 mW
-power of the top with its lanes     --      92.3 mW    95.1 mW
-=================================== ======= ========== ===========
+=================================== ============ ========== ===========
+figure                              limit        base       twolevel
+=================================== ============ ========== ===========
+static drop in a lane               0.8%         0.30%      0.25%
+static drop at the top              2.2%         1.27%      1.34%
+lane and top together               3%           1.57%      1.59%
+power of one lane, TT workload      16.61, 17.26 12.8 mW    13.5 mW
+power of the top with its lanes     83.05, 85.54 66.7 mW    69.8 mW
+leakage of a lane at TT             0.2701,      0.264 mW   0.268 mW
+                                    0.2783
+=================================== ============ ========== ===========
 
-The figures are from run 11, the sign-off of release 1.1.
+The figures are from run 14, the sign-off of release 1.2, whose limits are
+10% below release 1.1's power (18.5 and 19.2 mW a lane, 92.3 and 95.1 mW
+for the top with its lanes, run 11) and its leakage. Most of the difference
+is in the memories, whose clock pins now run only on the cycles that use
+them.
 
 Test
 ----
@@ -157,20 +171,24 @@ flops during shift. ``scan_en`` is timed as a static signal, so it must be
 stable for one shift period (10 ns) before the first capture or shift edge
 that follows a change.
 
-The chains were stitched by location after placement. The kit's scan
-flip-flop has only an inverted output, so a chain of odd length delivers its
-data inverted. The longest chain takes 839 shift cycles (8.39 us at
-100 MHz). ``scan_out`` is numbered as ``scan_in``.
+The chains were stitched by location after placement, and in release 1.2
+stitched again once the clock tree stood, so that neighbours on a chain share
+a clock leaf. The kit's scan flip-flop has only an inverted output, so a
+chain of odd length delivers its data inverted. The longest chain takes 842
+shift cycles (8.42 us at 100 MHz). ``scan_out`` is numbered as ``scan_in``.
+Each island of spare cells adds its flip-flop to a chain.
 
 ====================== ======================= ============================ ============================
 ports                  chains                  flip-flops, base             flip-flops, twolevel
 ====================== ======================= ============================ ============================
-``scan_in[4k+3:4k]``   lane k, chains 0 to 3   525, 526, 525, 525           581, 580, 581, 580
-``scan_in[23:16]``     the top's own           839, and 838 on bit 20       839, and 838 on bit 20
+``scan_in[4k+3:4k]``   lane k, chains 0 to 3   528, 527, 527, 527           583, 582, 583, 582
+``scan_in[23:16]``     the top's own           841 on bits 16, 18, 20, 22   841 on bits 16, 18, 20, 21,
+                                               and 23, 842 on 17, 19, 21    22, 842 on 17, 19, 23
 ====================== ======================= ============================ ============================
 
-The lengths are those of the stitch in the layout flow. The scan shift
-simulation of the top shifted data through all 24 chains in both revisions.
+The lengths are those of release 1.2's final netlists. The scan shift
+simulation shifted data through all 24 chains of the final netlists in both
+revisions.
 
 Hand-off
 --------
@@ -179,9 +197,11 @@ Hand-off
 ``build/handoff/LEVEL-REVISION`` (for example ``build/handoff/fbc_top-base``).
 The chip needs the top's folder of the chosen revision. The lane's folder
 serves to time or check the top flat and holds the same files under the name
-``fbc_lane``. In release 1.1 the top's files come from the ECO database, and
-every file of the lanes' folders has the checksum that it had in release
-1.0.
+``fbc_lane``. ``make handoff`` writes release 1.2, whose levels were laid out
+again; every pin of every level and revision is identical to release 1.1's,
+which the folders show against release 1.1's pin lists (``runs/pins``). In
+release 1.1 the top's files came from the ECO database, and every file of
+the lanes' folders had the checksum that it had in release 1.0.
 
 ================================== ================================================================================
 file                               content
@@ -202,8 +222,9 @@ file                               content
 ``SHA256SUMS``                     the same sums, for ``sha256sum -c``
 ``pin_identity.txt``               pins of the DEF, LEF and GDS compared with the other revision's, the same
                                    report in both revisions' folders
-``pin_identity_release_1.0.txt``   the top only: pins of the DEF, LEF and GDS compared with release 1.0's top
-                                   of the same revision
+``pin_identity_release_1.1.txt``   pins of the DEF, LEF and GDS compared with release 1.1's of the same level and
+                                   revision (release 1.2)
+``spare_cells.csv``                every spare cell: name, cell, place of its origin in um, island (release 1.2)
 ================================== ================================================================================
 
 ======== =========== ===============
@@ -327,6 +348,23 @@ each write-buffer memory. Inside the lane, the column west of the upper
 register file and a 2 um channel along its south and east sides are kept
 free of cells.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 each level holds islands of spare cells for metal-only
+fixes: eight in each lane and twenty in the top's column east of the lanes,
+on a grid that leaves no logic cell more than 20 um from an island.
+``spare_cells.csv`` in each hand-off folder gives every spare with its cell
+and place. An island holds a tie-low and a tie-high cell, two NAND2, two
+NOR2, two inverters, an AOI22, an OAI22, an XOR2, a buffer and a scan
+flip-flop (SDFHx1), all RVT, named ``spare_ISLAND_KIND_N``. The gates' inputs
+hang on the island's tie nets (``spare_ISLAND_low`` for NAND and AOI inputs,
+``spare_ISLAND_high`` for NOR and OAI inputs) and their outputs are open, so
+a fix cuts an input from its tie net and routes the new nets on metal
+alone. The spare flip-flop is clocked from its nearest clock leaf and sits
+on a scan chain with D tied low; a fix that uses it takes its D, and its
+output stays on the chain, so the chain keeps its length.
+
 Timing models
 ~~~~~~~~~~~~~
 
@@ -377,32 +415,30 @@ Models against flat timing
 
 Sign-off times the top with the lanes' models as given, so the project times
 the top flat as well, with the netlists and parasitics of both levels. With
-the ECO tops (run 11) flat timing passed in both modes at the slow and fast
-corners. Its worst setup slack at SS was 25.6 ps in base and 13.7 ps in
-twolevel, inside a lane, and its worst hold slack at FF 9.4 ps in both,
-inside the top (release 1.0's tops, run 8: 25.6, 13.7, 9.3 and 9.5 ps).
-The worst-paths check (``make worst-paths``) compares the two on the same
-layouts, class by class (paths inside the top, from the top into each lane
-and from each lane into the top), and the lane timed alone with the lanes
-inside the flat design. The table below is from run 8, on release 1.0's
-tops; it was not made again for the ECO tops.
+release 1.2's levels (run 14) the worst setup slack of flat timing at SS is
+16.4 ps in base and 12.5 ps in twolevel, inside a lane, and its worst hold
+slack at FF 10.3 and 10.7 ps, on scan shift paths inside a lane (release
+1.1's ECO tops, run 11: 25.6, 13.7, 9.4 and 9.4 ps). The worst-paths check
+(``make worst-paths``) compares the two on the same layouts, class by class
+(paths inside the top, from the top into each lane and from each lane into
+the top), and the lane timed alone with the lanes inside the flat design.
 
 =================================== ============ ============
-worst slack, model less flat        base         twolevel
+largest difference, model less flat base         twolevel
 =================================== ============ ============
-setup at SS, top into a lane        -13.7 ps     -10.0 ps
-setup at SS, lane into the top      +12.8 ps     +8.0 ps
-hold at FF, any class               +3.6 ps      +2.5 ps
-inside the top, inside a lane       0 to -1.5 ps 0 ps
+setup at SS, top into a lane        -6.9 ps      +3.8 ps
+setup at SS, lane into the top      +3.4 ps      -7.1 ps
+hold at FF, top into a lane         -3.5 ps      -4.4 ps
+hold at FF, lane into the top       +4.7 ps      +5.6 ps
+inside the top, inside a lane       0 to +0.2 ps 0 to +0.2 ps
 =================================== ============ ============
 
-The models therefore agree with flat timing within 14 ps of setup and 4 ps
-of hold. Most of the difference is in the port budgets rather than the
-models. The budgets refer to the register nearest the mean clock arrival,
-which is a register of the top (405.3 ps at SS) when the lanes are models
-and a lane register (389.8 ps) when they are flat. Sign-off with the models
-is thus pessimistic on paths into a lane and optimistic on paths out of
-one, whose flat slack is at least 180 ps.
+The models therefore agree with flat timing within 7.1 ps of setup and
+5.6 ps of hold in release 1.2 (within 14 ps and 4 ps in release 1.0, run
+8). The differences lie on paths across a lane's edge, whose budgets refer
+to the register nearest the mean clock arrival, a register of the top when
+the lanes are models and a lane register when they are flat, and whose
+flat slack is at least 26 ps of setup and 20 ps of hold.
 
 Not checked
 ~~~~~~~~~~~

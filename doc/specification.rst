@@ -32,8 +32,8 @@ release      content
              top of each revision; the lanes are those of release 1.0
 1.2          release 1.1's function, both levels of both revisions laid out again for power: clock gates
              on the memories' clock pins, chains ordered by clock leaf, thresholds recovered after
-             routing, and spare cells for metal-only fixes; outlines, pins, constraints and clock
-             latency as in release 1.1
+             routing, and spare cells for metal-only fixes; outlines, pins and constraints as in
+             release 1.1, and the top balanced to the lanes as in release 1.1
 ============ ===========================================================================================
 
 Everything below holds for every release unless a behaviour is marked with

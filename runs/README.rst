@@ -4,9 +4,10 @@ Runs
 Each row is a run that decided something. Runs before commit 751b228 were
 made on the working tree while the RTL and the flow were being written, so
 their figures belong to the snapshot named and cannot be rebuilt exactly.
-Runs 7 to 11 were built from the committed scripts, and runs 8, 9 and 11
-from a clean checkout with an empty build folder; ``make signoff`` rebuilds
-them. Run 10's figures for the ECO are those of run 11, whose clean build
+Runs 7 to 14 were built from the committed scripts, and runs 8, 9, 11, 12
+and 14 from a clean checkout with an empty build folder; ``make signoff``
+rebuilds runs 14, and ``make signoff-releases`` runs 8 to 12. Run 13 built
+each of its commits in a checkout of its own. Run 10's figures for the ECO are those of run 11, whose clean build
 gave the same figures as run 10's builds of the working tree; its first row
 is the ECO's first twolevel run.
 RTL freeze is at commit 094b0c2: later RTL changes need a reason from a
@@ -288,3 +289,113 @@ ideal clocks.
      - 0
      - 4,073 own
      - `release 1.1 <11_release.rst>`_
+   * - 12
+     - lane base, release 1.1
+     - power only
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `release 1.1 power <12_release_1.1_power.rst>`_
+   * - 12
+     - top base, ECO, release 1.1
+     - power only
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `release 1.1 power <12_release_1.1_power.rst>`_
+   * - 13
+     - lane base, memory clock gates
+     - routed (flow report)
+     - +17.4
+     - 0
+     - +10.6
+     - --
+     - --
+     - --
+     - `power recovery <13_power_recovery.rst>`_
+   * - 13
+     - lane base, chains by leaf
+     - routed (flow report)
+     - +18.2
+     - 0
+     - +10.8
+     - --
+     - --
+     - --
+     - `power recovery <13_power_recovery.rst>`_
+   * - 13
+     - lane base, spare cells
+     - routed (flow report)
+     - +16.8
+     - 0
+     - +10.3
+     - --
+     - --
+     - --
+     - `power recovery <13_power_recovery.rst>`_
+   * - 13
+     - lane base, recovery
+     - routed (flow report)
+     - +16.5
+     - 0
+     - +10.3
+     - --
+     - --
+     - --
+     - `power recovery <13_power_recovery.rst>`_
+   * - 13
+     - top base, trunk trial
+     - clock tree (flow report)
+     - +19.6
+     - 0
+     - +10.0
+     - --
+     - --
+     - --
+     - `power recovery <13_power_recovery.rst>`_
+   * - 14
+     - lane base
+     - release sign-off
+     - +14.6
+     - 0
+     - +10.1
+     - --
+     - 0
+     - 1,844
+     - `release 1.2 <14_release.rst>`_
+   * - 14
+     - lane twolevel
+     - release sign-off
+     - +18.4
+     - 0
+     - +10.6
+     - --
+     - 0
+     - 2,122
+     - `release 1.2 <14_release.rst>`_
+   * - 14
+     - top base
+     - release sign-off
+     - +27.5
+     - 0
+     - +10.3
+     - --
+     - 0
+     - 3,871 own
+     - `release 1.2 <14_release.rst>`_
+   * - 14
+     - top twolevel
+     - release sign-off
+     - +20.8
+     - 0
+     - +11.8
+     - --
+     - 0
+     - 3,921 own
+     - `release 1.2 <14_release.rst>`_

@@ -9,54 +9,65 @@ lane partitions (`fbc_lane`, one per 4K120 quadrant) sit inside the top
 `base`, and `twolevel`, which adds a two-level tile mode for text and
 graphics.
 
-This is version 1.1. Both revisions are signed off at both levels and handed
-off as views for chip integration. Release 1.1 adds a clear of the sticky
-error flag (`ERROR_CLEAR`, configuration address 0x01), made as a functional
-ECO on the routed top of release 1.0; the lanes are those of release 1.0.
-The release commit is 2443b8b (tagged v1.1 where it was made; see the
-[release record](runs/11_release.rst)); the figures below come from the
-clean build of commit 5e89d51, whose build and sign-off inputs 2443b8b
-leaves unchanged.
+This is version 1.2. Both revisions are signed off at both levels and handed
+off as views for chip integration. Release 1.2 keeps release 1.1's function,
+outlines and pins, and lays out every level of both revisions again for
+power: clock gates on the memories' clock pins (an RTL patch in [lp/](lp/)),
+scan chains ordered by clock leaf, thresholds recovered after routing, and
+islands of spare cells for metal-only fixes. Release 1.1 added a clear of
+the sticky error flag (`ERROR_CLEAR`, configuration address 0x01).
+The figures below come from the clean build of commit 1963427 (see the
+[release record](runs/14_release.rst)); the commits after it change only the
+pin comparison targets, documents and records.
 
-![Routed top, base revision, release 1.1 (run 11)](doc/images/fbc_top-base.png)
+![Routed top, base revision, release 1.2 (run 14)](doc/images/fbc_top-base.png)
 
 ## Targets and results
 
-The lane and ECO top configurations of both revisions give SIGNOFF PASS in
-the release run (`signoff run --release`, run 11 in
-[runs/](runs/11_release.rst)), on the clean build of commit 5e89d51 that
-`make signoff` made. The ECO is recorded in
-[runs/10_eco.rst](runs/10_eco.rst). Report excerpts are in
-[runs/signoff/](runs/signoff/).
+The four release 1.2 configurations give SIGNOFF PASS in the release run
+(`signoff run --release`, run 14 in [runs/](runs/14_release.rst)), on the
+clean build of commit 1963427 that `make signoff` made. The changes are
+recorded one by one in [runs/13_power_recovery.rst](runs/13_power_recovery.rst),
+and release 1.1's power by group and unit in
+[runs/12_release_1.1_power.rst](runs/12_release_1.1_power.rst). Report
+excerpts are in [runs/signoff/](runs/signoff/).
 
-| target | limit | lane base | lane twolevel | top base, ECO | top twolevel, ECO |
+| target | limit | lane base | lane twolevel | top base | top twolevel |
 |---|---|---|---|---|---|
-| setup at SS 0.63 V 100 C, 1.0 GHz, OCV | 0 ps | +19.1 ps | +18.5 ps | +38.1 ps | +65.8 ps |
-| hold at SS, TT and FF | 0 ps | +10.5 ps | +10.9 ps | +9.6 ps | +7.3 ps |
-| static IR drop | 0.8% lane, 2.2% top, 3% in all | 0.49% | 0.49% | 1.82% | 1.89% |
+| power on the workload, TT | 16.61, 17.26 mW a lane; 83.05, 85.54 mW the top with its lanes | 12.78 mW | 13.47 mW | 66.75 mW | 69.77 mW |
+| power in release 1.1 (run 11) | | 18.46 mW | 19.18 mW | 92.28 mW | 95.05 mW |
+| leakage at TT, the level's own cells | release 1.1's: 0.2701, 0.2783, 0.2651, 0.2638 mW | 0.2640 mW | 0.2675 mW | 0.2624 mW | 0.2629 mW |
+| setup at SS 0.63 V 100 C, 1.0 GHz, OCV | +10 ps | +14.6 ps | +18.4 ps | +27.5 ps | +20.8 ps |
+| hold at SS, TT and FF, both modes | +6 ps | +10.1 ps | +10.6 ps | +10.3 ps | +11.8 ps |
+| static IR drop | 0.8% lane, 2.2% top, 3% in all | 0.30% | 0.25% | 1.27% | 1.34% |
 | outline (die area goal) | lane 110 x 55 um, top 162 x 258 um | 110 x 55 um | 110 x 55 um | 162 x 258 um | 162 x 258 um |
-| utilization, placed, before the tree | 48% twolevel, about 44% base | 41.7% | 47.2% | | |
-| synthesized cells | 26,000 a lane, 30,000 at the top | 11,020 | 13,079 | 17,108 own | 17,056 own |
-| SLVT share, final netlist | at most 32% of cells | 9.0% | 15.3% | 1.0% | 0.3% |
+| utilization, placed, before the tree | 48% twolevel, about 44% base | 41.9% | 47.1% | | |
+| synthesized cells | 26,000 a lane, 30,000 at the top | 10,982 | 12,865 | 17,112 own | 17,063 own |
+| SLVT share, final netlist | at most 32% of cells | 2.9% | 4.4% | 0.0% | 0.1% |
 | channels between lanes | at most 12 um | | | 9.9 to 10.1 um | 9.9 to 10.1 um |
 | lane throughput | at least 4.0 samples a cycle | 4.0 | 4.0 | 4.0 | 4.0 |
 | reconstruction latency, idle lane | at most 10 cycles | 8 | 8 | 8 | 8 |
-| scan chains | about 1,000 flops | 4 of 525 or 526 | 4 of 580 or 581 | 8 of 838 or 839 own | 8 of 838 or 839 own |
+| scan chains | about 1,000 flops | 4 of 527 or 528 | 4 of 582 or 583 | 8 of 841 or 842 own | 8 of 841 or 842 own |
+| hold buffers, final netlist (release 1.1) | | 561 (732) | 571 (743) | 899 (2,237) | 536 (2,485) |
+| spare islands, largest distance to a logic cell | 20 um | 8, 17.3 um | 8, 17.3 um | 20, 17.8 um | 20, 17.8 um |
+| clock insertion at SS (release 1.1) | as in release 1.1 | 205 ps (170) | 204 ps (176) | 356 ps (380) | 406 ps (395) |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control | 85%, 70% | 100%, 100% | 100%, 100% | 100%, 95% | 100%, 95% |
-| power on the workload, TT | | 18.5 mW | 19.2 mW | 92.3 mW | 95.1 mW |
-| ECO: cells moved or resized, added, removed | 0; 195 to 220; 10 to 16 | | | 0; 202; 13 | 0; 206; 15 |
 
-The SLVT share counts the SLVT cells of each final netlist of run 11, fill and
-taps aside (release 1.0's tops: 1.0% and 0.2%; after placement, run 8 gave
-14.9%, 10.1%, 0.7% and 0.4%). The lanes' figures are those of release 1.0.
+The SLVT share counts the SLVT cells of each final netlist, fill and taps
+aside. The lanes' insertion delays are the flow's figures after routing for
+both releases; the tops' are the sign-off's mean arrival at the registers.
+The memories' power is the models' own pin energy with the specification's
+figure added for each memory, and is an estimate.
 
 The project's own checks passed on the same builds: scan shift through every
-chain, the four-state reset simulation, flat timing across the levels, skew
-of the port registers, and identical pins in both revisions at both levels,
-on the placed and final layouts, the abstracts and the GDS, for the release
-1.0 top and the ECO top, and between each ECO top and its release 1.0 top.
-The bench figures come from its `workload` and `latency` runs.
+chain of the final netlists, the four-state reset simulation, flat timing
+across the levels, skew of the port registers, the spare cells' reach, the
+equivalence of release 1.2's RTL with release 1.1's at both levels and of
+each patched memory wrapper, and identical pins in both revisions at both
+levels, on the placed and final layouts, the abstracts and the GDS, and
+against release 1.1's pins. The bench figures come from its `workload` and
+`latency` runs.
 
 ## Hand-off
 
@@ -65,13 +76,12 @@ The bench figures come from its `workload` and `latency` runs.
 `fbc_lane-twolevel`). Each holds the routed database and final DEF, the GDS,
 the LEF abstract, the netlist, constraints of function and scan-shift mode
 resolved for the routed layout, Liberty models and SPEF at the slow, typical
-and fast corners, a manifest with every file's checksum and the commit, and
-the pin comparison between the revisions. The top's folders come from the
-ECO database and also compare its pins with the release 1.0 top; the lanes'
-files have release 1.0's checksums. The
+and fast corners, the list of spare cells with their places, a manifest with
+every file's checksum and the commit, and the pin comparisons with the other
+revision and with release 1.1. The
 [integration notes](doc/integration.rst) say how to read them in, how to use
-the error clear, and give the placement, port budgets, clocking, scan,
-reset, power and what was not checked.
+the error clear and the spare cells, and give the placement, port budgets,
+clocking, scan, reset, power and what was not checked.
 
 ## Status
 
@@ -85,14 +95,21 @@ Closed:
   drawn lane mutant caught;
 - constraints by mode; floorplan, power grid, scan, clock trees, routing, GDS
   and hand-off views of both levels;
-- release 1.0 (runs 8 and 9), whose databases `make signoff` still rebuilds
-  and signs off;
-- ECO 1, the error clear: patches of the RTL, model and bench in
-  [eco/](eco/), the scripted ECO on the routed top of both revisions, its
-  own sign-off configuration with the frozen layout of release 1.0, and
-  release 1.1 (runs 10 and 11).
+- release 1.0 (runs 8 and 9) and release 1.1 with ECO 1, the error clear
+  (runs 10 and 11), whose layouts `make signoff-releases` rebuilds from
+  unchanged files and checks against `runs/release_1.1.sha256`;
+- release 1.2 (runs 12 to 14): power 27 to 31% below release 1.1 in every
+  configuration, leakage below release 1.1's, spare cells, hold buffers
+  fewer by 23 to 78%, pins identical to release 1.1's.
 
 Open:
+- the clock insertion delay of release 1.2 differs from release 1.1's: the
+  tops' registers are clocked 24 ps earlier (base) and 11 ps later
+  (twolevel) at SS, and the lanes' registers 28 to 35 ps later behind their
+  clock pins, because the lanes' trees changed with the memories' clock
+  gates (run 13); the integration notes give the new delays, and the balance
+  between the levels holds (port registers within 29 ps of the mean with the
+  lanes read flat, 50 ps allowed);
 - one surviving control mutant at the top, bit 16 of the frame-done response
   count, which only a frame of over 65,536 segment triples on one lane
   reaches (6.3 million cycles); the bench's runs cannot reach it in their
@@ -101,7 +118,7 @@ Open:
   further seeds the runs drew 49 and 51 of the lanes' 66 windows and 171 and
   154 of the top's 442 (run 8), all without a marker; the rest, mostly over
   the memories, along the die edges and, at the top, over the lanes, were
-  never drawn, and the ECO top's runs drew a sample of the same size;
+  never drawn, and later runs drew a sample of the same size;
 - the memories have no layout and only typical timing views, so their
   timing, power and drop are estimates (integration notes, Not checked);
 - the hand-off SPEF gives 4 to 8 ps less setup slack than the sign-off's
@@ -111,7 +128,10 @@ Open:
 - the lane synthesizes to 11,000 to 13,000 cells, under the first plan of
   20,000, at the largest candidate count the specification allows; the
   specification's planned size follows the trial synthesis, and no logic was
-  added to reach a size.
+  added to reach a size;
+- `make signoff-releases` was run in this release for its rebuild and
+  checksums only (all twelve layouts equal); its sign-off runs of releases
+  1.0 and 1.1 were last made in run 11.
 
 ## Building and testing
 
@@ -125,15 +145,21 @@ first if it should outlive the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI steps, ending with a count of passed and failed steps (about 8 minutes) |
-| `make signoff` | every level of both revisions built and signed off, with the ECO top and the own checks, the two revisions side by side (3 hours 31 minutes in run 11 with four threads each, with the release runs beside it) |
-| `make handoff` | the hand-off folders of both levels and revisions, the tops from the ECO, after `make signoff` (about 10 minutes) |
-| `make eco-route`, `make eco-views REVISION=twolevel` | the ECO on the routed release 1.0 top, and its GDS and views |
+| `make ci` | the CI steps, ending with a count of passed and failed steps (about 9 minutes) |
+| `make signoff` | every level of release 1.2 in both revisions built and signed off with the own checks, the two revisions side by side (76 minutes in run 14 with four threads each, with the release runs beside it) |
+| `make signoff-releases` | releases 1.0 and 1.1 rebuilt from their unchanged files and signed off, their layouts checked against `runs/release_1.1.sha256` |
+| `make handoff` | the hand-off folders of release 1.2 of both levels and revisions, after `make signoff` |
 | `make lane-place`, `make top-place REVISION=twolevel` | a level through placement, with the floorplan and scan checks |
 | `make lane-gds`, `make top-gds`, `make lane-views` | routing, GDS and the lane's hand-off views |
+| `make eco-views RELEASE=1.1 REVISION=twolevel` | the ECO of release 1.1 on the routed release 1.0 top, and its GDS and views |
+| `make rtl-equivalence` | release 1.2's RTL against release 1.1's, and the patched memory wrappers against the released ones |
+| `make power-table`, `make hold-buffers`, `make clock-gating` | power by group and unit from the sign-off's runs, hold buffers by place, clock gate use on the workload |
 | `make model-test`, `make unit-bench` | the reference model's tests, the coder's unit bench |
 | `make worst-paths REVISION=base` | the five worst paths of each view by register group, and the lane models against flat timing |
-| `signoff run signoff/fbc_top_eco.toml -D revision=base` | the sign-off of one configuration |
+| `signoff run signoff/fbc_top_lp.toml -D revision=base` | the sign-off of one configuration |
 
-Results go to `build/`. Open sign-off items would stand in `signoff/pending`;
+`RELEASE=1.1` builds releases 1.0 and 1.1 in their own folders
+(`build/fbc_lane-REV`, `build/fbc_top-REV`, `build/fbc_top_eco-REV`);
+release 1.2 builds in `build/fbc_lane_lp-REV` and `build/fbc_top_lp-REV`.
+Results go to `build/`. Open sign-off items would stand in `tb/pending`;
 there are none.
