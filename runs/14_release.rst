@@ -744,6 +744,19 @@ differs at step 1), and the write buffer RAM's proof on a copy whose gate
 takes the write enable (384 bits of read data unproven, 17 minutes). The
 other checks keep their cases from earlier releases.
 
+Hand-off
+--------
+
+``make handoff`` ran in the same clean checkout at commit 5c6aa55 with four
+threads in 12 minutes 55 seconds. It wrote the four folders of release 1.2,
+each with its spare list (104 cells in a lane, 260 at the top) and
+manifest naming 5c6aa55 with a clean work tree. The resolved constraints
+timed as their source in every session. All 18 pin comparisons passed: the
+DEF, LEF and GDS of each level between the revisions, and of each level and
+revision against release 1.1's pin lists. The release commit, 11c1be7,
+changes only documents and records after 5c6aa55, so its hand-off files are
+the same.
+
 Releases 1.0 and 1.1
 --------------------
 

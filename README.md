@@ -16,9 +16,10 @@ power: clock gates on the memories' clock pins (an RTL patch in [lp/](lp/)),
 scan chains ordered by clock leaf, thresholds recovered after routing, and
 islands of spare cells for metal-only fixes. Release 1.1 added a clear of
 the sticky error flag (`ERROR_CLEAR`, configuration address 0x01).
-The figures below come from the clean build of commit 1963427 (see the
-[release record](runs/14_release.rst)); the commits after it change only the
-pin comparison targets, documents and records.
+The release commit is 11c1be7 (tagged v1.2 where it was made; see the
+[release record](runs/14_release.rst)); the figures below come from the
+clean build of commit 1963427, and the commits after it up to 11c1be7
+change only the pin comparison targets, documents and records.
 
 ![Routed top, base revision, release 1.2 (run 14)](doc/images/fbc_top-base.png)
 
