@@ -768,6 +768,14 @@ files equal to those of run 12, the rebuild of commit c8267ba. The sign-off
 runs of ``make signoff-releases`` were not run again in this release; run 11
 signed off the same layouts.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean checkout with an empty home folder gave 30 passed and
+0 failed in 8 minutes 8 seconds at commit 0c7e2a4, and in 7 minutes 54
+seconds on the release commit's files before the lanes' clock figures in
+its documents were corrected.
+
 Not checked
 -----------
 
