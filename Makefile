@@ -6,13 +6,15 @@ THREADS ?= 4
 
 # release 1.2 lays out both levels again for power, with settings, hooks and build folders of its
 # own; RELEASE=1.1 builds release 1.0's lanes and top and the ECO top of release 1.1 from files
-# that release 1.2 leaves as they were
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.2)
+# that release 1.2 leaves as they were; release 1.3 changes release 1.2's routed top on its spare
+# cells, over release 1.2's lanes
+RELEASE ?= 1.3
+ifneq ($(filter 1.2 1.3,$(RELEASE)),)
 LP := _lp
 else ifneq ($(RELEASE),1.1)
-$(error RELEASE is 1.1 or 1.2)
+$(error RELEASE is 1.1, 1.2 or 1.3)
 endif
+MECO := $(if $(filter 1.3,$(RELEASE)),_meco)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 ifeq ($(REVISION),twolevel)
@@ -315,6 +317,8 @@ $(LP_SOURCE)/applied: $(BUILD)/lp/source.key
 	touch $@
 
 lp-source: $(LP_SOURCE)/applied
+
+include flow/meco.mk
 
 # release 1.2's RTL against release 1.1's: every register, output and memory pin of each level
 # (the memories' clock pins, which the patch gates, compared at the clock they are gated from), and
