@@ -119,6 +119,7 @@ def main():
     parser.add_argument("definition", help="DEF of the level")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--csv", help="list of spare cells to write")
+    parser.add_argument("--used", help="spare cells that a change took, a name and its use a line")
     arguments = parser.parse_args()
 
     masters = read_lefs(arguments.lef)
@@ -199,13 +200,31 @@ def main():
     if largest > REACH:
         fault(f"{worst[0]} at {worst[1]:.2f} {worst[2]:.2f} um is {largest:.2f} um from the nearest island, over {REACH} um")
 
+    uses = {}
+    if arguments.used:
+        with open(arguments.used) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if len(words) != 2:
+                    fault(f"{arguments.used}: cannot read '{line.strip()}'")
+                    continue
+                if words[0] not in {spare[0] for spare in spares}:
+                    fault(f"{arguments.used}: {words[0]} is not a spare cell of the DEF")
+                uses[words[0]] = words[1]
+        if not uses:
+            fault(f"{arguments.used} names no spare cell")
+        print(f"spare cells used: {len(uses)}, left: {len(spares) - len(uses)}")
+
     if arguments.csv:
         with open(arguments.csv, "w", newline="") as handle:
             writer = csv.writer(handle)
-            writer.writerow(["name", "master", "x", "y", "island"])
+            writer.writerow(["name", "master", "x", "y", "island"] + (["used_by"] if arguments.used else []))
             for island, members in sorted(islands.items()):
                 for name, master, _, x, y, _ in sorted(members):
-                    writer.writerow([name, master, f"{x:.3f}", f"{y:.3f}", island])
+                    writer.writerow([name, master, f"{x:.3f}", f"{y:.3f}", island] +
+                                    ([uses.get(name, "")] if arguments.used else []))
     return finish()
 
 
