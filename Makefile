@@ -353,8 +353,8 @@ $(RTL_EQUIVALENCE)/fbc_ram_64x64_1r1w.done $(RTL_EQUIVALENCE)/fbc_ram_256x128.do
 # hand-off views of each level in each revision, in a folder of their own with their sums; in
 # release 1.1 the top is the ECO database
 HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP = $(if $(LP),$(TOP),$(ECO))
-HANDOFF_TOP_RESULTS = $(if $(LP),$(TOP_RESULTS),$(ECO_RESULTS))
+HANDOFF_TOP = $(if $(MECO),$(MECO_TOP),$(if $(LP),$(TOP),$(ECO)))
+HANDOFF_TOP_RESULTS = $(if $(MECO),$(MECO_RESULTS),$(if $(LP),$(TOP_RESULTS),$(ECO_RESULTS)))
 handoff_files = $(1).gds $(1).lef $(1).v $(1).func.sdc $(1).shift.sdc \
   $(foreach corner,slow typical fast,$(1)_$(corner).lib $(1)_$(corner).spef)
 
@@ -374,6 +374,7 @@ handoff:
 	  cat $$report; \
 	  cp $$report $(HANDOFF)/$$level-twolevel/pin_identity.txt; \
 	$(if $(LP),$(call handoff_against_release,1.1),$(call handoff_against_release,1.0)) \
+	$(if $(MECO),$(call handoff_against_release,1.2)) \
 	  for revision in base twolevel; do \
 	    python3 scripts/manifest.py $(HANDOFF)/$$level-$$revision --level $$level --revision $$revision || status=1; \
 	  done; \
@@ -384,8 +385,10 @@ handoff:
 # whose lanes are release 1.0's), or release 1.1's pin lists (release 1.2)
 handoff_release_pins_1.0 = $(BUILD)/$$level-$$revision/$$view
 handoff_release_pins_1.1 = $(RELEASE_PINS)/1.1-$$level-$$revision.$${view\#\#*.}.pins
+handoff_release_pins_1.2 = $(BUILD)/$${level}_lp-$$revision/$$view
 handoff_release_levels_1.0 = fbc_top
 handoff_release_levels_1.1 = fbc_lane fbc_top
+handoff_release_levels_1.2 = fbc_top
 define handoff_against_release
 	  if echo $(handoff_release_levels_$(1)) | grep -qw $$level; then \
 	    for revision in base twolevel; do \
@@ -427,7 +430,8 @@ handoff-revision: $(LANE)/views.done $(HANDOFF_TOP)/views.done
 	  cp $(HANDOFF_CHECKS)/$$level.txt $(HANDOFF)/$$level-$(REVISION)/constraints_check.txt || exit 1; \
 	done
 	$(if $(LP),$(foreach level,fbc_lane fbc_top,python3 scripts/spare_cells.py $(HANDOFF)/$(level)-$(REVISION)/$(level).def \
-	  --lef $(spare_lefs_$(level)) --csv $(HANDOFF)/$(level)-$(REVISION)/spare_cells.csv &&) true)
+	  --lef $(spare_lefs_$(level)) --csv $(HANDOFF)/$(level)-$(REVISION)/spare_cells.csv \
+	  $(if $(and $(MECO),$(filter fbc_top,$(level))),--used $(MECO_WORK)/used_spares.txt) &&) true)
 	python3 scripts/manifest.py $(HANDOFF)/fbc_lane-$(REVISION) --level fbc_lane --revision $(REVISION)
 	python3 scripts/manifest.py $(HANDOFF)/fbc_top-$(REVISION) --level fbc_top --revision $(REVISION)
 
@@ -435,16 +439,18 @@ handoff-revision: $(LANE)/views.done $(HANDOFF_TOP)/views.done
 # before the top that reads its views, then the own checks of the top, then the ECO of the top and
 # its own checks; a failing step leaves the others to run, and the target fails at the end; the
 # configurations read build/ by name
-SIGNOFF_LEVELS := $(if $(LP),fbc_lane_lp fbc_top_lp,fbc_lane fbc_top fbc_top_eco)
+SIGNOFF_LEVELS := $(if $(MECO),fbc_lane_lp fbc_top_meco,$(if $(LP),fbc_lane_lp fbc_top_lp,fbc_lane fbc_top fbc_top_eco))
 OWN_CHECKS := scan-shift-lane scan-shift-top reset-check reset-check-lane flat-timing port-skew
 views_target_fbc_lane := lane-views
 views_target_fbc_top := top-views
 views_target_fbc_top_eco := eco-views
 views_target_fbc_lane_lp := lane-views
 views_target_fbc_top_lp := top-views
+views_target_fbc_top_meco := meco-views
 own_checks_fbc_top := $(OWN_CHECKS)
 own_checks_fbc_top_eco := eco-checks
 own_checks_fbc_top_lp := $(OWN_CHECKS) spare-cells rtl-equivalence-levels
+own_checks_fbc_top_meco := meco-checks
 
 .PHONY: signoff-revision signoff-base signoff-twolevel
 
@@ -468,7 +474,7 @@ signoff-base signoff-twolevel: signoff-%:
 # parallel under a job server (the floorplan before the netlist it reads)
 signoff:
 	status=0; \
-	$(if $(LP),$(MAKE) --no-print-directory lp-source mended-liberty || exit 1;, \
+	$(if $(LP),$(MAKE) --no-print-directory lp-source $(if $(MECO),meco-source) mended-liberty || exit 1;, \
 	  $(MAKE) --no-print-directory eco-source mended-liberty || exit 1; \
 	  $(MAKE) --no-print-directory mended-liberty CHECKS=$(ECO_CHECKS) || exit 1;) \
 	$(MAKE) --no-print-directory signoff-base & base=$$!; \
@@ -476,7 +482,7 @@ signoff:
 	wait $$base || status=1; \
 	wait $$twolevel || status=1; \
 	grep -h '^SIGNOFF ' $(BUILD)/signoff$(LP)-base.log $(BUILD)/signoff$(LP)-twolevel.log; \
-	$(MAKE) --no-print-directory pin-identity $(if $(LP),pin-identity-release rtl-equivalence-wrappers,eco-pin-identity) \
+	$(MAKE) --no-print-directory pin-identity $(if $(MECO),meco-pin-identity,$(if $(LP),pin-identity-release rtl-equivalence-wrappers,eco-pin-identity)) \
 	  || status=1; \
 	exit $$status
 
@@ -487,6 +493,15 @@ signoff-releases:
 	status=0; \
 	$(MAKE) --no-print-directory signoff RELEASE=1.1 || status=1; \
 	sha256sum --check runs/release_1.1.sha256 || status=1; \
+	exit $$status
+
+# release 1.2 rebuilt and signed off from the files that release 1.3 leaves as they were, and its
+# layouts compared with the checksums of run 14's hand-off
+.PHONY: signoff-release-1.2
+signoff-release-1.2:
+	status=0; \
+	$(MAKE) --no-print-directory signoff RELEASE=1.2 || status=1; \
+	sha256sum --check runs/release_1.2.sha256 || status=1; \
 	exit $$status
 
 # release 1.2 orders the chains again after the clock tree, so its scan checks read the final
@@ -671,6 +686,7 @@ FUNCTION_CHECKS_fbc_top := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_fbc_top_eco := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_fbc_lane_lp := lock,design,bench
 FUNCTION_CHECKS_fbc_top_lp := lock,design,bench
+FUNCTION_CHECKS_fbc_top_meco := lock,design,bench
 level_of = $(firstword $(subst -, ,$(1)))
 revision_of = $(lastword $(subst -, ,$(1)))
 
@@ -697,9 +713,10 @@ CI_STEPS := model-test eco-model-test unit-bench/base unit-bench/twolevel \
   function-fbc_lane-base function-fbc_lane-twolevel function-fbc_top-base function-fbc_top-twolevel \
   function-fbc_top_eco-base function-fbc_top_eco-twolevel \
   function-fbc_lane_lp-base function-fbc_lane_lp-twolevel function-fbc_top_lp-base function-fbc_top_lp-twolevel \
+  function-fbc_top_meco-base function-fbc_top_meco-twolevel meco-model-test \
   lane-place/base lane-equivalence/base early-lane/base lane-place/twolevel early-lane/twolevel early-top/base \
   reset-check/base reset-check/twolevel simulation-cases pin-identity-cases placed-cases lane-pin-identity \
-  spare-cells-cases hold-buffers-cases clock-gating-cases power-table-cases
+  spare-cells-cases hold-buffers-cases clock-gating-cases power-table-cases net-changes-cases
 
 .PHONY: ci lane-pin-identity
 
@@ -708,7 +725,7 @@ lane-pin-identity:
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@$(MAKE) --no-print-directory eco-source lp-source > $(BUILD)/ci/eco-source.log 2>&1 || { cat $(BUILD)/ci/eco-source.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-source lp-source meco-source > $(BUILD)/ci/eco-source.log 2>&1 || { cat $(BUILD)/ci/eco-source.log; exit 1; }
 	@for step in $(filter function-%,$(CI_STEPS)); do \
 	  { $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status; } & \
 	done; \

@@ -77,7 +77,7 @@ $(MECO_TOP)/eco.key: $(MECO_TOP)/start.checked $(TOP)/views.done FORCE
 	  flow/fbc_top.mk flow/fbc_top_lp.mk,$(MECO_ROUTING_LAYERS))
 
 $(MECO_RESULTS)/5_route.odb: $(MECO_TOP)/eco.key
-	rm -rf $(MECO_TOP)/flow $(MECO_TOP)/stages $(MECO_TOP)/final $(MECO_TOP)/views $(MECO_WORK)
+	rm -rf $(MECO_RESULTS)/5_route.* $(MECO_WORK)
 	mkdir -p $(MECO_RESULTS) $(MECO_WORK)
 	cp $(TOP)/floorplan.mk $(TOP)/floorplan.tcl $(TOP)/flow.sdc $(MECO_TOP)/
 	python3 scripts/meco_change.py meco/change.v --out $(MECO_WORK)/change.tcl
@@ -111,3 +111,51 @@ meco-final: $(MECO_RESULTS)/6_final.odb
 meco-gds: $(MECO_TOP)/final/fbc_top.gds
 meco-views: $(MECO_TOP)/views.done
 meco-routed-image: $(MECO_TOP)/routed.png $(MECO_TOP)/routed_small.png
+
+# own checks of the changed top: every chain shifted through the final netlists, the patched RTL's
+# reset from an unknown start, flat timing across the levels and the port registers' skew with the
+# flag flip-flops, the nets that changed against the change's own list, and the spare list
+MECO_CHECKS = $(BUILD)/checks-meco
+MECO_FROZEN_LAYERS := V7,M8,V8,M9
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+.PHONY: meco-checks meco-net-changes meco-spares meco-pin-identity net-changes-cases
+
+meco-checks: $(MECO_TOP)/views.done $(MECO_SOURCE)/applied
+	status=0; \
+	$(MAKE) --no-print-directory scan-shift-lane scan-shift-top SCAN_TOP_NETLIST=$(MECO_TOP)/views/fbc_top.v \
+	  SCAN_TOP_READY=$(MECO_TOP)/views.done CHECKS=$(MECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory reset-check reset-check-lane TOP_RTL_FILES='$(MECO_RTL_FILES)' CHECKS=$(MECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory flat-timing port-skew TIMED_TOP=$(MECO_TOP) CHECKS=$(MECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory meco-net-changes meco-spares || status=1; \
+	exit $$status
+
+meco-net-changes: $(MECO_TOP)/views.done
+	mkdir -p $(MECO_CHECKS)
+	python3 scripts/net_changes.py $(TOP)/final/fbc_top.def $(MECO_TOP)/final/fbc_top.def --lef $(TECH_LEF) \
+	  --expect $(MECO_WORK)/changed_nets.txt --frozen-layers $(MECO_FROZEN_LAYERS) \
+	  --write $(MECO_CHECKS)/net_changes-$(REVISION).txt > $(MECO_CHECKS)/net_changes-$(REVISION).log; \
+	  status=$$?; grep -v -e '^net changes: changed net' -e '^net changes: added net' $(MECO_CHECKS)/net_changes-$(REVISION).log; \
+	  exit $$status
+
+meco-spares: $(MECO_TOP)/views.done
+	mkdir -p $(MECO_CHECKS)
+	python3 scripts/spare_cells.py $(MECO_TOP)/final/fbc_top.def --lef $(spare_lefs_fbc_top) --used $(MECO_WORK)/used_spares.txt \
+	  --csv $(MECO_CHECKS)/spare_cells-fbc_top-$(REVISION).csv
+
+# pins of the changed top in both revisions, and of each against release 1.2's top
+meco-pin-identity:
+	status=0; \
+	for view in final/fbc_top.def views/fbc_top.lef views/fbc_top.gds; do \
+	  $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(BUILD)/fbc_top_meco-base/$$view $(BUILD)/fbc_top_meco-twolevel/$$view || status=1; \
+	  for revision in base twolevel; do \
+	    $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	      $(BUILD)/fbc_top_lp-$$revision/$$view $(BUILD)/fbc_top_meco-$$revision/$$view || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# the net check against its cases: the good pairs pass, each bad one fails for its fault
+net-changes-cases:
+	FLOW_HOME=$(FLOW_HOME) tests/cases/net_changes/run_cases.sh

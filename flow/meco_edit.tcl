@@ -84,18 +84,45 @@ proc quadrant_nets {quadrant} {
   return $nets
 }
 
-# each quadrant's island: its flip-flop near the registers' mean arrival, then the least detour
-# of rt_valid from the lane's pin through the island to the output buffer, then the shortest
-# reach of the reset register
+# each quadrant's island: its flip-flop near the registers' mean arrival, then the shortest wire on
+# the tag path, the latest of the quadrant's paths: the branch from each tag net's run between the
+# lane's pin and its own buffer to the island, and the held valid from the island's x1 gate to the
+# buffer of rtK_valid; then the detour of rt_valid, whose lane output drives it
+proc box_distance {point corner other} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set total 0.0
+  foreach axis {0 1} {
+    set low [expr {min([lindex $corner $axis], [lindex $other $axis])}]
+    set high [expr {max([lindex $corner $axis], [lindex $other $axis])}]
+    set value [lindex $point $axis]
+    set total [expr {$total + max(0.0, $low - $value, $value - $high)}]
+  }
+  expr {$total / double($units)}
+}
+
 set allowed 25.0
 set taken {}
 set choice {}
-puts [format "meco: %-8s %6s %10s %10s %10s %10s" quadrant island "arrival" "offset" "detour um" "reset um"]
+puts [format "meco: %-8s %6s %10s %10s %12s %12s" quadrant island "arrival" "offset" "tag wire um" "detour um"]
 for {set quadrant 0} {$quadrant < $quadrants} {incr quadrant} {
   set nets [quadrant_nets $quadrant]
-  set lane_pin [centre [[$block findInst u_lane$quadrant] findITerm rt_valid]]
-  set buffer [centre [dict get $nets buffer]]
-  set reset [centre [dict get $nets reset_register]]
+  set lane [$block findInst u_lane$quadrant]
+  set valid_pin [centre [$lane findITerm rt_valid]]
+  set valid_buffer [centre [dict get $nets buffer]]
+  set tags {}
+  for {set bit 0} {$bit < 3} {incr bit} {
+    set tag_port [[$block findBTerm "rt${quadrant}_tag\[$bit\]"] getNet]
+    set tag_buffer ""
+    foreach iterm [$tag_port getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tag_buffer [centre [$iterm getInst]]
+      }
+    }
+    if {$tag_buffer eq ""} {
+      utl::error FLW 965 "rt${quadrant}_tag\[$bit\] is not driven by a buffer"
+    }
+    lappend tags [list [centre [$lane findITerm "rt_tag\[$bit\]"]] $tag_buffer]
+  }
   set ranked {}
   dict for {island place} $islands {
     if {$island in $taken} {
@@ -103,17 +130,22 @@ for {set quadrant 0} {$quadrant < $quadrants} {incr quadrant} {
     }
     set arrival [latency [get_pins spare_${island}_flop_1/CLK]]
     set offset [expr {abs($arrival - $mean)}]
-    set detour [expr {[distance $lane_pin $place] + [distance $place $buffer] - [distance $lane_pin $buffer]}]
-    set reach [distance $reset $place]
-    lappend ranked [list $island [expr {$offset > $allowed}] $detour $reach $arrival $offset]
+    set branch 0.0
+    foreach tag $tags {
+      lassign $tag pin own_buffer
+      set branch [expr {max($branch, [box_distance $place $pin $own_buffer])}]
+    }
+    set tag_detour [expr {$branch + [distance $place $valid_buffer]}]
+    set valid_detour [expr {[distance $valid_pin $place] + [distance $place $valid_buffer] - [distance $valid_pin $valid_buffer]}]
+    lappend ranked [list $island [expr {$offset > $allowed}] $tag_detour $valid_detour $arrival $offset]
   }
   set ranked [lsort -real -index 3 $ranked]
   set ranked [lsort -real -index 2 $ranked]
   set ranked [lsort -integer -index 1 $ranked]
   foreach row [lrange $ranked 0 3] {
-    lassign $row island late detour reach arrival offset
-    puts [format "meco: %-8s %6d %10.1f %10.1f %10.1f %10.1f%s" $quadrant $island $arrival $offset $detour $reach \
-      [expr {$late ? " (arrival too far from the mean)" : ""}]]
+    lassign $row island late tag_detour valid_detour arrival offset
+    puts [format "meco: %-8s %6d %10.1f %10.1f %12.1f %12.1f%s" $quadrant $island $arrival $offset $tag_detour \
+      $valid_detour [expr {$late ? " (arrival too far from the mean)" : ""}]]
   }
   lassign [lindex $ranked 0] island late
   if {$late} {
