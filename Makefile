@@ -482,7 +482,7 @@ signoff:
 	wait $$base || status=1; \
 	wait $$twolevel || status=1; \
 	grep -h '^SIGNOFF ' $(BUILD)/signoff$(LP)-base.log $(BUILD)/signoff$(LP)-twolevel.log; \
-	$(MAKE) --no-print-directory pin-identity $(if $(MECO),meco-pin-identity,$(if $(LP),pin-identity-release rtl-equivalence-wrappers,eco-pin-identity)) \
+	$(MAKE) --no-print-directory pin-identity $(if $(MECO),meco-pin-identity rt-hold-cases,$(if $(LP),pin-identity-release rtl-equivalence-wrappers,eco-pin-identity)) \
 	  || status=1; \
 	exit $$status
 
@@ -716,7 +716,7 @@ CI_STEPS := model-test eco-model-test unit-bench/base unit-bench/twolevel \
   function-fbc_top_meco-base function-fbc_top_meco-twolevel meco-model-test \
   lane-place/base lane-equivalence/base early-lane/base lane-place/twolevel early-lane/twolevel early-top/base \
   reset-check/base reset-check/twolevel simulation-cases pin-identity-cases placed-cases lane-pin-identity \
-  spare-cells-cases hold-buffers-cases clock-gating-cases power-table-cases net-changes-cases
+  spare-cells-cases hold-buffers-cases clock-gating-cases power-table-cases net-changes-cases drc-windows-cases
 
 .PHONY: ci lane-pin-identity
 

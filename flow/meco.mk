@@ -119,7 +119,8 @@ MECO_CHECKS = $(BUILD)/checks-meco
 MECO_FROZEN_LAYERS := V7,M8,V8,M9
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-.PHONY: meco-checks meco-net-changes meco-spares meco-pin-identity net-changes-cases
+.PHONY: meco-checks meco-net-changes meco-spares meco-pin-identity net-changes-cases meco-drc-windows
+.PHONY: drc-windows-cases rt-hold-cases
 
 meco-checks: $(MECO_TOP)/views.done $(MECO_SOURCE)/applied
 	status=0; \
@@ -159,3 +160,21 @@ meco-pin-identity:
 # the net check against its cases: the good pairs pass, each bad one fails for its fault
 net-changes-cases:
 	FLOW_HOME=$(FLOW_HOME) tests/cases/net_changes/run_cases.sh
+
+# the sign-off's DRC windows over the changed nets, from the whole run and any further seeds, each
+# seed run in a folder of its own
+MECO_DRC_RUNS = $(wildcard $(SIGNOFF_OUT)/fbc_top_meco-$(REVISION) $(SIGNOFF_OUT)/drc-fbc_top_meco-$(REVISION)-seed*)
+
+meco-drc-windows:
+	mkdir -p $(MECO_CHECKS)
+	$${PYTHON_EXE:-python3} scripts/drc_windows.py --die 162 258 --grid 17 26 \
+	  --def $(MECO_TOP)/final/fbc_top.def --nets $(MECO_WORK)/changed_nets.txt \
+	  --json $(MECO_CHECKS)/drc_windows-$(REVISION).json $(MECO_DRC_RUNS) > $(MECO_CHECKS)/drc_windows-$(REVISION).txt; \
+	  status=$$?; grep -v '^  ' $(MECO_CHECKS)/drc_windows-$(REVISION).txt; exit $$status
+
+drc-windows-cases:
+	tests/cases/drc_windows/run_cases.sh
+
+# the release 1.3 bench against variants of the rt hold, each of which must fail a run
+rt-hold-cases: $(MECO_SOURCE)/applied
+	tests/cases/rt_hold/run_cases.sh

@@ -87,7 +87,9 @@ proc quadrant_nets {quadrant} {
 # each quadrant's island: its flip-flop near the registers' mean arrival, then the shortest wire on
 # the tag path, the latest of the quadrant's paths: the branch from each tag net's run between the
 # lane's pin and its own buffer to the island, and the held valid from the island's x1 gate to the
-# buffer of rtK_valid; then the detour of rt_valid, whose lane output drives it
+# buffer of rtK_valid; then the detour of rt_valid, whose lane output drives it. The ready reset
+# register's x1 scan output reaches the island too, and at 78 um its slew broke the limit
+# at the slow corner, so islands beyond that come last.
 proc box_distance {point corner other} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set total 0.0
@@ -101,14 +103,17 @@ proc box_distance {point corner other} {
 }
 
 set allowed 25.0
+set reach_limit 60.0
 set taken {}
 set choice {}
-puts [format "meco: %-8s %6s %10s %10s %12s %12s" quadrant island "arrival" "offset" "tag wire um" "detour um"]
+puts [format "meco: %-8s %6s %10s %10s %10s %12s %12s" quadrant island "arrival" "offset" "reset um" "tag wire um" \
+  "detour um"]
 for {set quadrant 0} {$quadrant < $quadrants} {incr quadrant} {
   set nets [quadrant_nets $quadrant]
   set lane [$block findInst u_lane$quadrant]
   set valid_pin [centre [$lane findITerm rt_valid]]
   set valid_buffer [centre [dict get $nets buffer]]
+  set reset [centre [dict get $nets reset_register]]
   set tags {}
   for {set bit 0} {$bit < 3} {incr bit} {
     set tag_port [[$block findBTerm "rt${quadrant}_tag\[$bit\]"] getNet]
@@ -137,19 +142,23 @@ for {set quadrant 0} {$quadrant < $quadrants} {incr quadrant} {
     }
     set tag_detour [expr {$branch + [distance $place $valid_buffer]}]
     set valid_detour [expr {[distance $valid_pin $place] + [distance $place $valid_buffer] - [distance $valid_pin $valid_buffer]}]
-    lappend ranked [list $island [expr {$offset > $allowed}] $tag_detour $valid_detour $arrival $offset]
+    set reach [distance $reset $place]
+    lappend ranked [list $island [expr {$offset > $allowed}] [expr {$reach > $reach_limit}] $tag_detour $valid_detour \
+      $arrival $offset $reach]
   }
+  set ranked [lsort -real -index 4 $ranked]
   set ranked [lsort -real -index 3 $ranked]
-  set ranked [lsort -real -index 2 $ranked]
+  set ranked [lsort -integer -index 2 $ranked]
   set ranked [lsort -integer -index 1 $ranked]
   foreach row [lrange $ranked 0 3] {
-    lassign $row island late tag_detour valid_detour arrival offset
-    puts [format "meco: %-8s %6d %10.1f %10.1f %12.1f %12.1f%s" $quadrant $island $arrival $offset $tag_detour \
-      $valid_detour [expr {$late ? " (arrival too far from the mean)" : ""}]]
+    lassign $row island late far tag_detour valid_detour arrival offset reach
+    puts [format "meco: %-8s %6d %10.1f %10.1f %10.1f %12.1f %12.1f%s%s" $quadrant $island $arrival $offset $reach \
+      $tag_detour $valid_detour [expr {$late ? " (arrival too far from the mean)" : ""}] \
+      [expr {$far ? " (reset too far)" : ""}]]
   }
-  lassign [lindex $ranked 0] island late
-  if {$late} {
-    utl::error FLW 962 "no island for quadrant $quadrant has its flip-flop within $allowed ps of the mean arrival"
+  lassign [lindex $ranked 0] island late far
+  if {$late || $far} {
+    utl::error FLW 962 "no island for quadrant $quadrant is within $allowed ps of the mean arrival and $reach_limit um of the reset register"
   }
   lappend taken $island
   dict set choice $quadrant $island

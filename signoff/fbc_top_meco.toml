@@ -16,6 +16,9 @@ gds = "build/fbc_top_meco-$revision/final/fbc_top.gds"
 [frozen]
 start = "build/fbc_top_lp-$revision/final/fbc_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+# the change's wires and vias reach from the spare cells' pins on M1 to the lanes' pins on M4 and
+# M6, and three release 1.2 tag nets that it rewires ran on M7; the power layers above stay
+layers = ["V7", "M8", "V8", "M9"]
 
 [[mode]]
 name = "func"
@@ -103,3 +106,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the 56 nets that the change touches in each revision: 24 new and 32 rewired, none other
+[[goal]]
+figure = "nets_rerouted"
+max = 56
