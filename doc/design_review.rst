@@ -280,3 +280,104 @@ change and the release 1.1 layouts, before its scripts were written.
        margin; recovery stops short of them.
      - the goals on hold and setup slack in the release 1.2 limits, and
        flat timing (``make flat-timing``), run 14
+
+Reconstructed tiles after reset (release 1.3)
+---------------------------------------------
+
+The change for release 1.3 (each quadrant's ``rtK_valid`` held until its
+first start of frame after reset, made as a metal-only change of release
+1.2's routed top) was reviewed in the same way against the plan's change,
+the released specification, interface and integration notes, the RTL of
+both levels, the spare-cell script and release 1.2's top configuration,
+before its patches and scripts were written. Mapping the flag and the output
+logic onto one island showed that the change fits the island's cell types.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The sign-off design of every top lists twelve bench runs (``workload``,
+       ``latency``, ``stall``, ``reset``, ``config``, ``extreme``,
+       ``rotation``, ``early_frame``, ``axi_errors``, ``dark_direct`` and
+       two ``random`` seeds), and sign-off allows at most twelve, under
+       40 s together. A thirteenth run for the new cases fails the design
+       check in CI and in ``make signoff``.
+     - high
+     - The new cases go into existing runs. The reset run starts a quadrant
+       in mid-frame after one of its resets, and the latency and
+       early-frame runs, which already send tiles before the first start of
+       frame, check that those tiles raise no ``rtK_valid`` and that the
+       start-of-frame tile leaves at edge 8.
+     - bench ``reset``, ``latency`` and ``early_frame``, with the twelve
+       runs kept; sign-off ``design`` and ``bench`` checks
+       (``fbc_top_meco``)
+   * - M2
+     - ECO 1 changed the wiring of 20 (base) and 6 (twolevel) nets that it
+       was not asked to touch, because the incremental router moves
+       neighbouring nets and clock trunks whatever their wire type. The
+       frozen layers and the insertion delay then fail, and no cell can be
+       added to mend a hold miss that the moved wires cause.
+     - high
+     - Every other wire is held. In a scratch session from release 1.2's
+       DEF every net that the change does not touch is made special with
+       its own shapes, only the changed nets are routed, and their wiring
+       is spliced into the patched DEF. A check lists every net whose
+       wiring or connections changed, which must equal the change's own
+       net list.
+     - ``make meco-net-changes`` on both revisions and its bad cases
+       (``make net-changes-cases``); sign-off ``frozen`` check
+       (``fbc_top_meco``); hold at every corner in the release run, run 16
+   * - M3
+     - Only release 1.1's checksums were committed. Release 1.2's stood in
+       the uncommitted hand-off manifests of run 14, so a rebuilt start for
+       the change could only be compared with itself.
+     - high
+     - The final DEF and GDS sums of both levels in both revisions of
+       release 1.2 are committed as ``runs/release_1.2.sha256``, from run
+       14's manifests, before any release 1.3 file. The layout stage checks
+       the rebuilt start against them first and stops on a mismatch. The
+       rule on unchanged files names the files that the stages of releases
+       1.0 to 1.2 hash.
+     - the stage's checksum step (``start.checked`` against
+       ``runs/release_1.2.sha256``) in the clean release run, run 16
+   * - M4
+     - A flag reset from ``rst_n`` directly clears at edge A, one edge
+       before the top's other state, so a tile that release 1.2 shows at
+       A + 1, and that the reset run judges, is held.
+     - medium
+     - The flag is cleared by the lane's ready reset register
+       ``ready_rst_n[K]``, so it clears at A + 1 with the top's other
+       state.
+     - bench ``reset`` (a tile shown at A + 1); ``make reset-check`` on the
+       patched RTL, in ``make meco-checks``
+   * - M5
+     - The lane's ``rt_*`` outputs may arrive up to 300 ps after the clock
+       (output budget 700 ps), and the top's ``rt`` ports must be reached
+       by 500 ps (output budget 500 ps), so about 200 ps at SS are left for
+       the top's wire, the new decode (three x1 RVT gates on the tag path)
+       and the port buffer.
+     - medium
+     - Release 1.2's ``rt`` port slack is read first. The island is chosen
+       by its flip-flop's clock arrival, within 25 ps of the mean at the
+       top's registers (port-register bound 50 ps), then by the shortest
+       wire on the tag path and then by the detour of ``rt_valid``. The
+       port buffer stays the driver of ``rtK_valid``.
+     - setup of the ``rt`` ports at SS in sign-off (``fbc_top_meco``);
+       ``make port-skew`` in ``make meco-checks``; the island choice in
+       run 15
+   * - M6
+     - Sign-off matches renamed registers, but a register whose stored
+       value is the inverse of the RTL's may not match, and the spare
+       flip-flop has only an inverted output.
+     - low
+     - Both polarities were tried on all four quadrants with the sign-off's
+       ``equiv`` check, and both passed in 35 s each. The RTL's polarity is
+       kept, so the flip-flop's QN carries the inverted flag.
+     - sign-off ``equiv`` and ``rtl`` checks (``fbc_top_meco``), runs 15
+       and 16

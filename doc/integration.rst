@@ -7,10 +7,14 @@ which lie across a channel to the east. Each revision is handed off as the
 views of both levels, listed under Hand-off. Pin positions are the same in
 both revisions, at both levels.
 
-This is release 1.1. Its top is the routed top of release 1.0 changed by an
-ECO that adds the error clear (Memory and programming). The ECO kept the
-ports, pins, outline, placement and clock tree of release 1.0 and changed
-about 200 gates, and the lanes are those of release 1.0, file for file.
+This is release 1.3. Its top is the routed top of release 1.2, changed on
+its spare cells so that each quadrant's reconstructed tiles are held until
+its first start of frame after reset (Reconstructed tiles). The change kept
+the ports, pins, outline, cells and clock tree of release 1.2 and changed
+only wires and vias. The lanes are those of release 1.2. Release 1.2
+laid out both levels of release 1.1 again for power, and release 1.1 added
+the error clear (Memory and programming) as an ECO on the routed top of
+release 1.0.
 
 Clock and reset
 ---------------
@@ -64,6 +68,22 @@ outstanding, send no tile on any quadrant until the flag has been read, and
 read ``sts_error`` 14 cycles after the beat. A clear sent during traffic
 covers only the causes that come after it has acted, and a 1 read after
 that point is a new error.
+
+Reconstructed tiles
+-------------------
+
+Each quadrant's tiles come back on ``rtK_valid``, ``rtK_data`` and
+``rtK_tag``, one cycle a tile and without backpressure, so the motion engine
+can count its line-locked schedule from the first ``rtK_valid`` after reset.
+In release 1.3 that is quadrant K's first start-of-frame tile, because the
+top holds ``rtK_valid`` low for the tiles that the stream carries before it.
+Releases 1.0 to 1.2 raise ``rtK_valid`` for those tiles too, so a stream
+that starts in mid-frame after a reset shifts the schedule for that frame.
+The start-of-frame tile and every tile after it leave at their usual edge,
+and only a reset starts the hold again. ``rtK_data`` and ``rtK_tag`` are not
+held and may change while ``rtK_valid`` is low, so the motion engine must
+read them only under ``rtK_valid`` (interface description, Reconstructed
+tiles before the first start of frame).
 
 Port timing
 -----------
@@ -122,6 +142,11 @@ Power recovery and spare cells). Inside a lane the registers are clocked
 1.1), and 110 and 111 ps at FF (93 and 96 ps), by the flow's figures after
 routing.
 
+Release 1.3 keeps release 1.2's clock tree and every cell in its place, and
+its sign-off holds the tree frozen, so the insertion delays and the chip's
+tree are those above by construction. The figures that release 1.3's
+sign-off measured are in the run record of release 1.3 (run 16).
+
 Power
 -----
 
@@ -176,7 +201,9 @@ stitched again once the clock tree stood, so that neighbours on a chain share
 a clock leaf. The kit's scan flip-flop has only an inverted output, so a
 chain of odd length delivers its data inverted. The longest chain takes 842
 shift cycles (8.42 us at 100 MHz). ``scan_out`` is numbered as ``scan_in``.
-Each island of spare cells adds its flip-flop to a chain.
+Each island of spare cells adds its flip-flop to a chain. In release 1.3
+four of the top's spare flip-flops hold the flags of the reconstructed-tile
+hold, in their places on the same chains.
 
 ====================== ======================= ============================ ============================
 ports                  chains                  flip-flops, base             flip-flops, twolevel
@@ -186,7 +213,8 @@ ports                  chains                  flip-flops, base             flip
                                                and 23, 842 on 17, 19, 21    22, 842 on 17, 19, 23
 ====================== ======================= ============================ ============================
 
-The lengths are those of release 1.2's final netlists. The scan shift
+The lengths are those of release 1.2's final netlists, which release 1.3
+keeps. The scan shift
 simulation shifted data through all 24 chains of the final netlists in both
 revisions.
 
@@ -197,11 +225,17 @@ Hand-off
 ``build/handoff/LEVEL-REVISION`` (for example ``build/handoff/fbc_top-base``).
 The chip needs the top's folder of the chosen revision. The lane's folder
 serves to time or check the top flat and holds the same files under the name
-``fbc_lane``. ``make handoff`` writes release 1.2, whose levels were laid out
-again; every pin of every level and revision is identical to release 1.1's,
-which the folders show against release 1.1's pin lists (``runs/pins``). In
-release 1.1 the top's files came from the ECO database, and every file of
-the lanes' folders had the checksum that it had in release 1.0.
+``fbc_lane``. ``make handoff`` writes release 1.3. Its top's files come from
+the changed database and are new. Its lanes' folders hold the views of
+release 1.2's lanes, whose DEF and GDS the build checks against release
+1.2's sums, so an integrator who holds release 1.2 needs only the top's
+folder. Every pin of every level and revision is identical to release 1.1's
+and 1.2's, which the folders show against release 1.1's pin lists
+(``runs/pins``) and, for the top, against release 1.2's build.
+``make handoff RELEASE=1.2`` writes release 1.2's folders in their place.
+In release 1.2 both levels were laid out again. In release 1.1 the top's
+files came from the ECO database, and every file of the lanes' folders had
+the checksum that it had in release 1.0.
 
 ================================== ================================================================================
 file                               content
@@ -224,7 +258,11 @@ file                               content
                                    report in both revisions' folders
 ``pin_identity_release_1.1.txt``   pins of the DEF, LEF and GDS compared with release 1.1's of the same level and
                                    revision (release 1.2)
-``spare_cells.csv``                every spare cell: name, cell, place of its origin in um, island (release 1.2)
+``pin_identity_release_1.2.txt``   pins of the top's DEF, LEF and GDS compared with release 1.2's of the same
+                                   revision (release 1.3)
+``spare_cells.csv``                every spare cell: name, cell, place of its origin in um, island (release 1.2),
+                                   and in the top of release 1.3 the use of each spare that the change took
+                                   (``used_by``)
 ================================== ================================================================================
 
 ======== =========== ===============
@@ -364,6 +402,21 @@ a fix cuts an input from its tie net and routes the new nets on metal
 alone. The spare flip-flop is clocked from its nearest clock leaf and sits
 on a scan chain with D tied low; a fix that uses it takes its D, and its
 output stays on the chain, so the chain keeps its length.
+
+Release 1.3 takes one island of the top for each quadrant, and from it two
+inverters, a NOR2, a NAND2, the AOI22, the OAI22 and the flip-flop. The
+column ``used_by`` of the top's ``spare_cells.csv`` names the use of each of
+these spares and is empty for the spares that are still free. The lanes'
+spares are all free.
+
+Masks
+~~~~~
+
+Release 1.3 changes wires and vias on M1 to M7 and V1 to V6 only. A chip
+made with release 1.2 therefore needs these 13 masks made again over the
+block. The base layers and M8, M9, V7 and V8 are as in release 1.2, and the
+sign-off of release 1.3 holds the base layers and V7 to M9 frozen against
+release 1.2's layout.
 
 Timing models
 ~~~~~~~~~~~~~

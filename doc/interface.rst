@@ -21,9 +21,11 @@ port                dir   width   edge   function
 ``qK_ready``        out   1       west   quadrant K ready
 ``qK_data``         in    96      west   quadrant K tile or configuration data
 ``qK_tag``          in    4       west   quadrant K tag
-``rtK_valid``       out   1       east   reconstructed tile valid, one cycle a tile, no backpressure
-``rtK_data``        out   96      east   reconstructed tile, as the decoder rebuilds it
-``rtK_tag``         out   4       east   the tile's tag
+``rtK_valid``       out   1       east   reconstructed tile valid, one cycle a tile, no backpressure; in release 1.3
+                                         low until quadrant K's first start-of-frame tile after reset
+``rtK_data``        out   96      east   reconstructed tile, as the decoder rebuilds it, valid while ``rtK_valid``
+                                         is high
+``rtK_tag``         out   4       east   the tile's tag, valid while ``rtK_valid`` is high
 ``axi_awvalid``     out   1       east   AXI4 write address valid
 ``axi_awready``     in    1       east   AXI4 write address ready
 ``axi_awid``        out   2       east   lane number
@@ -121,6 +123,26 @@ error clears from several quadrants                release 1.1: each acts when i
                                                    is one for the whole block
 ================================================== ===========================================================
 
+Reconstructed tiles before the first start of frame
+---------------------------------------------------
+
+A start-of-frame tile is a tile with kind 0 and the start-of-frame bit (tag
+bits 1:0 = 0 and bit 2 = 1).
+
+================================================== ===========================================================
+case                                               outcome
+================================================== ===========================================================
+tiles of quadrant K after reset and before its     releases 1.0 to 1.2: each raises ``rtK_valid``. Release
+first start-of-frame tile                          1.3: none raises ``rtK_valid``, though their data and tags
+                                                   may show on ``rtK_data`` and ``rtK_tag``
+quadrant K's first start-of-frame tile after       every release: each raises ``rtK_valid`` at its usual
+reset, and every tile after it                     edge, 8 edges after it is accepted with the lane idle
+a later start-of-frame tile                        release 1.3: shown like any other tile. Only a reset
+                                                   starts the hold again
+start-of-frame bit on a component 1 or 2 tile      release 1.3: not a start of frame, and the tile is held
+                                                   like any other before the first start of frame
+================================================== ===========================================================
+
 Reset
 -----
 
@@ -130,3 +152,9 @@ first at which it is sampled high again. ``qK_ready``, ``in_ready`` and
 reset can take place at R + 1. ``rtK_valid``, ``cw_valid``, ``axi_awvalid``,
 ``axi_wvalid`` and ``axi_wlast`` are low from after A + 1 on. ``axi_bready`` is low from after
 A until after R. ``sts_frame_done`` and ``sts_error`` are 0 from after A + 1.
+
+This rule holds in every release, so release 1.3 still shows a tile at
+A + 1 where release 1.2 shows it. After reset, release 1.3 also holds
+``rtK_valid`` low until quadrant K's first start-of-frame tile
+(Reconstructed tiles before the first start of frame). A start-of-frame tile
+accepted at R + 1 on an idle lane raises ``rtK_valid`` at R + 9.

@@ -34,6 +34,9 @@ release      content
              on the memories' clock pins, chains ordered by clock leaf, thresholds recovered after
              routing, and spare cells for metal-only fixes; outlines, pins and constraints as in
              release 1.1, and the top balanced to the lanes as in release 1.1
+1.3          release 1.2 with each quadrant's reconstructed tiles held until its first start of frame
+             after reset, made as a metal-only change of release 1.2's routed top in both revisions;
+             the lanes are those of release 1.2
 ============ ===========================================================================================
 
 Everything below holds for every release unless a behaviour is marked with
@@ -314,7 +317,9 @@ the same cycle.
 
 After reset a quadrant writes nothing until its first start of frame. Tiles
 before it are coded, reconstructed and dropped by the top, and leave no open
-segment, so that start of frame sets no error.
+segment, so that start of frame sets no error. Up to release 1.2 their
+reconstructed tiles still raise ``rtK_valid``, and release 1.3 holds them
+(Reconstructed tiles after reset).
 
 Frame done
 ~~~~~~~~~~
@@ -490,6 +495,7 @@ write buffer        two ``fakeram_256x128`` side by side: one 256-bit beat an ad
 address generation  per quadrant and component plane: row start and column, stepped as segments leave the buffer
 AXI4 write master   one 2-beat INCR burst of 32-byte beats a segment, AWID = lane, register slices on every channel
 status              frame done per quadrant, sticky error and its clear (release 1.1)
+reconstructed tiles per quadrant flag ``rt_started`` that holds ``rtK_valid`` low until the first start of frame (release 1.3)
 =================== =====================================================================================================
 
 A quarter is four tiles (128 bits). Quarters 0 and 2 of a segment go to the
@@ -687,3 +693,105 @@ flip-flop          D tied low, clocked from its nearest leaf, stitched into a ch
 The gates are kept from repair. The flip-flop is not, so that the tree
 builder can clock it. The hand-off lists every spare with its place.
 
+Reconstructed tiles after reset (release 1.3)
+---------------------------------------------
+
+The motion engine's schedule is line-locked. It counts lines and tiles from
+the first valid reconstructed tile after reset and does not read the
+start-of-frame bit. Up to release 1.2 the top passes on every reconstructed
+tile from the first cycle after reset, including the tiles that a quadrant
+stream carries before its first start of frame, which the top codes and
+drops (Frame start). A stream that starts in mid-frame after reset therefore
+shifts the motion engine's schedule for that whole frame. Release 1.3 holds
+``rtK_valid`` low until quadrant K's first start-of-frame tile after reset.
+
+Function
+~~~~~~~~
+
+Each quadrant K has a flag ``rt_started[K]`` in the top. It is cleared by the
+lane's ready reset register ``ready_rst_n[K]``, which samples ``rst_n`` like
+the top's other reset registers, so the flag clears at edge A + 1 with the
+rest of the top's state, and a tile that release 1.2 shows at A + 1 is still
+shown. It is set by a tile on lane K's reconstructed output with kind 0 and
+the start-of-frame bit (tag bits 1:0 = 0 and bit 2 = 1). A later start of
+frame does nothing to the flag, and only reset clears it.
+
+``rtK_valid`` is high when lane K's ``rt_valid`` is high and either the flag
+is set or the tile on the lane's output is itself such a start-of-frame tile.
+The start-of-frame tile therefore leaves at its usual edge, 8 edges after it
+is accepted with the lane idle, and every later tile leaves as in release
+1.2. ``rtK_data`` and ``rtK_tag`` are not gated. They may show a tile while
+``rtK_valid`` is low, and the motion engine reads them only while it is
+high. The coded words, the AXI port, the status outputs, the lanes, the
+ports and pins, and the timing budgets are as in release 1.2.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Release 1.3 is a metal-only change of release 1.2's routed top, in both
+revisions. No cell is added, removed, moved or resized, and only wires and
+vias change. Each quadrant's logic is placed on one spare island of the top
+and uses six of its gates and its scan flip-flop.
+
+========== ===== ==========================================================================
+cell       count use
+========== ===== ==========================================================================
+INVx1      2     lane's ``rt_valid`` inverted, and the held valid inverted for the flag's D
+NOR2x1     1     kind 0 (tag bits 1 and 0 both low)
+NAND2x1    1     start-of-frame tile, active low
+AOI22x1    1     held valid, which drives the existing output buffer of ``rtK_valid``
+OAI22x1    1     D of the flag, with the synchronous clear from the QN of ``ready_rst_n[K]``
+SDFHx1     1     ``rt_started[K]``
+========== ===== ==========================================================================
+
+The flip-flop stores the flag in the RTL's polarity, so its QN carries the
+inverted flag. It keeps its clock leaf and its place on its scan chain (scan
+input, scan enable and scan output), so the clock tree and the chain lengths
+are those of release 1.2. The existing output buffer stays the driver of
+each ``rtK_valid``.
+
+The layout stage chooses each quadrant's island. It first takes the islands
+whose flip-flop is clocked within 25 ps of the mean clock arrival at the
+top's registers, because the flag now feeds a port and the port-register
+bound of 50 ps applies to it. Among those it prefers the shortest wire on
+the tag path, and then the least detour of ``rt_valid``. In ``twolevel`` the
+chosen islands stand in the east column beside the ``rt`` port buffers. Run
+15 names the islands of each revision.
+
+In each revision 56 nets change, 24 of them new and 32 rewired. Wires and
+vias change on M1 to M7 and V1 to V6, while M8, M9, V7 and V8 are as in
+release 1.2.
+
+The change is written once as a gate-level netlist in the island's cell
+types (``meco/change.v``), which the layout stage maps onto each quadrant's
+island. The RTL change is ``meco/rtl.patch`` over release 1.2's RTL, and it
+touches only the top's own file. The testbench and the reference model
+change by ``meco/bench.patch`` and ``meco/model.patch`` over the release 1.1
+bench and its patch. The new cases sit in the bench's existing ``reset``,
+``latency`` and ``early_frame`` runs, so the bench keeps its twelve runs.
+
+``RELEASE=1.3`` is the default of make, and it builds the changed top in
+``build/fbc_top_meco-REV`` over release 1.2's lanes. Release 1.2 stays
+buildable with ``RELEASE=1.2``, and ``make signoff-release-1.2`` checks its
+layouts against ``runs/release_1.2.sha256``. The changed top signs off with
+``signoff/fbc_top_meco.toml``, named ``fbc_top_meco-$revision``. Its frozen
+table holds the layout to release 1.2's routed top of the same revision in
+ports, pins, pin order, outline, placement, clock tree, base layers and the
+layers V7, M8, V8 and M9. Its goals on cells added, removed, moved and
+resized are all 0. The project's own checks of the change are these.
+
+======================================== ===============================================================
+make target                              check
+======================================== ===============================================================
+``meco-checks``                          every check below except pin identity
+``scan-shift-lane``, ``scan-shift-top``  scan shift through every chain of the final netlists
+``reset-check``, ``reset-check-lane``    four-state reset simulation, the top from the patched RTL
+``flat-timing``                          timing of the changed top with the lanes read flat
+``port-skew``                            port-register skew, the flag flip-flops included
+``meco-net-changes``                     every net whose wiring or connections changed
+                                         (``scripts/net_changes.py``), which must equal the change's
+                                         own net list
+``meco-spares``                          the spare list, with the spares that the change used
+``meco-pin-identity``                    pins of the changed top in both revisions, and of each against
+                                         release 1.2
+======================================== ===============================================================
