@@ -753,10 +753,12 @@ each ``rtK_valid``.
 The layout stage chooses each quadrant's island. It first takes the islands
 whose flip-flop is clocked within 25 ps of the mean clock arrival at the
 top's registers, because the flag now feeds a port and the port-register
-bound of 50 ps applies to it. Among those it prefers the shortest wire on
-the tag path, and then the least detour of ``rt_valid``. In ``twolevel`` the
-chosen islands stand in the east column beside the ``rt`` port buffers. Run
-15 names the islands of each revision.
+bound of 50 ps applies to it, and whose flip-flop lies within 60 um of the
+quadrant's ready reset register, whose x1 scan output drives the clear.
+Among those it prefers the shortest wire on the tag path, and then the least
+detour of ``rt_valid``. Both revisions use the islands on the lanes' side of
+the write-buffer memories, one in each quadrant's band. Run 15 names them
+and gives the choice.
 
 In each revision 56 nets change, 24 of them new and 32 rewired. Wires and
 vias change on M1 to M7 and V1 to V6, while M8, M9, V7 and V8 are as in
