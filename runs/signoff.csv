@@ -159,3 +159,35 @@ fbc_top_lp-twolevel,setup_slack_ns,0.020811
 fbc_top_lp-twolevel,synth_cells,17063
 fbc_top_lp-twolevel,timed_endpoints,30296
 fbc_top_lp-twolevel,wire_length_um,208272
+fbc_top_meco-base,bench_cycles,4051
+fbc_top_meco-base,bench_lane_samples_per_cycle,4
+fbc_top_meco-base,bench_recon_latency_cycles,8
+fbc_top_meco-base,bench_stall_coding_cycles,893
+fbc_top_meco-base,cell_area_um2,3871.03
+fbc_top_meco-base,core_area_um2,41319.4
+fbc_top_meco-base,die_area_um2,41796
+fbc_top_meco-base,excepted_endpoints,0
+fbc_top_meco-base,exceptions,2
+fbc_top_meco-base,hold_slack_ns,0.010317
+fbc_top_meco-base,period_ns,1
+fbc_top_meco-base,power_mw,66.7602
+fbc_top_meco-base,setup_slack_ns,0.026998
+fbc_top_meco-base,synth_cells,17100
+fbc_top_meco-base,timed_endpoints,30304
+fbc_top_meco-base,wire_length_um,208866
+fbc_top_meco-twolevel,bench_cycles,4051
+fbc_top_meco-twolevel,bench_lane_samples_per_cycle,4
+fbc_top_meco-twolevel,bench_recon_latency_cycles,8
+fbc_top_meco-twolevel,bench_stall_coding_cycles,893
+fbc_top_meco-twolevel,cell_area_um2,3920.72
+fbc_top_meco-twolevel,core_area_um2,41319.4
+fbc_top_meco-twolevel,die_area_um2,41796
+fbc_top_meco-twolevel,excepted_endpoints,0
+fbc_top_meco-twolevel,exceptions,2
+fbc_top_meco-twolevel,hold_slack_ns,0.011763
+fbc_top_meco-twolevel,period_ns,1
+fbc_top_meco-twolevel,power_mw,69.7778
+fbc_top_meco-twolevel,setup_slack_ns,0.017053
+fbc_top_meco-twolevel,synth_cells,17094
+fbc_top_meco-twolevel,timed_endpoints,30304
+fbc_top_meco-twolevel,wire_length_um,208662
