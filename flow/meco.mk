@@ -178,3 +178,12 @@ drc-windows-cases:
 # the release 1.3 bench against variants of the rt hold, each of which must fail a run
 rt-hold-cases: $(MECO_SOURCE)/applied
 	tests/cases/rt_hold/run_cases.sh
+
+# the change's nets alone over the east part of the top, for the documents
+$(MECO_TOP)/changed_nets.png: $(MECO_RESULTS)/6_final.odb flow/layout_image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(MECO_TOP)/stages/6_final.def IMAGE_FILE=$@ IMAGE_LEFS='$(MACRO_LEFS_fbc_top)' \
+	  IMAGE_PIXELS=700 IMAGE_NETS=$(MECO_WORK)/changed_nets.txt IMAGE_AREA='100 0 162 258' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(MECO_TOP)/changed_nets_image.log 2>&1
+
+.PHONY: meco-nets-image
+meco-nets-image: $(MECO_TOP)/changed_nets.png
