@@ -536,10 +536,13 @@ unit-bench:
 	grep -qx 'BENCH PASS' $(UNIT_BENCH).run.log && ! grep -q 'BENCH FAIL' $(UNIT_BENCH).run.log
 
 # pins of the two revisions of each level: the placed and final layouts, and the abstract and GDS
-# once written
+# once written; in release 1.3 the changed top's pins are compared by meco-pin-identity, since
+# release 1.2's top is then built without its placed checks
+PIN_IDENTITY_LEVELS := $(if $(MECO),fbc_lane,fbc_lane fbc_top)
+
 pin-identity:
 	status=0; \
-	for level in fbc_lane fbc_top; do \
+	for level in $(PIN_IDENTITY_LEVELS); do \
 	  for view in placed/$$level.def final/$$level.def views/$$level.lef views/$$level.gds; do \
 	    if [ $$view = placed/$$level.def ] || [ -e $(BUILD)/$${level}$(LP)-base/$$view ] || [ -e $(BUILD)/$${level}$(LP)-twolevel/$$view ]; then \
 	      $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
