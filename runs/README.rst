@@ -4,9 +4,12 @@ Runs
 Each row is a run that decided something. Runs before commit 751b228 were
 made on the working tree while the RTL and the flow were being written, so
 their figures belong to the snapshot named and cannot be rebuilt exactly.
-Runs 7 to 14 were built from the committed scripts, and runs 8, 9, 11, 12
-and 14 from a clean checkout with an empty build folder; ``make signoff``
-rebuilds runs 14, and ``make signoff-releases`` runs 8 to 12. Run 13 built
+Runs 7 to 16 were built from the committed scripts, and runs 8, 9, 11, 12,
+14 and 16 from a clean checkout with an empty build folder; ``make signoff``
+rebuilds runs 15 and 16, ``make signoff-release-1.2`` run 14, and ``make
+signoff-releases`` runs 8 to 12. Run 15's timing is the flow's stage report,
+which times the ports against the reference register that the flow's final
+constraints picked; run 16's is the sign-off's. Run 13 built
 each of its commits in a checkout of its own. Run 10's figures for the ECO are those of run 11, whose clean build
 gave the same figures as run 10's builds of the working tree; its first row
 is the ECO's first twolevel run.
@@ -399,3 +402,43 @@ ideal clocks.
      - 0
      - 3,921 own
      - `release 1.2 <14_release.rst>`_
+   * - 15
+     - top base
+     - change on spares, final
+     - +18.8
+     - 0
+     - +11.3
+     - --
+     - 0
+     - 3,871 own
+     - `the rt hold <15_meco.rst>`_
+   * - 15
+     - top twolevel
+     - change on spares, final
+     - +4.1
+     - 0
+     - +11.9
+     - --
+     - 0
+     - 3,921 own
+     - `the rt hold <15_meco.rst>`_
+   * - 16
+     - top base
+     - release sign-off
+     - +27.0
+     - 0
+     - +10.3
+     - --
+     - 0
+     - 3,871 own
+     - `release 1.3 <16_release.rst>`_
+   * - 16
+     - top twolevel
+     - release sign-off
+     - +17.1
+     - 0
+     - +11.8
+     - --
+     - 0
+     - 3,921 own
+     - `release 1.3 <16_release.rst>`_
