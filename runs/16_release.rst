@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-A clean checkout of commit a20ce29, with ``build/`` linked to an empty
+The release commit is 7a65c64, tagged v1.3 where it was made. A clean checkout of commit a20ce29, with ``build/`` linked to an empty
 folder, ran ``make signoff`` with four threads for each revision. It built
 release 1.2's lanes and top of both revisions from committed files, checked
 their final DEF and GDS against ``runs/release_1.2.sha256`` (all eight

@@ -19,10 +19,11 @@ stage `flow/meco.mk`): no cell is added, removed, moved or resized, and the
 lanes are release 1.2's. Release 1.2 laid out every level again for power,
 with islands of spare cells, and release 1.1 added a clear of the sticky
 error flag (`ERROR_CLEAR`, configuration address 0x01).
-The figures below come from the clean build of commit a20ce29 (see the
-[release record](runs/16_release.rst)); the commits after it change only
-the pin comparison target (88a2c20), the hand-off manifest (583deca),
-pictures, documents and records.
+The release commit is 7a65c64 (tagged v1.3 where it was made; see the
+[release record](runs/16_release.rst)); the figures below come from the
+clean build of commit a20ce29, and the commits after it up to 7a65c64
+change only the pin comparison target (88a2c20), the hand-off manifest
+(583deca), pictures, documents and records.
 
 ![Routed top, base revision, release 1.3 (run 16)](doc/images/fbc_top-base.png)
 
