@@ -141,4 +141,6 @@ Continuous integration
 ``.ci/run`` on a fresh clone of commit 583deca with an empty ``HOME`` gave 35
 passed and 0 failed in 7 minutes 7 seconds, with the new configuration's
 ``lock,design,bench`` checks in both revisions, the model tests, and the
-cases of the net and DRC window checks.
+cases of the net and DRC window checks. A fresh clone of ca3a8cc, which
+names the release commit, gave the same 35 passed and 0 failed in 5 minutes
+48 seconds.
