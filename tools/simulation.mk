@@ -5,6 +5,10 @@ SIMULATION_THREADS ?= 1
 SIMULATE = $(SIMULATOR) sim --threads $(SIMULATION_THREADS) --top {top} -f {files}
 SIMULATE_NETLIST = $(SIMULATE) -nospecify
 
+# a testbench of the project's own, with $(1) defined: files that set no time unit get 1 ns, so that
+# the bench's clock keeps its fractional period
+simulate_bench = $(SIMULATE) --timescale 1ns/1ps $(addprefix -D,$(1))
+
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 MACRO_MODELS = $(wildcard rtl/macro_models/*.sv)
 RTL_CELL_MODELS = $(wildcard tb/cells/*.sv)
