@@ -7,14 +7,17 @@ THREADS ?= 4
 # release 1.2 lays out both levels again for power, with settings, hooks and build folders of its
 # own; RELEASE=1.1 builds release 1.0's lanes and top and the ECO top of release 1.1 from files
 # that release 1.2 leaves as they were; release 1.3 changes release 1.2's routed top on its spare
-# cells, over release 1.2's lanes
-RELEASE ?= 1.3
-ifneq ($(filter 1.2 1.3,$(RELEASE)),)
+# cells, over release 1.2's lanes; release 2.0 is the 1.1 GHz grade, both levels laid out again
+# with release 1.2's hooks, from release 1.3's RTL with its timing patch, in folders of its own
+RELEASE ?= 2.0
+ifneq ($(filter 1.2 1.3 2.0,$(RELEASE)),)
 LP := _lp
 else ifneq ($(RELEASE),1.1)
-$(error RELEASE is 1.1, 1.2 or 1.3)
+$(error RELEASE is 1.1, 1.2, 1.3 or 2.0)
 endif
 MECO := $(if $(filter 1.3,$(RELEASE)),_meco)
+HS := $(if $(filter 2.0,$(RELEASE)),_hs)
+FLAVOUR := $(if $(HS),$(HS),$(LP))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 ifeq ($(REVISION),twolevel)
@@ -34,8 +37,24 @@ RAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
-LANE := $(BUILD)/fbc_lane$(LP)-$(REVISION)
-TOP := $(BUILD)/fbc_top$(LP)-$(REVISION)
+LANE := $(BUILD)/fbc_lane$(FLAVOUR)-$(REVISION)
+TOP := $(BUILD)/fbc_top$(FLAVOUR)-$(REVISION)
+
+# release 2.0's RTL: release 1.3's with the grade's timing patch, in a copy (flow/hs.mk)
+HS_SOURCE := $(BUILD)/hs/source
+
+# constraints that the lane is synthesized to: in release 2.0 too release 1.3's, since a netlist
+# mapped for 0.909 ns placed the twolevel lane over its 48.0% bound (48.6%, run 17); the layout then
+# closes the grade's clock on thresholds
+LANE_SYNTH_SDC ?= constraints/fbc_lane.func.sdc
+TOP_SYNTH_SDC ?= $(call func_sdc,fbc_top)
+
+# the lane's views that the top reads, its own lane's unless a trial names others
+TOP_LANE_VIEWS ?= $(LANE)/views
+
+# function mode constraints of a level: the grade's own in release 2.0; shift is the same in both
+func_sdc = constraints/$(1)$(HS).func.sdc
+level_mk = flow/$(1).mk $(if $(LP),flow/$(1)$(LP).mk) $(if $(HS),flow/$(1)$(HS).mk)
 
 # hooks of release 1.2 by the stage that reads them
 PLACE_HOOKS := $(if $(LP),flow/spare_cells.tcl)
@@ -60,8 +79,8 @@ SYNTH_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) SYNTH_EFF
   SYNTH_DEFINES='$(DEFINES)' SYNTH_RTL='$(RTL_FILES)' SIGNOFF_SDC_DIR=/opt/signoff
 
 # the layout flow of one level: $(1) level, $(2) its build folder
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)$(LP).mk \
-  LEVEL_BUILD=$(abspath $(2)) LANE_VIEWS=$(abspath $(LANE))/views WORK_HOME=$(abspath $(2))/flow \
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)$(FLAVOUR).mk \
+  LEVEL_BUILD=$(abspath $(2)) LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) WORK_HOME=$(abspath $(2))/flow \
   FLOW_VARIANT=$(REVISION) NUM_CORES=$(THREADS) CONSTRAINTS_DIR=$(CURDIR)/constraints \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN*' $(FLOW_TOOL_SETTINGS)
 results = $(1)/flow/results/asap7/$(2)/$(REVISION)
@@ -72,7 +91,7 @@ $(3)/2_floorplan.odb: $(2)/floorplan.key
 	rm -f $(3)/1_* $(3)/2_*
 	mkdir -p $(3)
 	python3 flow/floorplan.py $(1) $(2)
-	cat constraints/$(1).func.sdc flow/scan_free.sdc > $(2)/flow.sdc
+	cat $(call func_sdc,$(1)) flow/scan_free.sdc > $(2)/flow.sdc
 	cp $(2)/synth/$(1).v $(3)/1_2_yosys.v
 	cp $(2)/flow.sdc $(3)/1_2_yosys.sdc
 	$$(call orfs,$(1),$(2)) do-1_synth do-floorplan
@@ -85,7 +104,7 @@ $(3)/3_place.odb: $(2)/place.key
 	$$(call orfs,$(1),$(2)) do-place
 
 $(2)/checked.key: $(3)/3_place.odb FORCE
-	$$(call key,$$< flow/check_placed.tcl scripts/check_placed.py flow/floorplan.py constraints/$(1).func.sdc \
+	$$(call key,$$< flow/check_placed.tcl scripts/check_placed.py flow/floorplan.py $(call func_sdc,$(1)) \
 	  constraints/$(1).shift.sdc signoff/$(1).toml)
 
 # the placed design against its constraints in each mode, its floorplan and its supplies
@@ -108,7 +127,7 @@ $(2)/image.png: $(2)/checked flow/layout_image.tcl
 # database; each stage leaves its database, a DEF and its figures in stages/
 $(2)/cts.key: $(3)/3_place.odb FORCE
 	$$(call key,$$< $(2)/flow.sdc flow/clock_tree_prepare.tcl flow/clock_tree.tcl tools/tools.mk flow/common.mk \
-	  flow/$(1).mk $(if $(LP),flow/$(1)$(LP).mk) $(CTS_HOOKS))
+	  $(call level_mk,$(1)) $(CTS_HOOKS))
 
 $(3)/4_cts.odb: $(2)/cts.key
 	rm -f $(3)/4_*
@@ -116,7 +135,7 @@ $(3)/4_cts.odb: $(2)/cts.key
 	$$(call stage_report,$(1),$(2),4_cts,4_cts,placement)
 
 $(2)/grt.key: $(3)/4_cts.odb FORCE
-	$$(call key,$$< tools/tools.mk flow/common.mk flow/$(1).mk $(if $(LP),flow/$(1)$(LP).mk))
+	$$(call key,$$< tools/tools.mk flow/common.mk $(call level_mk,$(1)))
 
 $(3)/5_1_grt.odb: $(2)/grt.key
 	rm -f $(3)/5_1_*
@@ -124,7 +143,7 @@ $(3)/5_1_grt.odb: $(2)/grt.key
 	$$(call stage_report,$(1),$(2),5_1_grt,5_1_grt,global_routing)
 
 $(2)/route.key: $(3)/5_1_grt.odb FORCE
-	$$(call key,$$< tools/tools.mk flow/common.mk flow/$(1).mk $(if $(LP),flow/$(1)$(LP).mk))
+	$$(call key,$$< tools/tools.mk flow/common.mk $(call level_mk,$(1)))
 
 $(3)/5_2_route.odb: $(2)/route.key
 	rm -f $(3)/5_2_*
@@ -134,7 +153,7 @@ $(3)/5_2_route.odb: $(2)/route.key
 # release 1.2: sizes and thresholds recovered on the routed layout, the changed nets routed
 # again, and filler cells placed, as a stage of its own
 $(2)/recovery.key: $(3)/5_2_route.odb FORCE
-	$$(call key,$$< tools/tools.mk flow/common.mk flow/$(1).mk $(if $(LP),flow/$(1)$(LP).mk) $(RECOVERY_HOOKS))
+	$$(call key,$$< tools/tools.mk flow/common.mk $(call level_mk,$(1)) $(RECOVERY_HOOKS))
 
 $(3)/5_3_fillcell.odb: $(2)/recovery.key
 	rm -f $(3)/5_3_*
@@ -143,7 +162,7 @@ $(3)/5_3_fillcell.odb: $(2)/recovery.key
 	$$(call stage_report,$(1),$(2),5_3_fillcell,5_1_grt,extracted)
 
 $(2)/final.key: $(3)/$(if $(LP),5_3_fillcell,5_2_route).odb FORCE
-	$$(call key,$$< tools/tools.mk flow/common.mk flow/$(1).mk $(if $(LP),flow/$(1)$(LP).mk))
+	$$(call key,$$< tools/tools.mk flow/common.mk $(call level_mk,$(1)))
 
 $(3)/6_final.odb: $(2)/final.key
 	rm -f $(if $(LP),,$(3)/5_3_*) $(3)/5_route.* $(3)/6_*
@@ -180,7 +199,7 @@ $(2)/routed_small.png: $(3)/6_final.odb flow/layout_image.tcl
 # hand-off views of the routed level: abstract, netlist, and timing model and parasitics at each
 # corner, one corner a session; the GDS with pins on the drawing layers, and the constraints
 $(2)/views.key: $(3)/6_final.odb $(2)/final/$(1).gds FORCE
-	$$(call key,$(3)/6_final.odb $(2)/final/$(1).gds $(2)/flow.sdc flow/views.tcl constraints/$(1).func.sdc \
+	$$(call key,$(3)/6_final.odb $(2)/final/$(1).gds $(2)/flow.sdc flow/views.tcl $(call func_sdc,$(1)) \
 	  constraints/$(1).shift.sdc)
 
 $(2)/views.done: $(2)/views.key
@@ -191,14 +210,28 @@ $(2)/views.done: $(2)/views.key
 	done
 	cp $(2)/final/$(1).gds $(2)/views/$(1).gds
 	cp $(3)/6_final.v $(2)/views/$(1).v
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(2)/views/
+	cp $(call func_sdc,$(1)) $(2)/views/$(1).func.sdc
+	cp constraints/$(1).shift.sdc $(2)/views/
 	cd $(2)/views && sha256sum $(1).lef $(1).gds $(1).v $(1).*.sdc \
 	  $(foreach corner,slow typical fast,$(1)_$(corner).lib $(1)_$(corner).spef) > ../views.done
 endef
 
 # figures and DEF of a stage: $(1) level, $(2) build folder, $(3) stage, $(4) its constraints, $(5) parasitics
 stage_report = $(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=report_$(3) \
-  STAGE=$(3) STAGE_SDC=$(4) STAGE_PARASITICS=$(5) > $(2)/report_$(3).log 2>&1 || { tail -20 $(2)/report_$(3).log; exit 1; }
+  STAGE=$(3) STAGE_SDC=$(4) STAGE_PARASITICS=$(5) > $(2)/report_$(3).log 2>&1 || { tail -20 $(2)/report_$(3).log; exit 1; } \
+  $(if $(HS),$(foreach corner,slow fast,; $(call stage_timing,$(1),$(2),$(3),$(5),$(corner))))
+
+# release 2.0: the stage's DEF timed at each corner in a session of its own, in the timer that the
+# sign-off runs, so that the port budgets count from the same reference register as there
+stage_timing_libraries = $(TIMING_LIBRARIES_$(2)) $(if $(filter fbc_top,$(1)),$(TOP_LANE_VIEWS)/fbc_lane_$(2).lib)
+stage_timing = $(MAKE) --no-print-directory -s $(MENDED_SEQUENTIAL) && \
+  SESSION_DEF=$(2)/stages/$(3).def SESSION_LEFS='$(CELL_LEFS) $(MACRO_LEFS_$(1))' \
+  SESSION_LIBS='$(call stage_timing_libraries,$(1),$(5))' SESSION_SDC=$(call func_sdc,$(1)) \
+  SESSION_PARASITICS=$(if $(filter extracted,$(4)),extracted,placement) SESSION_SPEF=$(2)/stages/$(3).signoff_$(5).spef \
+  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  STAGE_TIMING_CORNER=$(5) STAGE_TIMING_OUT=$(2)/stages/$(3).signoff_$(5) \
+  openroad -no_splash -no_init -threads $(THREADS) -exit flow/stage_timing.tcl > $(2)/timing_$(3)_$(5).log 2>&1 || \
+  { tail -20 $(2)/timing_$(3)_$(5).log; exit 1; }
 
 # lane
 
@@ -218,20 +251,21 @@ lane-equivalence: $(LANE)/equivalence.done
 lane-image: $(LANE)/image.png
 lane-routed-image: $(LANE)/routed.png $(LANE)/routed_small.png
 
-$(LANE)/synth.key: $(if $(LP),$(BUILD)/lp/source/applied) FORCE
-	$(call key,$(LEVEL_RTL_FILES) tools/synth.tcl constraints/fbc_lane.func.sdc,$(DEFINES))
+$(LANE)/synth.key: $(if $(LP),$(BUILD)/lp/source/applied) $(if $(HS),$(HS_SOURCE)/applied) FORCE
+	$(call key,$(LEVEL_RTL_FILES) tools/synth.tcl $(LANE_SYNTH_SDC),$(DEFINES))
 
 $(LANE)/synth/fbc_lane.v: $(LANE)/synth.key
 	rm -rf $(LANE)/synth
 	mkdir -p $(LANE)/synth
-	$(SYNTH_SETTINGS) SYNTH_RTL='$(LEVEL_RTL_FILES)' SYNTH_SDC=constraints/fbc_lane.func.sdc SYNTH_BLACKBOXES='' \
+	$(SYNTH_SETTINGS) SYNTH_RTL='$(LEVEL_RTL_FILES)' SYNTH_SDC=$(LANE_SYNTH_SDC) SYNTH_BLACKBOXES='' \
 	  SYNTH_MACRO_LIBS='$(REGFILE)' SYNTH_MACRO_LEFS='$(REGFILE_LEF)' \
 	  $(call synthesize,fbc_lane,$(LANE)/synth)
 
 $(LANE)/floorplan.key: $(LANE)/synth/fbc_lane.v FORCE
-	$(call key,$< tools/tools.mk tools/layout_setup.tcl flow/floorplan.py flow/common.mk flow/fbc_lane.mk $(if $(LP),flow/fbc_lane_lp.mk) \
+	$(call key,$< tools/tools.mk tools/layout_setup.tcl flow/floorplan.py flow/common.mk $(call level_mk,fbc_lane) \
 	  flow/fbc_lane.floorplan.tcl flow/pin_slots.tcl \
-	  flow/fbc_lane.pins.tcl flow/scan_swap.tcl flow/fbc_lane.pdn.tcl constraints/fbc_lane.func.sdc flow/scan_free.sdc)
+	  flow/fbc_lane.pins.tcl $(if $(HS),flow/fbc_lane$(HS).pins.tcl) flow/scan_swap.tcl flow/fbc_lane.pdn.tcl \
+	  $(call func_sdc,fbc_lane) flow/scan_free.sdc)
 
 $(eval $(call level_stages,fbc_lane,$(LANE),$(LANE_RESULTS)))
 $(eval $(call level_outputs,fbc_lane,$(LANE),$(LANE_RESULTS)))
@@ -248,7 +282,7 @@ $(LANE)/equivalence.done: $(LANE)/equivalence.key
 # top, with four copies of the lane's views
 
 TOP_RESULTS := $(call results,$(TOP),fbc_top)
-MACRO_LEFS_fbc_top := $(RAM_LEF) $(LANE)/views/fbc_lane.lef
+MACRO_LEFS_fbc_top := $(RAM_LEF) $(TOP_LANE_VIEWS)/fbc_lane.lef
 
 top-synth: $(TOP)/synth/fbc_top.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -263,31 +297,31 @@ top-equivalence: $(TOP)/equivalence.done
 top-image: $(TOP)/image.png
 top-routed-image: $(TOP)/routed.png $(TOP)/routed_small.png
 
-$(TOP)/synth.key: $(LANE)/views.done $(if $(LP),$(BUILD)/lp/source/applied) FORCE
-	$(call key,$< $(TOP_RTL_FILES) tools/synth.tcl constraints/fbc_top.func.sdc,$(DEFINES))
+$(TOP)/synth.key: $(TOP_LANE_VIEWS).done $(if $(LP),$(BUILD)/lp/source/applied) $(if $(HS),$(HS_SOURCE)/applied) FORCE
+	$(call key,$< $(TOP_RTL_FILES) tools/synth.tcl $(TOP_SYNTH_SDC),$(DEFINES))
 
 $(TOP)/synth/fbc_top.v: $(TOP)/synth.key
 	rm -rf $(TOP)/synth
 	mkdir -p $(TOP)/synth
-	$(SYNTH_SETTINGS) SYNTH_RTL='$(TOP_RTL_FILES)' SYNTH_SDC=constraints/fbc_top.func.sdc SYNTH_BLACKBOXES=fbc_lane \
-	  SYNTH_MACRO_LIBS='$(RAM) $(LANE)/views/fbc_lane_slow.lib' SYNTH_MACRO_LEFS='$(RAM_LEF) $(LANE)/views/fbc_lane.lef' \
+	$(SYNTH_SETTINGS) SYNTH_RTL='$(TOP_RTL_FILES)' SYNTH_SDC=$(TOP_SYNTH_SDC) SYNTH_BLACKBOXES=fbc_lane \
+	  SYNTH_MACRO_LIBS='$(RAM) $(TOP_LANE_VIEWS)/fbc_lane_slow.lib' SYNTH_MACRO_LEFS='$(RAM_LEF) $(TOP_LANE_VIEWS)/fbc_lane.lef' \
 	  $(call synthesize,fbc_top,$(TOP)/synth)
 
 $(TOP)/floorplan.key: $(TOP)/synth/fbc_top.v FORCE
-	$(call key,$< $(LANE)/views.done tools/tools.mk tools/layout_setup.tcl flow/floorplan.py flow/common.mk \
-	  flow/fbc_top.mk $(if $(LP),flow/fbc_top_lp.mk) flow/fbc_top.floorplan.tcl \
-	  flow/pin_slots.tcl flow/fbc_top.pins.tcl flow/scan_swap.tcl flow/fbc_top.pdn.tcl constraints/fbc_top.func.sdc \
+	$(call key,$< $(TOP_LANE_VIEWS).done tools/tools.mk tools/layout_setup.tcl flow/floorplan.py flow/common.mk \
+	  $(call level_mk,fbc_top) flow/fbc_top.floorplan.tcl \
+	  flow/pin_slots.tcl flow/fbc_top.pins.tcl flow/scan_swap.tcl flow/fbc_top.pdn.tcl $(call func_sdc,fbc_top) \
 	  flow/scan_free.sdc)
 
 $(eval $(call level_stages,fbc_top,$(TOP),$(TOP_RESULTS)))
 $(eval $(call level_outputs,fbc_top,$(TOP),$(TOP_RESULTS)))
 
 $(TOP)/equivalence.key: $(TOP)/checked FORCE
-	$(call key,$(TOP)/placed/fbc_top.v $(LANE)/views.done $(TOP_RTL_FILES) tools/equivalence.sh,$(DEFINES))
+	$(call key,$(TOP)/placed/fbc_top.v $(TOP_LANE_VIEWS).done $(TOP_RTL_FILES) tools/equivalence.sh,$(DEFINES))
 
 $(TOP)/equivalence.done: $(TOP)/equivalence.key
 	EQUIVALENCE_RTL='$(TOP_RTL_FILES)' EQUIVALENCE_DEFINES='$(DEFINES)' EQUIVALENCE_THREADS=$(THREADS) \
-	  EQUIVALENCE_LIBS='$(SLOW_LIBS) $(RAM) $(LANE)/views/fbc_lane_slow.lib' EQUIVALENCE_HINTS=$(TOP)/synth/stages \
+	  EQUIVALENCE_LIBS='$(SLOW_LIBS) $(RAM) $(TOP_LANE_VIEWS)/fbc_lane_slow.lib' EQUIVALENCE_HINTS=$(TOP)/synth/stages \
 	  $(call equivalence,fbc_top,$(TOP)/equivalence,$(TOP)/placed/fbc_top.v) > $(TOP)/equivalence.log 2>&1
 	touch $@
 
@@ -299,7 +333,7 @@ LP_PATCHES := lp/rtl.patch
 LP_SOURCE := $(BUILD)/lp/source
 LP_CHANGED := $(ECO_TOP_FILES) fbc_ram_64x64_1r1w.sv fbc_tile_fifo.sv fbc_ram_256x128.sv fbc_write_buffer.sv
 LP_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(LP_CHANGED)),$(LP_SOURCE)/rtl/$(notdir $(file)),$(file)))
-LEVEL_RTL_FILES = $(if $(LP),$(LP_RTL_FILES),$(RTL_FILES))
+LEVEL_RTL_FILES = $(if $(HS),$(HS_RTL_FILES),$(if $(LP),$(LP_RTL_FILES),$(RTL_FILES)))
 TOP_RTL_FILES = $(LEVEL_RTL_FILES)
 
 .PHONY: lp-source
@@ -319,6 +353,7 @@ $(LP_SOURCE)/applied: $(BUILD)/lp/source.key
 lp-source: $(LP_SOURCE)/applied
 
 include flow/meco.mk
+include flow/hs.mk
 
 # release 1.2's RTL against release 1.1's: every register, output and memory pin of each level
 # (the memories' clock pins, which the patch gates, compared at the clock they are gated from), and
@@ -352,7 +387,7 @@ $(RTL_EQUIVALENCE)/fbc_ram_64x64_1r1w.done $(RTL_EQUIVALENCE)/fbc_ram_256x128.do
 
 # hand-off views of each level in each revision, in a folder of their own with their sums; in
 # release 1.1 the top is the ECO database
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(HS)
 HANDOFF_TOP = $(if $(MECO),$(MECO_TOP),$(if $(LP),$(TOP),$(ECO)))
 HANDOFF_TOP_RESULTS = $(if $(MECO),$(MECO_RESULTS),$(if $(LP),$(TOP_RESULTS),$(ECO_RESULTS)))
 handoff_files = $(1).gds $(1).lef $(1).v $(1).func.sdc $(1).shift.sdc \
@@ -373,7 +408,7 @@ handoff:
 	  done > $$report; \
 	  cat $$report; \
 	  cp $$report $(HANDOFF)/$$level-twolevel/pin_identity.txt; \
-	$(if $(LP),$(call handoff_against_release,1.1),$(call handoff_against_release,1.0)) \
+	$(if $(HS),$(call handoff_against_release,1.3),$(if $(LP),$(call handoff_against_release,1.1),$(call handoff_against_release,1.0))) \
 	$(if $(MECO),$(call handoff_against_release,1.2)) \
 	  for revision in base twolevel; do \
 	    python3 scripts/manifest.py $(HANDOFF)/$$level-$$revision --level $$level --revision $$revision || status=1; \
@@ -386,9 +421,11 @@ handoff:
 handoff_release_pins_1.0 = $(BUILD)/$$level-$$revision/$$view
 handoff_release_pins_1.1 = $(RELEASE_PINS)/1.1-$$level-$$revision.$${view\#\#*.}.pins
 handoff_release_pins_1.2 = $(BUILD)/$${level}_lp-$$revision/$$view
+handoff_release_pins_1.3 = $(RELEASE_PINS)/1.3-$$level-$$revision.$${view\#\#*.}.pins
 handoff_release_levels_1.0 = fbc_top
 handoff_release_levels_1.1 = fbc_lane fbc_top
 handoff_release_levels_1.2 = fbc_top
+handoff_release_levels_1.3 = fbc_top
 define handoff_against_release
 	  if echo $(handoff_release_levels_$(1)) | grep -qw $$level; then \
 	    for revision in base twolevel; do \
@@ -439,7 +476,7 @@ handoff-revision: $(LANE)/views.done $(HANDOFF_TOP)/views.done
 # before the top that reads its views, then the own checks of the top, then the ECO of the top and
 # its own checks; a failing step leaves the others to run, and the target fails at the end; the
 # configurations read build/ by name
-SIGNOFF_LEVELS := $(if $(MECO),fbc_lane_lp fbc_top_meco,$(if $(LP),fbc_lane_lp fbc_top_lp,fbc_lane fbc_top fbc_top_eco))
+SIGNOFF_LEVELS := $(if $(HS),fbc_lane_hs fbc_top_hs,$(if $(MECO),fbc_lane_lp fbc_top_meco,$(if $(LP),fbc_lane_lp fbc_top_lp,fbc_lane fbc_top fbc_top_eco)))
 OWN_CHECKS := scan-shift-lane scan-shift-top reset-check reset-check-lane flat-timing port-skew
 views_target_fbc_lane := lane-views
 views_target_fbc_top := top-views
@@ -447,10 +484,13 @@ views_target_fbc_top_eco := eco-views
 views_target_fbc_lane_lp := lane-views
 views_target_fbc_top_lp := top-views
 views_target_fbc_top_meco := meco-views meco-synth
+views_target_fbc_lane_hs := lane-views
+views_target_fbc_top_hs := top-views
 own_checks_fbc_top := $(OWN_CHECKS)
 own_checks_fbc_top_eco := eco-checks
 own_checks_fbc_top_lp := $(OWN_CHECKS) spare-cells rtl-equivalence-levels
 own_checks_fbc_top_meco := meco-checks
+own_checks_fbc_top_hs := $(OWN_CHECKS) spare-cells hs-checks
 
 .PHONY: signoff-revision signoff-base signoff-twolevel
 
@@ -466,23 +506,23 @@ signoff_level = if $(MAKE) --no-print-directory $(views_target_$(1)); then \
 	else status=1; fi;
 
 signoff-base signoff-twolevel: signoff-%:
-	$(MAKE) --no-print-directory signoff-revision REVISION=$* > $(BUILD)/signoff$(LP)-$*.log 2>&1 || \
-	  { tail -30 $(BUILD)/signoff$(LP)-$*.log; exit 1; }
+	$(MAKE) --no-print-directory signoff-revision REVISION=$* > $(BUILD)/signoff$(FLAVOUR)-$*.log 2>&1 || \
+	  { tail -30 $(BUILD)/signoff$(FLAVOUR)-$*.log; exit 1; }
 
 # both revisions side by side, each with its log in build/, after the files that they share; the
 # two run as jobs of the shell, not of make, because the flow's own make would take its goals in
 # parallel under a job server (the floorplan before the netlist it reads)
 signoff:
 	status=0; \
-	$(if $(LP),$(MAKE) --no-print-directory lp-source $(if $(MECO),meco-source) mended-liberty || exit 1;, \
+	$(if $(LP),$(MAKE) --no-print-directory lp-source $(if $(MECO)$(HS),meco-source) $(if $(HS),hs-source) mended-liberty || exit 1;, \
 	  $(MAKE) --no-print-directory eco-source mended-liberty || exit 1; \
 	  $(MAKE) --no-print-directory mended-liberty CHECKS=$(ECO_CHECKS) || exit 1;) \
 	$(MAKE) --no-print-directory signoff-base & base=$$!; \
 	$(MAKE) --no-print-directory signoff-twolevel & twolevel=$$!; \
 	wait $$base || status=1; \
 	wait $$twolevel || status=1; \
-	grep -h '^SIGNOFF ' $(BUILD)/signoff$(LP)-base.log $(BUILD)/signoff$(LP)-twolevel.log; \
-	$(MAKE) --no-print-directory pin-identity $(if $(MECO),meco-pin-identity rt-hold-cases,$(if $(LP),pin-identity-release rtl-equivalence-wrappers,eco-pin-identity)) \
+	grep -h '^SIGNOFF ' $(BUILD)/signoff$(FLAVOUR)-base.log $(BUILD)/signoff$(FLAVOUR)-twolevel.log; \
+	$(MAKE) --no-print-directory pin-identity $(if $(HS),hs-pin-identity,$(if $(MECO),meco-pin-identity rt-hold-cases,$(if $(LP),pin-identity-release rtl-equivalence-wrappers,eco-pin-identity))) \
 	  || status=1; \
 	exit $$status
 
@@ -504,10 +544,19 @@ signoff-release-1.2:
 	sha256sum --check runs/release_1.2.sha256 || status=1; \
 	exit $$status
 
+# release 1.3 rebuilt and signed off from the files that release 2.0 leaves as they were, and its
+# layouts compared with the checksums of run 16's hand-off
+.PHONY: signoff-release-1.3
+signoff-release-1.3:
+	status=0; \
+	$(MAKE) --no-print-directory signoff RELEASE=1.3 || status=1; \
+	sha256sum --check runs/release_1.3.sha256 || status=1; \
+	exit $$status
+
 # release 1.2 orders the chains again after the clock tree, so its scan checks read the final
 # netlists; its checks keep their own folder
 ifneq ($(LP),)
-CHECKS ?= $(BUILD)/checks-lp
+CHECKS ?= $(BUILD)/checks$(FLAVOUR)
 SCAN_LANE_NETLIST ?= $(LANE)/views/fbc_lane.v
 SCAN_LANE_READY ?= $(LANE)/checked $(LANE)/views.done
 SCAN_TOP_NETLIST ?= $(TOP)/views/fbc_top.v
@@ -544,9 +593,9 @@ pin-identity:
 	status=0; \
 	for level in $(PIN_IDENTITY_LEVELS); do \
 	  for view in placed/$$level.def final/$$level.def views/$$level.lef views/$$level.gds; do \
-	    if [ $$view = placed/$$level.def ] || [ -e $(BUILD)/$${level}$(LP)-base/$$view ] || [ -e $(BUILD)/$${level}$(LP)-twolevel/$$view ]; then \
+	    if [ $$view = placed/$$level.def ] || [ -e $(BUILD)/$${level}$(FLAVOUR)-base/$$view ] || [ -e $(BUILD)/$${level}$(FLAVOUR)-twolevel/$$view ]; then \
 	      $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	        $(BUILD)/$${level}$(LP)-base/$$view $(BUILD)/$${level}$(LP)-twolevel/$$view || status=1; \
+	        $(BUILD)/$${level}$(FLAVOUR)-base/$$view $(BUILD)/$${level}$(FLAVOUR)-twolevel/$$view || status=1; \
 	    fi; \
 	  done; \
 	done; \
@@ -618,8 +667,8 @@ hold-buffers: $(LANE)/views.done $(TOP)/views.done
 
 # the share of cycles each clock gate is open on the workload, from the sign-off's power run
 clock-gating:
-	python3 scripts/clock_gating.py $(SIGNOFF_OUT)/fbc_lane$(LP)-$(REVISION)/activity/activity.tcl $(LANE)/views/fbc_lane.v
-	python3 scripts/clock_gating.py $(SIGNOFF_OUT)/fbc_top$(LP)-$(REVISION)/activity/activity.tcl $(TOP)/views/fbc_top.v
+	python3 scripts/clock_gating.py $(SIGNOFF_OUT)/fbc_lane$(FLAVOUR)-$(REVISION)/activity/activity.tcl $(LANE)/views/fbc_lane.v
+	python3 scripts/clock_gating.py $(SIGNOFF_OUT)/fbc_top$(FLAVOUR)-$(REVISION)/activity/activity.tcl $(TOP)/views/fbc_top.v
 
 clock-gating-cases:
 	python3 scripts/clock_gating.py tests/cases/clock_gating/good.tcl tests/cases/clock_gating/gated.v
@@ -633,7 +682,7 @@ clock-gating-cases:
 # power by group and unit from the sign-off's whole runs of this release, each beside the release
 # before it where POWER_BEFORE names those runs
 power-table:
-	python3 scripts/power_table.py $(foreach level,fbc_lane fbc_top,$(SIGNOFF_OUT)/$(level)$(LP)-$(REVISION)) \
+	python3 scripts/power_table.py $(foreach level,fbc_lane fbc_top,$(SIGNOFF_OUT)/$(level)$(FLAVOUR)-$(REVISION)) \
 	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE))
 
 power-table-cases:
@@ -690,6 +739,8 @@ FUNCTION_CHECKS_fbc_top_eco := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_fbc_lane_lp := lock,design,bench
 FUNCTION_CHECKS_fbc_top_lp := lock,design,bench
 FUNCTION_CHECKS_fbc_top_meco := lock,design,bench
+FUNCTION_CHECKS_fbc_lane_hs := lock,design,bench
+FUNCTION_CHECKS_fbc_top_hs := lock,design,bench
 level_of = $(firstword $(subst -, ,$(1)))
 revision_of = $(lastword $(subst -, ,$(1)))
 
@@ -704,12 +755,12 @@ function-fbc_lane_lp-base function-fbc_lane_lp-twolevel function-fbc_top_lp-base
 
 # constraints and taps of each level before routing: the lane as placed, the top as synthesized
 early-lane: $(LANE)/checked
-	signoff run signoff/fbc_lane$(LP).toml -D revision=$(REVISION) --early $(LANE)/placed/fbc_lane.def -j $(THREADS) \
-	  --out $(SIGNOFF_OUT)/early-fbc_lane$(LP)-$(REVISION)
+	signoff run signoff/fbc_lane$(FLAVOUR).toml -D revision=$(REVISION) --early $(LANE)/placed/fbc_lane.def -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/early-fbc_lane$(FLAVOUR)-$(REVISION)
 
 early-top: $(TOP)/synth/fbc_top.v
-	signoff run signoff/fbc_top$(LP).toml -D revision=$(REVISION) --early $(TOP)/synth/fbc_top.v -j $(THREADS) \
-	  --out $(SIGNOFF_OUT)/early-fbc_top$(LP)-$(REVISION)
+	signoff run signoff/fbc_top$(FLAVOUR).toml -D revision=$(REVISION) --early $(TOP)/synth/fbc_top.v -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/early-fbc_top$(FLAVOUR)-$(REVISION)
 
 # continuous integration: every step runs, and the summary counts the ones that failed
 CI_STEPS := model-test eco-model-test unit-bench/base unit-bench/twolevel \
@@ -717,18 +768,20 @@ CI_STEPS := model-test eco-model-test unit-bench/base unit-bench/twolevel \
   function-fbc_top_eco-base function-fbc_top_eco-twolevel \
   function-fbc_lane_lp-base function-fbc_lane_lp-twolevel function-fbc_top_lp-base function-fbc_top_lp-twolevel \
   function-fbc_top_meco-base function-fbc_top_meco-twolevel meco-model-test \
+  function-fbc_lane_hs-base function-fbc_lane_hs-twolevel function-fbc_top_hs-base function-fbc_top_hs-twolevel \
   lane-place/base lane-equivalence/base early-lane/base lane-place/twolevel early-lane/twolevel early-top/base \
   reset-check/base reset-check/twolevel simulation-cases pin-identity-cases placed-cases lane-pin-identity \
-  spare-cells-cases hold-buffers-cases clock-gating-cases power-table-cases net-changes-cases drc-windows-cases
+  spare-cells-cases hold-buffers-cases clock-gating-cases power-table-cases net-changes-cases drc-windows-cases \
+  vt-share-cases path-causes-cases
 
 .PHONY: ci lane-pin-identity
 
 lane-pin-identity:
-	python3 scripts/pin_identity.py $(BUILD)/fbc_lane$(LP)-base/placed/fbc_lane.def $(BUILD)/fbc_lane$(LP)-twolevel/placed/fbc_lane.def
+	python3 scripts/pin_identity.py $(BUILD)/fbc_lane$(FLAVOUR)-base/placed/fbc_lane.def $(BUILD)/fbc_lane$(FLAVOUR)-twolevel/placed/fbc_lane.def
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@$(MAKE) --no-print-directory eco-source lp-source meco-source > $(BUILD)/ci/eco-source.log 2>&1 || { cat $(BUILD)/ci/eco-source.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-source lp-source meco-source hs-source > $(BUILD)/ci/eco-source.log 2>&1 || { cat $(BUILD)/ci/eco-source.log; exit 1; }
 	@for step in $(filter function-%,$(CI_STEPS)); do \
 	  { $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status; } & \
 	done; \

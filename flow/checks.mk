@@ -39,10 +39,13 @@ FLAT_NETLISTS = $(TIMED_TOP)/views/fbc_top.v $(LANE)/views/fbc_lane.v
 lane_parasitics = fbc_lane $(LANE)/views/fbc_lane_$(1).spef
 flat_parasitics = fbc_top $(TIMED_TOP)/views/fbc_top_$(1).spef fbc_lane $(LANE)/views/fbc_lane_$(1).spef
 
+# a level's constraints in a mode: $(1) level, $(2) mode
+mode_sdc = $(if $(filter func,$(2)),$(call func_sdc,$(1)),constraints/$(1).$(2).sdc)
+
 # one timing session: $(1) script, $(2) level, $(3) mode and corner, $(4) netlists, $(5) parasitics,
 # $(6) constraints added to the mode's own, $(7) log
 timing_session = TIMING_LIBRARIES='$(TIMING_LIBRARIES_$(call session_corner,$(3)))' TIMING_NETLISTS='$(4)' \
-  TIMING_TOP=$(2) TIMING_PARASITICS='$(5)' TIMING_CONSTRAINTS='constraints/$(2).$(call session_mode,$(3)).sdc $(6)' \
+  TIMING_TOP=$(2) TIMING_PARASITICS='$(5)' TIMING_CONSTRAINTS='$(call mode_sdc,$(2),$(call session_mode,$(3))) $(6)' \
   TIMING_TYPICAL_ONLY='$(TYPICAL_ONLY_CELLS)' TIMING_MODE=$(call session_mode,$(3)) \
   TIMING_CORNER=$(call session_corner,$(3)) TIMING_SIDES='$(TIMING_SIDES_$(call session_corner,$(3)))' \
   sta -no_init -no_splash -threads $(THREADS) -exit scripts/$(1) > $(7) 2>&1
@@ -193,7 +196,7 @@ handoff_session = SDC_LIBRARIES='$(call handoff_libraries,$(1),$(3))' SDC_NETLIS
 # the source at one corner, writing the hand-off constraints at the slow one, then those against the
 # source: $(1) level, $(2) mode, $(3) corner
 handoff_corner = $(if $(filter slow,$(3)),SDC_WRITE=$(HANDOFF_CHECKS)/$(1).$(2).sdc) \
-  $(call handoff_session,$(1),$(2),$(3),constraints/$(1).$(2).sdc,$(HANDOFF_CHECKS)/$(1).$(2).$(3).source) && \
+  $(call handoff_session,$(1),$(2),$(3),$(call mode_sdc,$(1),$(2)),$(HANDOFF_CHECKS)/$(1).$(2).$(3).source) && \
   SDC_AGAINST=$(HANDOFF_CHECKS)/$(1).$(2).$(3).source.txt \
   $(call handoff_session,$(1),$(2),$(3),$(HANDOFF_CHECKS)/$(1).$(2).sdc,$(HANDOFF_CHECKS)/$(1).$(2).$(3))
 

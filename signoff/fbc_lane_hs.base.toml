@@ -1,0 +1,5 @@
+# the base lane's own power bound at 0.909 ns: release 1.2's 12.78 mW (run 14) with 10% more energy
+# a tile, at 1.1 times the tiles a second
+[[goal]]
+figure = "power_mw"
+max = 15.46
