@@ -61,6 +61,10 @@ PLACE_HOOKS := $(if $(LP),flow/spare_cells.tcl)
 CTS_HOOKS := $(if $(LP),flow/clock_tree_prepare_lp.tcl flow/clock_tree_lp.tcl flow/scan_order.tcl)
 RECOVERY_HOOKS := $(if $(LP),flow/power_recovery.tcl)
 
+# levels whose routed layout gets release 1.2's power recovery: both from release 1.2 on, save the
+# tops of release 2.0 (flow/fbc_top_hs.mk says why)
+RECOVERY_LEVELS := $(if $(LP),fbc_lane $(if $(HS),,fbc_top))
+
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-gds lane-views
 .PHONY: lane-equivalence lane-image lane-routed-image
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-equivalence top-image
@@ -161,12 +165,12 @@ $(3)/5_3_fillcell.odb: $(2)/recovery.key
 	  > $(2)/recovery.log 2>&1 || { tail -20 $(2)/recovery.log; exit 1; }
 	$$(call stage_report,$(1),$(2),5_3_fillcell,5_1_grt,extracted)
 
-$(2)/final.key: $(3)/$(if $(LP),5_3_fillcell,5_2_route).odb FORCE
+$(2)/final.key: $(3)/$(if $(filter $(1),$(RECOVERY_LEVELS)),5_3_fillcell,5_2_route).odb FORCE
 	$$(call key,$$< tools/tools.mk flow/common.mk $(call level_mk,$(1)))
 
 $(3)/6_final.odb: $(2)/final.key
-	rm -f $(if $(LP),,$(3)/5_3_*) $(3)/5_route.* $(3)/6_*
-	$$(call orfs,$(1),$(2)) $(if $(LP),,do-5_3_fillcell) do-5_route do-5_route.sdc do-finish > $(2)/final.log 2>&1 || \
+	rm -f $(if $(filter $(1),$(RECOVERY_LEVELS)),,$(3)/5_3_*) $(3)/5_route.* $(3)/6_*
+	$$(call orfs,$(1),$(2)) $(if $(filter $(1),$(RECOVERY_LEVELS)),,do-5_3_fillcell) do-5_route do-5_route.sdc do-finish > $(2)/final.log 2>&1 || \
 	  { tail -20 $(2)/final.log; exit 1; }
 	$$(call stage_report,$(1),$(2),6_final,6_final,extracted)
 	mkdir -p $(2)/final
