@@ -67,7 +67,7 @@ vt-share: $(LANE)/views.done $(TOP)/views.done
 	python3 scripts/vt_share.py $(LANE)/final/fbc_lane.def $(TOP)/final/fbc_top.def
 
 # the grade's own checks of one revision, beside those of release 1.2
-hs-checks: vt-share stall-test
+hs-checks: vt-share hs-rtl-equivalence stall-test
 
 # the share check passes its good layout and fails the bad ones
 .PHONY: vt-share-cases
