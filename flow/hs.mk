@@ -75,7 +75,9 @@ vt-share-cases:
 	python3 scripts/vt_share.py tests/cases/vt_share/within.def
 	! python3 scripts/vt_share.py tests/cases/vt_share/over.def
 	! python3 scripts/vt_share.py tests/cases/vt_share/no_components.def
-	@echo "vt-share-cases: the good layout passed and each bad one failed"
+	python3 scripts/cell_classes.py tests/cases/vt_share/within.def | grep -x 'SLVT %  *25.0'
+	! python3 scripts/cell_classes.py tests/cases/vt_share/no_components.def
+	@echo "vt-share-cases: the good layout passed and each bad one failed, in both scripts"
 
 # the cause grouping of a known report, and a report cut short that it must refuse
 .PHONY: path-causes-cases
