@@ -23,9 +23,10 @@ set_load 5 [all_outputs]
 set_load 10 [get_ports rt_*]
 
 # port budgets against the mean clock arrival at the lane's registers; at 0.909 ns each is the top's
-# share of the path across the lane's edge as flow/lane_budgets.tcl measured it on the routed top of
-# two trials at 0.909 ns (both revisions; release 1.3's netlists, and the same RTL synthesized at
-# 0.909 ns), the worst of the four, rounded up to 5 ps with at least 5 ps to spare
+# share of the path across the lane's edge as flow/lane_budgets.tcl measured it on routed tops at
+# 0.909 ns: two trials (both revisions; release 1.3's netlists, and the same RTL synthesized at
+# 0.909 ns) and the grade's first tops, the worst of the six, rounded up to 5 ps with at least 5 ps
+# to spare
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival vclk]
 
@@ -42,8 +43,8 @@ set_output_delay {*}$outside -min 0 [get_ports in_ready]
 set_output_delay {*}$outside -max 610 [get_ports rt_*]
 set_output_delay {*}$outside -min 0 [get_ports rt_*]
 
-# coded words, to segment assembly beside the east edge: 402 ps measured
-set_output_delay {*}$outside -max 410 [get_ports {cw_valid cw_data* cw_tag*}]
+# coded words, to segment assembly beside the east edge: 463 ps measured
+set_output_delay {*}$outside -max 470 [get_ports {cw_valid cw_data* cw_tag*}]
 set_output_delay {*}$outside -min 0 [get_ports {cw_valid cw_data* cw_tag*}]
 # 466 ps measured
 set_input_delay {*}$outside -max 475 [get_ports cw_ready]

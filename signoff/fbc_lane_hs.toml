@@ -25,7 +25,7 @@ name = "fakeregfile_64x64"
 model = ["rtl/macro_models/fakeregfile_64x64.sv"]
 
 # lane budgets at 0.909 ns: the top's share of each path across the lane's edge, measured on the
-# grade's trial top (constraints/fbc_lane_hs.func.sdc gives each figure)
+# grade's trial tops and first tops (constraints/fbc_lane_hs.func.sdc gives each figure)
 [[timing.port]]
 name = ["in_valid"]
 modes = ["func"]
@@ -49,7 +49,7 @@ output_ns = [0.0, 0.61]
 [[timing.port]]
 name = ["cw_valid", "cw_data*", "cw_tag*"]
 modes = ["func"]
-output_ns = [0.0, 0.41]
+output_ns = [0.0, 0.47]
 
 [[timing.port]]
 name = ["cw_ready"]
