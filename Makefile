@@ -61,9 +61,10 @@ PLACE_HOOKS := $(if $(LP),flow/spare_cells.tcl)
 CTS_HOOKS := $(if $(LP),flow/clock_tree_prepare_lp.tcl flow/clock_tree_lp.tcl flow/scan_order.tcl)
 RECOVERY_HOOKS := $(if $(LP),flow/power_recovery.tcl)
 
-# levels whose routed layout gets release 1.2's power recovery: both from release 1.2 on, save the
-# tops of release 2.0 (flow/fbc_top_hs.mk says why)
-RECOVERY_LEVELS := $(if $(LP),fbc_lane $(if $(HS),,fbc_top))
+# levels whose routed layout gets release 1.2's power recovery: both in releases 1.2 and 1.3, none
+# in release 2.0, where the stage stopped on its own guard at both levels (flow/fbc_top_hs.mk,
+# flow/fbc_lane_hs.mk)
+RECOVERY_LEVELS := $(if $(LP),$(if $(HS),,fbc_lane fbc_top))
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-gds lane-views
 .PHONY: lane-equivalence lane-image lane-routed-image
