@@ -31,6 +31,38 @@ fbc_lane-twolevel,setup_slack_ns,0.018494
 fbc_lane-twolevel,synth_cells,13079
 fbc_lane-twolevel,timed_endpoints,9894
 fbc_lane-twolevel,wire_length_um,76883.3
+fbc_lane_hs-base,bench_cycles,4051
+fbc_lane_hs-base,bench_lane_samples_per_cycle,4
+fbc_lane_hs-base,bench_recon_latency_cycles,8
+fbc_lane_hs-base,bench_stall_coding_cycles,893
+fbc_lane_hs-base,cell_area_um2,1877.45
+fbc_lane_hs-base,core_area_um2,4823.11
+fbc_lane_hs-base,die_area_um2,6050
+fbc_lane_hs-base,excepted_endpoints,0
+fbc_lane_hs-base,exceptions,2
+fbc_lane_hs-base,hold_slack_ns,0.01065
+fbc_lane_hs-base,period_ns,0.909
+fbc_lane_hs-base,power_mw,14.1581
+fbc_lane_hs-base,setup_slack_ns,0.02461
+fbc_lane_hs-base,synth_cells,11173
+fbc_lane_hs-base,timed_endpoints,9030
+fbc_lane_hs-base,wire_length_um,67576.4
+fbc_lane_hs-twolevel,bench_cycles,4051
+fbc_lane_hs-twolevel,bench_lane_samples_per_cycle,4
+fbc_lane_hs-twolevel,bench_recon_latency_cycles,8
+fbc_lane_hs-twolevel,bench_stall_coding_cycles,893
+fbc_lane_hs-twolevel,cell_area_um2,2171.85
+fbc_lane_hs-twolevel,core_area_um2,4823.11
+fbc_lane_hs-twolevel,die_area_um2,6050
+fbc_lane_hs-twolevel,excepted_endpoints,0
+fbc_lane_hs-twolevel,exceptions,2
+fbc_lane_hs-twolevel,hold_slack_ns,0.010413
+fbc_lane_hs-twolevel,period_ns,0.909
+fbc_lane_hs-twolevel,power_mw,14.9624
+fbc_lane_hs-twolevel,setup_slack_ns,0.021634
+fbc_lane_hs-twolevel,synth_cells,13130
+fbc_lane_hs-twolevel,timed_endpoints,9924
+fbc_lane_hs-twolevel,wire_length_um,77715.2
 fbc_lane_lp-base,bench_cycles,4051
 fbc_lane_lp-base,bench_lane_samples_per_cycle,4
 fbc_lane_lp-base,bench_recon_latency_cycles,8
@@ -127,6 +159,38 @@ fbc_top_eco-twolevel,setup_slack_ns,0.065777
 fbc_top_eco-twolevel,synth_cells,17056
 fbc_top_eco-twolevel,timed_endpoints,30252
 fbc_top_eco-twolevel,wire_length_um,222942
+fbc_top_hs-base,bench_cycles,4051
+fbc_top_hs-base,bench_lane_samples_per_cycle,4
+fbc_top_hs-base,bench_recon_latency_cycles,8
+fbc_top_hs-base,bench_stall_coding_cycles,893
+fbc_top_hs-base,cell_area_um2,3970.88
+fbc_top_hs-base,core_area_um2,41319.4
+fbc_top_hs-base,die_area_um2,41796
+fbc_top_hs-base,excepted_endpoints,0
+fbc_top_hs-base,exceptions,2
+fbc_top_hs-base,hold_slack_ns,0.010879
+fbc_top_hs-base,period_ns,0.909
+fbc_top_hs-base,power_mw,74.0016
+fbc_top_hs-base,setup_slack_ns,0.065182
+fbc_top_hs-base,synth_cells,17376
+fbc_top_hs-base,timed_endpoints,30312
+fbc_top_hs-base,wire_length_um,210296
+fbc_top_hs-twolevel,bench_cycles,4051
+fbc_top_hs-twolevel,bench_lane_samples_per_cycle,4
+fbc_top_hs-twolevel,bench_recon_latency_cycles,8
+fbc_top_hs-twolevel,bench_stall_coding_cycles,893
+fbc_top_hs-twolevel,cell_area_um2,3965.31
+fbc_top_hs-twolevel,core_area_um2,41319.4
+fbc_top_hs-twolevel,die_area_um2,41796
+fbc_top_hs-twolevel,excepted_endpoints,0
+fbc_top_hs-twolevel,exceptions,2
+fbc_top_hs-twolevel,hold_slack_ns,0.009914
+fbc_top_hs-twolevel,period_ns,0.909
+fbc_top_hs-twolevel,power_mw,77.1222
+fbc_top_hs-twolevel,setup_slack_ns,0.030657
+fbc_top_hs-twolevel,synth_cells,17317
+fbc_top_hs-twolevel,timed_endpoints,30312
+fbc_top_hs-twolevel,wire_length_um,207543
 fbc_top_lp-base,bench_cycles,4051
 fbc_top_lp-base,bench_lane_samples_per_cycle,4
 fbc_top_lp-base,bench_recon_latency_cycles,8
