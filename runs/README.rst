@@ -9,7 +9,11 @@ Runs 7 to 16 were built from the committed scripts, and runs 8, 9, 11, 12,
 rebuilds runs 15 and 16, ``make signoff-release-1.2`` run 14, and ``make
 signoff-releases`` runs 8 to 12. Run 15's timing is the flow's stage report,
 which times the ports against the reference register that the flow's final
-constraints picked; run 16's is the sign-off's. Run 13 built
+constraints picked; run 16's is the sign-off's. Runs 17 to 19 (release 2.0,
+vclk 0.909 ns) are built from the committed scripts in the work tree, and
+their timing is the stage timing, each stage's DEF timed as the sign-off
+times it; ``make signoff`` rebuilds runs 19 and 20, and ``make
+signoff-release-1.3`` run 16. Run 13 built
 each of its commits in a checkout of its own. Run 10's figures for the ECO are those of run 11, whose clean build
 gave the same figures as run 10's builds of the working tree; its first row
 is the ECO's first twolevel run.
@@ -442,3 +446,103 @@ ideal clocks.
      - 0
      - 3,921 own
      - `release 1.3 <16_release.rst>`_
+   * - 17
+     - lane base
+     - trial B, routed at 0.909 ns
+     - +10.2
+     - 0
+     - +10.6
+     - --
+     - --
+     - --
+     - `trial at 0.909 ns <17_trial.rst>`_
+   * - 17
+     - lane twolevel
+     - trial B, routed at 0.909 ns
+     - +0.3
+     - 0
+     - +11.4
+     - --
+     - --
+     - --
+     - `trial at 0.909 ns <17_trial.rst>`_
+   * - 17
+     - top base
+     - trial B, routed at 0.909 ns
+     - +30.5
+     - 0
+     - +8.6
+     - --
+     - --
+     - --
+     - `trial at 0.909 ns <17_trial.rst>`_
+   * - 17
+     - top twolevel
+     - trial B, routed at 0.909 ns
+     - +18.3
+     - 0
+     - +10.0
+     - --
+     - --
+     - --
+     - `trial at 0.909 ns <17_trial.rst>`_
+   * - 18
+     - top base
+     - start of frame in the lane, final
+     - +31.7
+     - 0
+     - +11.5
+     - --
+     - --
+     - --
+     - `the grade's RTL <18_rtl.rst>`_
+   * - 18
+     - top twolevel
+     - start of frame in the lane, final
+     - +36.8
+     - 0
+     - +9.2
+     - --
+     - --
+     - --
+     - `the grade's RTL <18_rtl.rst>`_
+   * - 19
+     - lane base
+     - closure, final
+     - +24.6
+     - 0
+     - +10.6
+     - --
+     - 0
+     - 1,877
+     - `closure at 0.909 ns <19_closure.rst>`_
+   * - 19
+     - lane twolevel
+     - closure, final
+     - +21.6
+     - 0
+     - +10.4
+     - --
+     - 0
+     - 2,172
+     - `closure at 0.909 ns <19_closure.rst>`_
+   * - 19
+     - top base
+     - closure, final
+     - +65.2
+     - 0
+     - +10.9
+     - --
+     - 0
+     - --
+     - `closure at 0.909 ns <19_closure.rst>`_
+   * - 19
+     - top twolevel
+     - closure, final
+     - +30.7
+     - 0
+     - +9.9
+     - --
+     - 0
+     - --
+     - `closure at 0.909 ns <19_closure.rst>`_
