@@ -121,7 +121,8 @@ if {![info exists ::env(SDC_AGAINST)]} {
 # against the source's figures at the same corner: the worst slack must agree within 0.1 ps and the
 # counts exactly. So must the slack at every endpoint and port at the corner where the reference pins
 # were picked. At the other corner the source refers its budgets to the register nearest that corner's
-# mean, so those slacks may move by the gap between the two registers, which is shown.
+# mean, so those slacks may move by the gap between the two registers, which is shown; the worst slack
+# there may move as far as they do, since it can be a port's.
 set expected {}
 set stream [open $::env(SDC_AGAINST)]
 foreach line [split [string trim [read $stream]] "\n"] {
@@ -169,7 +170,9 @@ foreach key $keys {
   if {$gap <= 0.1} {
     continue
   }
-  if {$each || $key in $totals} {
+  if {$key eq "worst" && !$each} {
+    set worst_gap [list $gap $label $source $here]
+  } elseif {$each || $key in $totals} {
     lappend differences "$label: $source in the source, $here here"
   } else {
     incr moved
@@ -177,6 +180,9 @@ foreach key $keys {
   }
 }
 
+if {[info exists worst_gap] && [lindex $worst_gap 0] > $most + 0.1} {
+  lappend differences "[lindex $worst_gap 1]: [lindex $worst_gap 2] in the source, [lindex $worst_gap 3] here"
+}
 if {[llength $differences]} {
   foreach difference [lrange $differences 0 19] {
     puts "difference: $difference"
