@@ -35,6 +35,7 @@ OPTIONAL_FILES = {"pin_identity.txt": ("pin identity report", "-"),
                   "pin_identity_release_1.0.txt": ("pin identity report against release 1.0", "-"),
                   "pin_identity_release_1.1.txt": ("pin identity report against release 1.1", "-"),
                   "pin_identity_release_1.2.txt": ("pin identity report against release 1.2", "-"),
+                  "pin_identity_release_1.3.txt": ("pin identity report against release 1.3", "-"),
                   "spare_cells.csv": ("spare cells and their places", "-")}
 
 
