@@ -381,3 +381,94 @@ logic onto one island showed that the change fits the island's cell types.
        kept, so the flip-flop's QN carries the inverted flag.
      - sign-off ``equiv`` and ``rtl`` checks (``fbc_top_meco``), runs 15
        and 16
+
+The 1.1 GHz grade (release 2.0)
+-------------------------------
+
+The second speed grade (``vclk`` at 1.1 GHz, release 1.3's function with
+both levels laid out again) was reviewed in the same way against the plan's
+grade, the whole plan, the earlier reviews and the released run records,
+with cases worked at 0.909 ns. The review also recomputed the 4K144 rate,
+the power bounds, the drop, the ``rt`` port arithmetic and the hold and scan
+shift margins, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The plan allowed a multicycle path where both registers load every
+       other cycle. S3 and S4 of the two-level coder both load once per
+       tile, yet S4 captures one edge after S3 loads, so a 2-cycle
+       exception on the 31-cell path (895 ps of cells) would pass sign-off,
+       gate simulation and equivalence while S4 captures an unsettled value
+       at SS.
+     - high
+     - A path of N cycles only where the capture register can load only N
+       edges after the launch register has loaded, and the launch register
+       cannot load in between, proved on the enables by an RTL assertion.
+       No path between S0 and S6 qualifies, and the grade has no multicycle
+       path.
+     - sign-off ``exceptions`` check (``fbc_lane_hs``, ``fbc_top_hs``,
+       run 20), which counts two exceptions a level, the case analysis of
+       ``scan_en`` in each mode, and no multicycle or false path; the new
+       bit ``rt_frame_start`` by the RTL assertion ``frame_start_decode``
+       in the lane, exercised by the bench's twelve runs in both revisions,
+       and by the proof on the coder (``make hs-rtl-equivalence``, run 18)
+   * - H2
+     - The twolevel top's worst setup path in release 1.3 is ``rst_n`` from
+       the south port to lane 0's pin at the north end and the lane's reset
+       register, +17.1 ps. With the outside 500 ps kept it is about -74 ps
+       at 0.909 ns, it holds no logic to move, and a register in front of
+       the lanes would move the reset edge of ``in_ready``, which the reset
+       run checks.
+     - medium
+     - The lane's reset register stays at its pin, and the lane's ``rst_n``
+       budget (690 ps) is derived from the top's measured share of the path
+       (684 ps, run 17). No register moves, so every reset edge is release
+       1.3's.
+     - bench ``reset`` at 0.909 ns, passed in the sign-off ``bench`` check
+       (``fbc_top_hs``), run 20; ``rst_n`` into the lanes +72.0 ps (base)
+       and +46.4 ps (twolevel) at SS on the final tops (runs 19 and 20),
+       against +17.1 ps at 1.0 GHz in release 1.3
+   * - H3
+     - The write buffer and FIFOs hold about 1,020 cycles, 0.93 us at
+       1.1 GHz, so a 1 us refresh stall (1,100 cycles) holds ``qK_ready``
+       low at the worst phase. The bench's 1,000-cycle ``stall`` run lasts
+       909 ns and no longer tests 1 us.
+     - medium
+     - The memories stay. The cover in time is stated in the specification
+       and the integration notes, and listed open in the README.
+     - ``make stall-test``, a 1,100-cycle stall at each of the 96 phases
+       with all four quadrants at full rate, in both revisions: 942 to 952
+       cycles (856 to 865 ns) covered at the worst phase, ``qK_ready`` low
+       for at most 155 cycles (140.9 ns) with the streams started together
+       and 165 cycles (150.0 ns) with q2 and q3 started late, nothing lost
+   * - H4
+     - The plan's "utilization is reported" dropped the lane's 48.0% bound.
+       The twolevel lane placed at 47.1% in release 1.2, about 49 um2 below
+       the bound, and one duplicated 128-bit stage register costs about
+       47 um2.
+     - medium
+     - The 48.0% placed bound stays in both revisions, changes without area
+       come first, and each duplicated register is counted against the
+       room. A lane netlist synthesized for 0.909 ns placed the twolevel
+       lane at 48.6% (run 17), so the lanes are synthesized to release
+       1.3's constraints.
+     - placed check of the grade's lanes (``make lane-place``, in CI for
+       both revisions): 42.4% (base) and 47.8% (twolevel) on the final
+       lanes (run 20)
+   * - H5
+     - The sign-off and the project's skew check allow the larger of 5% of
+       the period and 30 ps, 45.5 ps at 0.909 ns, so a top between 45.5 and
+       50 ps would meet the plan's 50 ps and fail sign-off.
+     - low
+     - 45.5 ps in the specification and the integration notes.
+     - port-register skew check (``make port-skew``) on the grade's tops,
+       bound 45.5 ps: 31.3 ps (base) and 20.8 ps (twolevel) at SS, flat,
+       run 20

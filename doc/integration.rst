@@ -7,20 +7,26 @@ which lie across a channel to the east. Each revision is handed off as the
 views of both levels, listed under Hand-off. Pin positions are the same in
 both revisions, at both levels.
 
-This is release 1.3. Its top is the routed top of release 1.2, changed on
-its spare cells so that each quadrant's reconstructed tiles are held until
-its first start of frame after reset (Reconstructed tiles). The change kept
-the ports, pins, outline, cells and clock tree of release 1.2 and changed
-only wires and vias. The lanes are those of release 1.2. Release 1.2
-laid out both levels of release 1.1 again for power, and release 1.1 added
-the error clear (Memory and programming) as an ECO on the routed top of
-release 1.0.
+The block comes in two speed grades. Release 2.0 is the 1.1 GHz grade, with
+release 1.3's function, ports and pins at the top and both levels laid out
+again (The 1.1 GHz grade (release 2.0)). Release 1.3 is the 1.0 GHz grade
+and stays a product, and the other sections describe it and give its
+figures.
+
+Release 1.3's top is the routed top of release 1.2, changed on its spare
+cells so that each quadrant's reconstructed tiles are held until its first
+start of frame after reset (Reconstructed tiles). The change kept the ports,
+pins, outline, cells and clock tree of release 1.2 and changed only wires
+and vias. The lanes are those of release 1.2. Release 1.2 laid out both
+levels of release 1.1 again for power, and release 1.1 added the error clear
+(Memory and programming) as an ECO on the routed top of release 1.0.
 
 Clock and reset
 ---------------
 
-``vclk`` runs at 1.0 GHz in function and at 100 MHz during scan shift. The
-block has no other clock and no asynchronous crossing.
+``vclk`` runs at 1.0 GHz in function (1.1 GHz in release 2.0) and at
+100 MHz during scan shift. The block has no other clock and no asynchronous
+crossing.
 
 ``rst_n`` is synchronous and active low. The port drives the top's own reset
 registers and the ``rst_n`` pin of every lane, and each level registers it
@@ -115,8 +121,8 @@ each port at the mean arrival of ``vclk`` at the top's own registers. The
 chip's clock tree must therefore reach the ``vclk`` pin earlier than those
 registers by the insertion delay below. Any difference, at any corner, comes
 out of the port budgets. The project's port register check holds the
-registers on port paths, the lanes' ones included, within 50 ps (5% of the
-period) of that mean.
+registers on port paths, the lanes' ones included, within 5% of the period
+of that mean, which is 50 ps in release 1.3 and 45.5 ps in release 2.0.
 
 =============================================== ================ ================
 figure                                          base             twolevel
@@ -218,20 +224,136 @@ keeps. The scan shift
 simulation shifted data through all 24 chains of the final netlists in both
 revisions.
 
+The 1.1 GHz grade (release 2.0)
+-------------------------------
+
+Release 2.0 runs ``vclk`` at 1.1 GHz (0.909 ns) for the chip's 8K144
+derivative, where a lane takes 4.4 Gsamples/s against the 4.28 that a
+4K144 quadrant needs. Every port of the top has release 1.3's function
+cycle for cycle, and the top's ports, pins and pin order are release 1.3's,
+so the grade takes the same place in the chip floorplan (interface
+description, The 1.1 GHz grade (release 2.0)). Scan shift stays at 100 MHz.
+
+Timing
+~~~~~~
+
+The top's port budgets are those under Port timing, unchanged in ns, with
+the same drivers, loads and minimum of 0 ps: quadrant inputs 400 ps,
+``qK_ready`` 400 ps, the ``rtK_*`` and ``sts_*`` outputs 500 ps, AXI 450 ps
+in and out, and ``rst_n`` 500 ps. The neighbours therefore keep their own
+budgets, and the 91 ps by which the period shrinks is taken inside the
+block. The port registers are held within 45.5 ps of the mean clock arrival
+(5% of the period), not the 50 ps of release 1.3. The lanes' own budgets
+are derived in the specification (The 1.1 GHz grade (release 2.0), Port
+budgets). On the final twolevel top the top's share of ``in_valid`` (520.2
+ps) and of ``rst_n`` (690.7 ps) passes the lane's budgets of 490 and 690 ps;
+the top's sign-off over the lanes' timing views and flat timing time those
+paths whole, and both pass. A chip team that re-lays the top should time the
+lanes flat, not against their budgets alone.
+
+=============================================== ============ ============ ============
+figure                                          limit        base         twolevel
+=============================================== ============ ============ ============
+worst setup slack at SS, lane                   +10 ps       +24.6 ps     +21.6 ps
+worst setup slack at SS, top                    +10 ps       +65.2 ps     +30.7 ps
+worst hold slack, every corner and mode, lane   +6 ps        +10.6 ps     +10.4 ps
+worst hold slack, every corner and mode, top    +6 ps        +10.9 ps     +9.9 ps
+worst setup slack at SS, flat                   +10 ps       +18.0 ps     +24.2 ps
+worst hold slack at FF, flat                    +6 ps        +10.8 ps     +10.5 ps
+setup slack of ``rst_n`` to the lanes at SS     --           +72.0 ps     +46.4 ps
+setup slack of ``rtK_valid`` at SS              --           +133.7 ps    +102.2 ps
+port registers from the mean at SS, flat        45.5 ps      31.3 ps      20.8 ps
+port registers from the mean at FF, flat        45.5 ps      12.7 ps      18.4 ps
+insertion delay at SS, mean over registers      --           426.6 ps     360.8 ps
+insertion delay at TT                           --           303.5 ps     263.1 ps
+insertion delay at FF                           --           233.4 ps     207.2 ps
+=============================================== ============ ============ ============
+
+The levels' slack and insertion delays are the sign-off's in the release
+run of the grade (run 20); flat timing and the port registers are the own
+checks of the same build, and the ``rst_n`` and ``rtK_valid`` slacks the
+stage timing of its final layouts, timed as the sign-off times them. The
+chip's tree must take the grade's insertion delays, not release 1.3's,
+because both levels were laid out again.
+
+Refresh stall
+~~~~~~~~~~~~~
+
+The write buffer and the staging FIFOs are release 1.3's and hold the same
+number of cycles, so they cover less time at 1.1 GHz. A 1 us refresh stall
+of the NoC's write port lasts 1,100 cycles. The project's stall test held
+``axi_awready``, ``axi_wready`` and the write responses for 1,100 cycles at
+every phase of the segment round, with all four quadrants at full rate, and
+found the following at the worst phase (specification, The 1.1 GHz grade
+(release 2.0), Refresh stall).
+
+- The write path covers 942 to 952 cycles (856 to 865 ns) of the stall
+  before a quadrant's ``qK_ready`` falls.
+- A 1 us stall holds one quadrant's ``qK_ready`` low for up to 155 cycles
+  (140.9 ns) when the four streams start together, and up to 165 cycles
+  (150.0 ns) when q2 and q3 start 3 and 6 cycles after q0.
+- Each ``qK_ready`` rises again 7 cycles after the stall ends.
+- No tile or segment is lost at any phase.
+
+The picture-quality engine must therefore be able to wait up to 165 cycles
+for ``qK_ready`` during a 1 us stall. A source that sends at exactly the
+lane's rate then sees ``qK_ready`` fall for one cycle after each transfer
+until its stream ends, because the lane's FIFO stays full. The NoC
+integrator should compare the NoC's longest write stall with these figures,
+which are for a single stall of 1 us.
+
+Differences from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``vclk`` is 0.909 ns in function. Scan shift, modes, uncertainty and OCV
+  are as in release 1.3.
+- The lane gains the output ``rt_frame_start`` on its east edge, and its
+  port budgets are derived again at 0.909 ns, so the lane's abstract, timing
+  models and constraints differ from release 1.3's. The top's ports and pins
+  do not change.
+- Both levels of both revisions are laid out again, so every layer and
+  every view is new, and the insertion delays, chain lengths and spare
+  places are those of the grade's hand-off.
+- Power and drop are bounded at 0.909 ns as below.
+
+=================================== ============== ============ ============
+figure                              limit          base         twolevel
+=================================== ============== ============ ============
+power of one lane, TT workload      15.46 mW,      14.16 mW     14.96 mW
+                                    16.30 mW
+power of the top with its lanes     80.77 mW,      74.00 mW     77.12 mW
+                                    84.42 mW
+static drop in a lane               0.8%           0.27%        0.28%
+static drop at the top              2.2%           1.41%        1.49%
+=================================== ============== ============ ============
+
+The power bounds are release 1.2's energy per tile plus 10% at 1.1 times the
+tile rate, and the base figure of each pair is the base revision's. The
+memories count with 1.65 mW for each ``fakeregfile_64x64`` and 4.4 mW for
+each ``fakeram_256x128``, their analysis figures scaled with the clock.
+
+``make handoff`` writes the grade's folders as
+``build/handoff_hs/LEVEL-REVISION``, with the files listed under Hand-off.
+Release 1.3 stays a product and stays buildable.
+``make signoff-release-1.3`` rebuilds it from files that release 2.0 leaves
+as they were, signs it off, and checks its DEF and GDS against the checksums
+of its hand-off (run record Release 1.3, run 16).
+
 Hand-off
 --------
 
-``make handoff`` writes one folder for each level and revision, named
-``build/handoff/LEVEL-REVISION`` (for example ``build/handoff/fbc_top-base``).
-The chip needs the top's folder of the chosen revision. The lane's folder
-serves to time or check the top flat and holds the same files under the name
-``fbc_lane``. ``make handoff`` writes release 1.3. Its top's files come from
-the changed database and are new. Its lanes' folders hold the views of
-release 1.2's lanes, whose DEF and GDS the build checks against release
-1.2's sums, so an integrator who holds release 1.2 needs only the top's
-folder. Every pin of every level and revision is identical to release 1.1's
-and 1.2's, which the folders show against release 1.1's pin lists
-(``runs/pins``) and, for the top, against release 1.2's build.
+``make handoff RELEASE=1.3`` writes one folder of release 1.3 for each level
+and revision, named ``build/handoff/LEVEL-REVISION`` (for example
+``build/handoff/fbc_top-base``), and ``make handoff`` writes those of the
+1.1 GHz grade (The 1.1 GHz grade (release 2.0)). The chip needs the top's
+folder of the chosen revision. The lane's folder serves to time or check the
+top flat and holds the same files under the name ``fbc_lane``. Release 1.3's
+top's files come from the changed database and are new. Its lanes' folders
+hold the views of release 1.2's lanes, whose DEF and GDS the build checks
+against release 1.2's sums, so an integrator who holds release 1.2 needs only
+the top's folder. Every pin of every level and revision is identical to
+release 1.1's and 1.2's, which the folders show against release 1.1's pin
+lists (``runs/pins``) and, for the top, against release 1.2's build.
 ``make handoff RELEASE=1.2`` writes release 1.2's folders in their place.
 In release 1.2 both levels were laid out again. In release 1.1 the top's
 files came from the ECO database, and every file of the lanes' folders had
@@ -405,7 +527,12 @@ output stays on the chain, so the chain keeps its length.
 
 Release 1.3 takes one island of the top for each quadrant, and from it two
 inverters, a NOR2, a NAND2, the AOI22, the OAI22 and the flip-flop. The
-column ``used_by`` of the top's ``spare_cells.csv`` names the use of each of
+change is written once as a gate-level netlist in those cell types and
+mapped onto each quadrant's island. The change netlist's input
+``ready_reset_n`` carries the QN of the quadrant's reset register
+``ready_rst_n[K]``, which is high during reset, so the name states the
+opposite polarity. Release 1.3's files keep the name. The column
+``used_by`` of the top's ``spare_cells.csv`` names the use of each of
 these spares and is empty for the spares that are still free. The lanes'
 spares are all free.
 

@@ -12,7 +12,8 @@ Top ports (fbc_top)
 =================== ===== ======= ====== ==========================================================================
 port                dir   width   edge   function
 =================== ===== ======= ====== ==========================================================================
-``vclk``            in    1       south  clock, 1.0 GHz in function, 100 MHz in scan shift
+``vclk``            in    1       south  clock, 1.0 GHz in function (1.1 GHz in release 2.0), 100 MHz in scan
+                                         shift
 ``rst_n``           in    1       south  synchronous reset, active low, also the reset of the AXI interface
 ``scan_en``         in    1       south  scan shift enable, also the test enable of every clock gate
 ``scan_in``         in    24      south  chain inputs; bits 4k+3:4k feed lane k, bits 23:16 the top's own chains
@@ -64,7 +65,7 @@ ports                                  input      output
 ====================================== ========== ==========
 
 The scan budgets hold in both modes. In scan shift every port has 40% of the
-10 ns period.
+10 ns period. The budgets are the same in ns in release 2.0.
 
 Lane ports (fbc_lane)
 ---------------------
@@ -77,6 +78,7 @@ port                dir   width   edge   function
 ``in_data``         in    96      west   tile or configuration data
 ``in_tag``          in    4       west   tag
 ``rt_valid``        out   1       east   reconstructed tile valid, one cycle a tile
+``rt_frame_start``  out   1       east   the tile is a start-of-frame tile, registered with ``rt_tag`` (release 2.0)
 ``rt_data``         out   96      east   reconstructed tile
 ``rt_tag``          out   4       east   the tile's tag
 ``cw_valid``        out   1       east   coded word valid
@@ -158,3 +160,18 @@ A + 1 where release 1.2 shows it. After reset, release 1.3 also holds
 ``rtK_valid`` low until quadrant K's first start-of-frame tile
 (Reconstructed tiles before the first start of frame). A start-of-frame tile
 accepted at R + 1 on an idle lane raises ``rtK_valid`` at R + 9.
+
+The 1.1 GHz grade (release 2.0)
+-------------------------------
+
+In release 2.0 every port of the top has release 1.3's function cycle for
+cycle: reconstruction latency 8, one tile every two cycles on each quadrant,
+the reset edges, the coded words, AXI and the hold of ``rtK_valid`` until the
+first start-of-frame tile. The top's ports, pins and pin order are release
+1.3's, and only the timing grade differs (specification, The 1.1 GHz grade
+(release 2.0)).
+
+The lane, a hardened partition, gains the output ``rt_frame_start`` on its
+east edge. While ``rt_valid`` is 1, it is 1 when the tile on the lane's
+``rt`` outputs has kind 0 and the start-of-frame bit (tag bits 1:0 = 0 and
+bit 2 = 1) and 0 otherwise. The top uses it for ``rtK_valid``.

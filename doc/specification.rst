@@ -9,9 +9,10 @@ each quadrant has its own lane: a hardened partition (``fbc_lane``) that is
 placed four times inside the top (``fbc_top``). Every lane also returns each
 tile exactly as a decoder rebuilds it, for the motion engine.
 
-The design is built in ASAP7 at 1.0 GHz. Two revisions come from one RTL
-tree. ``base`` is the design without the two-level tile mode, and
-``twolevel`` adds it. The revision is selected by the define
+The design is built in ASAP7 at 1.0 GHz, and release 2.0 is a second speed
+grade of it at 1.1 GHz (The 1.1 GHz grade (release 2.0)). Two revisions
+come from one RTL tree. ``base`` is the design without the two-level tile
+mode, and ``twolevel`` adds it. The revision is selected by the define
 ``FBC_TWO_LEVEL``.
 
 The plane coding follows the thesis "An Embedded Codec Based on Predefined
@@ -37,6 +38,9 @@ release      content
 1.3          release 1.2 with each quadrant's reconstructed tiles held until its first start of frame
              after reset, made as a metal-only change of release 1.2's routed top in both revisions;
              the lanes are those of release 1.2
+2.0          the 1.1 GHz grade: release 1.3's function, cycle for cycle at every port of the top, at
+             vclk 0.909 ns, with both levels of both revisions laid out again and the lane's new output
+             ``rt_frame_start``; release 1.3 stays the 1.0 GHz grade
 ============ ===========================================================================================
 
 Everything below holds for every release unless a behaviour is marked with
@@ -525,6 +529,9 @@ refresh stall            about 1,000   a lane's 32 slots fill with 29 complete s
                                        words), and the 64-tile FIFO then fills in 128
 ======================== ============= ==========================================================================
 
+The cycle counts hold in every release. What the refresh-stall cover comes to
+in time at 1.1 GHz is given under The 1.1 GHz grade (release 2.0).
+
 Memories
 --------
 
@@ -567,7 +574,8 @@ shift ``constraints/LEVEL.shift``  10.0 ns   1        scan shift at 100 MHz
 Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV on cells
 and nets. Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF. There
 are no multicycle paths. Clock gates are ``ICGx*_ASAP7_75t_*`` behind the
-wrapper ``fbc_clock_gate``, with their test enable on ``scan_en``.
+wrapper ``fbc_clock_gate``, with their test enable on ``scan_en``. Release
+2.0 runs ``vclk`` at 0.909 ns in function (The 1.1 GHz grade (release 2.0)).
 
 Floorplan
 ---------
@@ -772,10 +780,10 @@ change by ``meco/bench.patch`` and ``meco/model.patch`` over the release 1.1
 bench and its patch. The new cases sit in the bench's existing ``reset``,
 ``latency`` and ``early_frame`` runs, so the bench keeps its twelve runs.
 
-``RELEASE=1.3`` is the default of make, and it builds the changed top in
-``build/fbc_top_meco-REV`` over release 1.2's lanes. Release 1.2 stays
-buildable with ``RELEASE=1.2``, and ``make signoff-release-1.2`` checks its
-layouts against ``runs/release_1.2.sha256``. The changed top signs off with
+``RELEASE=1.3`` builds the changed top in ``build/fbc_top_meco-REV`` over
+release 1.2's lanes. Release 1.2 stays buildable with ``RELEASE=1.2``, and
+``make signoff-release-1.2`` checks its layouts against
+``runs/release_1.2.sha256``. The changed top signs off with
 ``signoff/fbc_top_meco.toml``, named ``fbc_top_meco-$revision``. Its frozen
 table holds the layout to release 1.2's routed top of the same revision in
 ports, pins, pin order, outline, placement, clock tree, base layers and the
@@ -797,3 +805,210 @@ make target                              check
 ``meco-pin-identity``                    pins of the changed top in both revisions, and of each against
                                          release 1.2
 ======================================== ===============================================================
+
+The 1.1 GHz grade (release 2.0)
+-------------------------------
+
+The chip has a derivative for 8K144 panels, on the same chip floorplan and
+with the same neighbours. A 4K144 quadrant in 4:4:4, with the blanking that
+the 120 Hz figure assumes, needs 4,400 x 2,250 x 144 x 3 = 4.28 Gsamples/s,
+and a lane gives 4.0 at 1.0 GHz. Release 2.0 is a second speed grade of the
+block with ``vclk`` at 1.1 GHz (period 0.909 ns), where a lane gives 4.4.
+Every port of the top keeps release 1.3's function cycle for cycle, and the
+top's ports, pins and pin order are release 1.3's, so the grade drops into
+the same chip floorplan. Both levels of both revisions are laid out again.
+Release 1.3 stays the 1.0 GHz grade.
+
+The outlines, the lane placement in the top, the channels, layers, modes,
+memories, scan ports and chain count, the power grid and the spare islands
+are those of release 1.3. The lane gains one output, ``rt_frame_start``, on
+its east edge (Reconstructed-tile valid).
+
+Clocking and timing targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===== =============================== ========= ======== ======================
+mode  constraints                     vclk      scan_en  purpose
+===== =============================== ========= ======== ======================
+func  ``constraints/LEVEL_hs.func``   0.909 ns  0        function and capture
+shift ``constraints/LEVEL.shift``     10.0 ns   1        scan shift at 100 MHz
+===== =============================== ========= ======== ======================
+
+Setup is judged at SS (0.63 V, 100 C), with 5% OCV on cells and nets, a
+setup uncertainty of 30 ps and a hold uncertainty of 8 ps, as at 1.0 GHz.
+Each level, and the top timed flat with its lanes, must meet these targets
+in both modes.
+
+============================================ ==================================
+figure                                       target
+============================================ ==================================
+setup slack at SS, TT and FF                 at least +10 ps
+hold slack at SS, TT and FF                  at least +6 ps
+port registers from the mean clock arrival   within 45.5 ps (5% of the period)
+============================================ ==================================
+
+The setup margin covers the hand-off parasitics, which give 4 to 8 ps less
+setup slack than sign-off's, and the hold margin the few ps by which flat
+timing and the views read lower than a level's own sign-off. The clock trees
+stay balanced between the levels as in release 1.2, since the port budgets
+and the port-register bound count from the registers' mean arrival.
+
+The grade has no multicycle path. A path of N cycles would be allowed only
+where the capture register can load only N edges after the launch register
+has loaded, and the launch register cannot load again in between, proved on
+the two enables by an assertion in the RTL. No path between the stages S0 to
+S6 qualifies, because each stage takes one edge.
+
+Port budgets
+~~~~~~~~~~~~
+
+The neighbours keep their port budgets in ns, so the block takes the whole
+91 ps by which the period shrinks on its side of each port. The top's
+budgets are therefore those of release 1.3 (interface description, Top
+ports): quadrant inputs 400 ps, ``qK_ready`` 400 ps, the ``rt*`` and status
+outputs 500 ps, AXI 450 ps in and out, and ``rst_n`` 500 ps.
+
+A lane's budgets count from the mean clock arrival at its registers, and the
+top's tree clocks the lanes' registers at the top's own mean, so each lane
+budget is the top's share of the path across the lane's edge. That share was
+measured at the slow corner on the routed trial tops of run 17, both
+revisions, with release 1.3's netlists and with the RTL synthesized at
+0.909 ns, and on the grade's first tops: for an input the latest arrival at
+the lane's pin, and for an output the part of the period that the path takes
+after the pin. Each budget is the worst of the six tops, rounded up to 5 ps
+with at least 5 ps to spare.
+
+============================================================ ========== ========= ========
+lane ports                                                   measured   1.0 GHz   0.909 ns
+============================================================ ========== ========= ========
+``in_valid``                                                 481.1 ps   450 ps    490 ps
+``in_data``, ``in_tag``                                      522.8 ps   450 ps    530 ps
+``in_ready`` (output)                                        421.7 ps   460 ps    430 ps
+``rt_valid``, ``rt_frame_start``, ``rt_data``, ``rt_tag``    601.2 ps   700 ps    610 ps
+``cw_valid``, ``cw_data``, ``cw_tag``                        463.4 ps   650 ps    470 ps
+``cw_ready`` (input)                                         466.2 ps   650 ps    475 ps
+``rst_n``                                                    683.8 ps   800 ps    690 ps
+``scan_en``, ``scan_in``                                     609.1 ps   700 ps    615 ps
+``scan_out``                                                 565.0 ps   700 ps    570 ps
+============================================================ ========== ========= ========
+
+The ``rt`` figure was measured with the start-of-frame decode still in the
+top, and ``rt_frame_start`` takes the budget of the other ``rt`` outputs.
+Every minimum delay is 0, since the earliest arrivals at FF lie within 6 ps
+of the mean or later.
+
+Reset path
+~~~~~~~~~~
+
+The reset input was the twolevel top's worst setup path in release 1.3,
+from the south-edge port to lane 0's ``rst_n`` pin at the north end of the
+die and on to the lane's reset register, with +17.1 ps at 1.0 GHz. With the
+outside 500 ps kept, the same layout would give about -74 ps at 0.909 ns.
+The path holds no logic to move, and a register in front of the lanes would move the reset edge of
+``in_ready``.
+
+At 1.1 GHz the lane's reset register stays at its ``rst_n`` pin on the
+lane's east edge, about 3 um from it, behind one input buffer. The top's
+``rst_n`` net from the south port to each lane is buffered by the flow's
+repair at 0.909 ns, and the lane's ``rst_n`` budget of 690 ps is derived
+from the top's measured share of 684 ps (Port budgets). No register moves,
+so every reset edge of the interface is that of release 1.3.
+
+Reconstructed-tile valid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 ``rtK_valid`` passes a NOR2, a NAND2 and an AOI22 of the
+start-of-frame decode after the lane's ``rt_tag`` register. At 1.1 GHz at
+most one gate may follow a lane register before the top's port buffer, so
+the decode moves into the lane.
+
+The lane's new output ``rt_frame_start`` is registered with ``rt_tag`` in the
+S6 register, with the same enable. It equals the start-of-frame decode of
+``rt_tag``, which is kind 0 with the start-of-frame bit (tag bits 1:0 = 0
+and bit 2 = 1). The RTL assertion ``frame_start_decode`` in the lane checks
+this whenever ``rt_valid`` is 1.
+
+The top forms ``rtK_valid`` as lane K's ``rt_valid`` AND (``rt_started[K]``
+OR lane K's ``rt_frame_start``), one gate after the lane's registers and
+before the port buffer. The flag's next state is release 1.3's, set from the
+top's own decode of ``rt_tag``, which feeds only the flag's register. So
+``rtK_valid`` has release 1.3's value at every edge (Reconstructed tiles
+after reset (release 1.3)).
+
+Refresh stall
+~~~~~~~~~~~~~
+
+The write buffer and the staging FIFOs are those of release 1.3 and hold the
+same number of cycles (Rates, latency and buffering), so they cover less time
+at 1.1 GHz. A 1 us refresh stall of the memory NoC lasts 1,100 cycles, while
+the bench's ``stall`` run holds the port for 1,000 cycles, only 909 ns at this
+period.
+
+The project's stall test (``make stall-test``, bench
+``tests/stall/fbc_stall_tb.sv``) therefore holds ``axi_awready``,
+``axi_wready`` and the write responses for 1,100 cycles, at every one of the
+96 phases of the segment round, with all four quadrants at full rate, in
+both revisions. It checks every tile and segment at each phase and measures
+how long each ``qK_ready`` stays low.
+
+==================================================================== ===========================================
+figure, at the worst phase                                           result
+==================================================================== ===========================================
+stall covered before a ``qK_ready`` falls                            942 to 952 cycles (856 to 865 ns)
+longest ``qK_ready`` low run, streams started together               155 cycles (140.9 ns), phase 62, quadrant 1
+longest ``qK_ready`` low run, q2 and q3 started 3 and 6 cycles late  165 cycles (150.0 ns), phase 78, quadrant 3
+``qK_ready`` high again after the stall ends                         7 cycles
+tiles or segments lost                                               none at any phase
+==================================================================== ===========================================
+
+Every tile was accepted once, and every segment written once, in order, with
+the right address and data. The cover is less than the derivation under
+Rates, latency and buffering gives (about 890 cycles until the coder stops
+and 128 more to fill the FIFO, about 1,020), because the lane served last
+still has three finished segments in the write buffer when the stall starts.
+After the stall a source that sends at exactly the lane's rate sees
+``qK_ready`` fall for one cycle after each transfer until its stream ends,
+since the lane's FIFO stays full. The grade keeps the memories, so this cover
+is stated, not changed.
+
+Power and area
+~~~~~~~~~~~~~~
+
+Power on the sustained workload at TT, at 0.909 ns and as the sign-off
+reports it, is at most release 1.2's energy per tile plus 10%, that is,
+release 1.2's power times 1.1 times 1.1.
+
+=================== ==========
+configuration       bound
+=================== ==========
+lane, base          15.46 mW
+lane, twolevel      16.30 mW
+top, base           80.77 mW
+top, twolevel       84.42 mW
+=================== ==========
+
+The top's figures include its four lanes. The memories' analysis figures
+scale with the clock, to 1.65 mW for each ``fakeregfile_64x64`` and 4.4 mW
+for each ``fakeram_256x128``. Static drop stays shared out as 0.8% in the
+lane and 2.2% at the top, and SLVT cells stay at most 32% of the cells of
+each level.
+
+The lane's placed utilization stays at most 48.0% in both revisions, the
+figure that its outline was sized for. A lane netlist synthesized for
+0.909 ns placed the twolevel lane at 48.6% (run 17), so the lanes are
+synthesized to release 1.3's constraints, and the layout closes the 0.909 ns
+clock with threshold swaps. The top is synthesized to 0.909 ns.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The grade's RTL is release 1.3's with the patch ``hs/rtl.patch``, which
+touches three of the lane's files (``fbc_lane``, ``fbc_coder`` and
+``fbc_select``) and the top's file. ``RELEASE=2.0`` is the default of make,
+and it builds both levels in ``build/fbc_lane_hs-REV`` and
+``build/fbc_top_hs-REV``. They sign off with ``signoff/fbc_lane_hs.toml``
+and ``signoff/fbc_top_hs.toml``, named ``fbc_lane_hs-$revision`` and
+``fbc_top_hs-$revision``, and are judged by release 1.3's bench, unchanged,
+which takes its period from the design. Release 1.3 stays buildable with
+``RELEASE=1.3``, and ``make signoff-release-1.3`` rebuilds it and checks its
+layouts against the checksums of run 16's hand-off.

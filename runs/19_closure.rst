@@ -39,18 +39,18 @@ Cells of the final layouts by the step that placed them, and the flavour
 shares of the standard cells, placed and final (``scripts/cell_classes.py``
 on the placed and final DEF):
 
-==================== ============ ============ ============ ============
-class                lane base    lane twolevel top base    top twolevel
-==================== ============ ============ ============ ============
-logic                11,366       13,283       17,395       17,279
-timing repair        540          758          1,292        1,289
-hold buffers         710          718          942          970
-clock tree           121          124          676          607
-port buffers         244          244          1,153        1,152
-spares               104          104          260          260
-SLVT, placed / final 19.1 / 15.6% 23.7 / 16.3% 1.0 / 2.0%   1.3 / 1.8%
-LVT, placed / final  17.4 / 17.0% 19.3 / 19.7% 6.4 / 7.0%   7.3 / 7.1%
-==================== ============ ============ ============ ============
+==================== ============ ============= ========== ============
+class                lane base    lane twolevel top base   top twolevel
+==================== ============ ============= ========== ============
+logic                11,366       13,283        17,395     17,279
+timing repair        540          758           1,292      1,289
+hold buffers         710          718           942        970
+clock tree           121          124           676        607
+port buffers         244          244           1,153      1,152
+spares               104          104           260        260
+SLVT, placed / final 19.1 / 15.6% 23.7 / 16.3%  1.0 / 2.0% 1.3 / 1.8%
+LVT, placed / final  17.4 / 17.0% 19.3 / 19.7%  6.4 / 7.0% 7.3 / 7.1%
+==================== ============ ============= ========== ============
 
 - Thresholds. Synthesis maps to the three flavours, and the flow's repair
   after placement and after the tree picks LVT and SLVT where paths need

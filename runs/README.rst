@@ -546,3 +546,43 @@ ideal clocks.
      - 0
      - --
      - `closure at 0.909 ns <19_closure.rst>`_
+   * - 20
+     - lane base
+     - release sign-off
+     - +24.6
+     - 0
+     - +10.7
+     - --
+     - 0
+     - 1,877
+     - `release 2.0 <20_release.rst>`_
+   * - 20
+     - lane twolevel
+     - release sign-off
+     - +21.6
+     - 0
+     - +10.4
+     - --
+     - 0
+     - 2,172
+     - `release 2.0 <20_release.rst>`_
+   * - 20
+     - top base
+     - release sign-off
+     - +65.2
+     - 0
+     - +10.9
+     - --
+     - 0
+     - 3,971 own
+     - `release 2.0 <20_release.rst>`_
+   * - 20
+     - top twolevel
+     - release sign-off
+     - +30.7
+     - 0
+     - +9.9
+     - --
+     - 0
+     - 3,965 own
+     - `release 2.0 <20_release.rst>`_

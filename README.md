@@ -5,29 +5,89 @@ codes each 4x2 tile of one 12-bit component into a 32-bit word, writes the
 words to the memory NoC in 64-byte segments over a 256-bit AXI4 write port,
 and returns every tile as a decoder rebuilds it to the motion engine. Four
 lane partitions (`fbc_lane`, one per 4K120 quadrant) sit inside the top
-(`fbc_top`), in ASAP7 at 1.0 GHz. Two revisions come from one RTL tree:
+(`fbc_top`), in ASAP7 at 1.0 GHz and, as a second speed grade, at 1.1 GHz.
+Two revisions come from one RTL tree:
 `base`, and `twolevel`, which adds a two-level tile mode for text and
 graphics.
 
-This is version 1.3. Both revisions are signed off at both levels and handed
-off as views for chip integration. Release 1.3 holds each quadrant's
-`rtK_valid` low until that quadrant's first start-of-frame tile after reset,
-so that the motion engine's line-locked schedule starts on a frame. It is a
-metal-only change of release 1.2's routed top on its spare cells (an RTL
-patch in [meco/](meco/), the change netlist `meco/change.v` and the layout
-stage `flow/meco.mk`): no cell is added, removed, moved or resized, and the
-lanes are release 1.2's. Release 1.2 laid out every level again for power,
-with islands of spare cells, and release 1.1 added a clear of the sticky
-error flag (`ERROR_CLEAR`, configuration address 0x01).
-The release commit is 7a65c64 (tagged v1.3 where it was made; see the
-[release record](runs/16_release.rst)); the figures below come from the
-clean build of commit a20ce29, and the commits after it up to 7a65c64
-change only the pin comparison target (88a2c20), the hand-off manifest
-(583deca), pictures, documents and records.
+This is version 2.0, which adds a second speed grade. Release 2.0 is the
+1.1 GHz grade (`vclk` 0.909 ns) for an 8K144 derivative on the same chip
+floorplan: release 1.3's function cycle for cycle at every port of the top,
+with release 1.3's ports, pins and pin order, and both levels of both
+revisions laid out again. Its one RTL change, a patch in [hs/](hs/), moves the
+start-of-frame decode of `rtK_valid` into a new bit of the lane's S6
+register, which leaves the lane as `rt_frame_start`; the lane's budgets are
+derived again from the top's measured share of each path. Release 1.3, the
+1.0 GHz grade, stays a product and stays buildable (`RELEASE=1.3`, `make
+signoff-release-1.3`). Release 1.3 held each quadrant's `rtK_valid` low
+until its first start of frame after reset, as a metal-only change of
+release 1.2's top on its spare cells; release 1.2 laid out every level again
+for power, with islands of spare cells, and release 1.1 added a clear of the
+sticky error flag (`ERROR_CLEAR`, configuration address 0x01).
+The figures below come from the clean build of commit b9586b2 that `make
+signoff` made in run 20; the commits after it change only the hand-off
+constraints check (28a1aed) and the hand-off manifest (036be25), pictures,
+documents and records.
 
-![Routed top, base revision, release 1.3 (run 16)](doc/images/fbc_top-base.png)
+![Routed top, base revision, release 2.0 (run 20)](doc/images/fbc_top_hs-base.png)
 
 ## Targets and results
+
+### Release 2.0, the 1.1 GHz grade
+
+The four configurations of the grade (`fbc_lane_hs` and `fbc_top_hs`, both
+revisions) give SIGNOFF PASS in the release run (`signoff run --release`,
+run 20 in [runs/](runs/20_release.rst)), on the clean build that `make
+signoff` made. The trial of release 1.3's netlists at 0.909 ns and the
+lanes' budgets are in [runs/17_trial.rst](runs/17_trial.rst), the RTL change
+in [runs/18_rtl.rst](runs/18_rtl.rst) and closure in
+[runs/19_closure.rst](runs/19_closure.rst). Report excerpts are in
+[runs/signoff/](runs/signoff/).
+
+| target | limit | lane base | lane twolevel | top base | top twolevel |
+|---|---|---|---|---|---|
+| setup at SS 0.63 V 100 C, 0.909 ns, OCV | +10 ps | +24.6 ps | +21.6 ps | +65.2 ps | +30.7 ps |
+| hold at SS, TT and FF, both modes | +6 ps | +10.6 ps | +10.4 ps | +10.9 ps | +9.9 ps |
+| flat timing across the levels, setup and hold | +10 ps, +6 ps | | | +18.0, +9.3 ps | +24.2, +10.5 ps |
+| setup of `rtK_valid` at SS (release 1.3 at 1.0 GHz) | +10 ps | | | +133.7 ps (+77.0) | +102.2 ps (+43.4) |
+| setup of `rst_n` into the lanes at SS (release 1.3 at 1.0 GHz) | +10 ps | | | +72.0 ps | +46.4 ps (+17.1) |
+| port-register skew, flat | 45.5 ps | 8.2 ps | 11.1 ps | 31.3 ps | 20.8 ps |
+| power on the workload, TT, 0.909 ns | 15.46, 16.30 mW a lane; 80.77, 84.42 mW the top with its lanes | 14.16 mW | 14.96 mW | 74.00 mW | 77.12 mW |
+| leakage at TT, the level's own cells (release 1.2) | reported | 0.2774 mW (0.2640) | 0.2811 mW (0.2675) | 0.2690 mW (0.2624) | 0.2676 mW (0.2629) |
+| static IR drop | 0.8% lane, 2.2% top | 0.27% | 0.28% | 1.41% | 1.49% |
+| outline (die area goal) | lane 110 x 55 um, top 162 x 258 um | 110 x 55 um | 110 x 55 um | 162 x 258 um | 162 x 258 um |
+| utilization, placed, before the tree | 48.0% in both revisions | 42.4% | 47.8% | | |
+| synthesized cells | 26,000 a lane, 30,000 at the top | 11,173 | 13,130 | 17,376 own | 17,317 own |
+| SLVT share, final netlist | at most 32% of cells | 15.6% | 16.3% | 2.0% | 1.8% |
+| channels between lanes | at most 12 um | | | 9.9 to 10.1 um | 9.9 to 10.1 um |
+| lane throughput | at least 4.0 samples a cycle | 4.0 | 4.0 | 4.0 | 4.0 |
+| reconstruction latency, idle lane | at most 10 cycles | 8 | 8 | 8 | 8 |
+| scan chains | as release 1.3 | 4 of 527 or 528 | 4 of 582 or 583 | 8 of 841 or 842 own | 8 of 841 or 842 own |
+| spare islands, largest distance to a logic cell | 20 um | 8, 17.3 um | 8, 17.3 um | 20, 17.7 um | 20, 17.6 um |
+| pins of the top against release 1.3, DEF, LEF and GDS | identical | | | identical | identical |
+| coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| mutants caught, all and control | 85%, 70% | 100%, 100% | 100%, 100% | 100%, 95% | 100%, 95% |
+| refresh stall of 1,100 cycles at the worst phase (own test) | nothing lost | | | `qK_ready` low 155 cycles (140.9 ns), 165 with staggered streams; nothing lost | the same |
+
+Every port of the top keeps release 1.3's cycle: the locked bench of
+release 1.3 passes unchanged at 0.909 ns in both revisions, and the grade's
+RTL is proved against release 1.3's (run 18). The lanes and tops take no
+power recovery in this grade: release 1.2's stage stopped on its own guard
+at every level (run 19), and the power bounds hold without it, so leakage
+is 2 to 5% above release 1.2's. The `rtK_valid` and `rst_n` slacks are the
+stage timing of the final layouts, timed as the sign-off times them; flat
+timing and the port registers are the own checks. The SLVT share counts the
+SLVT cells of each final netlist, fill and taps aside.
+
+The project's own checks passed on the same builds: scan shift through every
+chain, the four-state reset simulation, flat timing across the levels in
+both modes, skew of the port registers against 45.5 ps, the SLVT share, the
+spare list, the placed checks with utilization and channels, identical pins
+in both revisions and of the tops against release 1.3's on the final DEF,
+the abstract and the GDS, the equivalence with release 1.3's RTL with the
+proof on the start-of-frame bit, and the 1,100-cycle stall.
+
+### Release 1.3, the 1.0 GHz grade
 
 Both release 1.3 configurations of the top (`fbc_top_meco`) give SIGNOFF PASS
 in the release run (`signoff run --release`, run 16 in
@@ -94,20 +154,22 @@ and 44 of 53 (twolevel), all without a marker.
 
 ## Hand-off
 
-`make handoff` writes one folder for each level and revision under
-`build/handoff/` (`fbc_top-base`, `fbc_top-twolevel`, `fbc_lane-base`,
-`fbc_lane-twolevel`). Each holds the routed database and final DEF, the GDS,
-the LEF abstract, the netlist, constraints of function and scan-shift mode
-resolved for the routed layout, Liberty models and SPEF at the slow, typical
-and fast corners, the list of spare cells with their places, a manifest with
-every file's checksum and the commit, and the pin comparisons with the other
-revision, with release 1.1 and, for the top, with release 1.2. The top's
-spare list marks the spares that release 1.3 took. The lanes' folders hold
-release 1.2's lane views. The
-[integration notes](doc/integration.rst) say how to read them in, what
-`rtK_valid` does after reset, how to use the error clear and the spare
-cells, which masks release 1.3 changes, and give the placement, port
-budgets, clocking, scan, reset, power and what was not checked.
+`make handoff` writes one folder for each level and revision of the grade
+under `build/handoff_hs/` (`fbc_top-base`, `fbc_top-twolevel`,
+`fbc_lane-base`, `fbc_lane-twolevel`); with `RELEASE=1.3` it writes release
+1.3's under `build/handoff/`. Each holds the routed database and final DEF,
+the GDS, the LEF abstract, the netlist, constraints of function and
+scan-shift mode resolved for the routed layout, Liberty models and SPEF at
+the slow, typical and fast corners, the list of spare cells with their
+places, a manifest with every file's checksum and the commit, and the pin
+comparisons with the other revision and, for the top, with release 1.3's
+pins (with release 1.1 and 1.2 in release 1.3's folders). The grade's lane
+has one more output pin, `rt_frame_start`, on its east edge; every other
+pin of the lane and every pin of the top is where release 1.3 has it. The
+[integration notes](doc/integration.rst) say how to read them in, give the
+grade's timing, budgets, insertion delays and power, its cover of a refresh
+stall, what differs from release 1.3, what `rtK_valid` does after reset, how
+to use the error clear and the spare cells, and what was not checked.
 
 ## Status
 
@@ -131,9 +193,44 @@ Closed:
 - release 1.3 (runs 15 and 16): `rtK_valid` held until each quadrant's first
   start of frame after reset, as a metal-only change on 28 spare cells of
   release 1.2's top in each revision, with 56 nets and 13 masks changed and
-  every other wire held; review rows M1 to M6 each name their test or run.
+  every other wire held; review rows M1 to M6 each name their test or run;
+- release 2.0 (runs 17 to 20), the 1.1 GHz grade: release 1.3's netlists
+  placed at 0.909 ns first and their worst paths grouped by cause; stage
+  reports timed as the sign-off times them; the start-of-frame decode
+  registered in the lane, proved against release 1.3's RTL; the lanes'
+  budgets derived from the top's measured share; both levels of both
+  revisions laid out again on release 1.3's floorplans, with the top's pins
+  identical to release 1.3's; the four configurations signed off, with the
+  own checks and the 1,100-cycle stall test; review rows H1 to H5 each name
+  their test or run.
 
 Open:
+- release 2.0, the write buffer's cover of a refresh stall (H3): at 1.1 GHz
+  a 1 us stall of the NoC is 1,100 cycles, and at the worst phase the write
+  path covers 942 to 952 cycles (856 to 865 ns), so one quadrant's
+  `qK_ready` stays low for up to 155 cycles (140.9 ns), 165 cycles
+  (150.0 ns) with staggered streams, with nothing lost; the grade keeps the
+  memories, and the integration notes say what the source and the NoC must
+  allow;
+- release 2.0, the lanes' budgets on the final twolevel top: the top's
+  share of `in_valid` is 520.2 ps against the lane's 490 ps budget, and of
+  `rst_n` 690.7 ps against 690 ps; the top's sign-off over the lanes' views
+  and flat timing time those paths whole and pass, but the lane's own check
+  at its budget does not cover those arrivals (run 19);
+- release 2.0, the top's `rt` nets on M7: 175 (base) and 142 (twolevel) of
+  the 812 nets from the lanes' `rt` pins to the ports have short M7 jogs;
+  the router takes no layer range for single nets, and a 90% cut of M7 at
+  global routing over the east strip changed 111 such nets to 108 on a
+  trial top, so a later metal change on them may still touch M7 and V6
+  (run 19);
+- release 2.0 takes no power recovery: release 1.2's stage stopped on its
+  own 0.5 ps guard at every level, so leakage is 2 to 5% above release
+  1.2's; the power bounds hold without it (run 19);
+- release 2.0, `rtK_valid` before the first reset is not proved equal to
+  release 1.3's, since the new bit powers up apart from the tag, and the
+  whole top with its lanes did not finish in one equivalence proof (1,800 s
+  budget); the proof is split into the levels and an induction on the
+  coder (run 18);
 - the sign-off's DRC has not drawn every window over release 1.3's changed
   nets: with the whole run and five further seeds it drew 40 of 48 (base)
   and 44 of 53 (twolevel), all without a marker; the rest lie over the
@@ -165,31 +262,35 @@ Open:
   20,000, at the largest candidate count the specification allows; the
   specification's planned size follows the trial synthesis, and no logic was
   added to reach a size;
-- `make signoff-releases` and `make signoff-release-1.2` were not run in
-  this release; release 1.2's layouts were rebuilt by `make signoff` and
-  matched `runs/release_1.2.sha256` (run 16), and the sign-off runs of
-  releases 1.0 and 1.1 were last made in run 11 and of release 1.2 in run
-  14.
+- `make signoff-release-1.3`, `make signoff-release-1.2` and `make
+  signoff-releases` were not run in this release; no stage key of releases
+  1.0 to 1.3 changed (a build of release 1.3 in the work tree with the new
+  Makefile remade nothing), release 1.3's final layouts match
+  `runs/release_1.3.sha256`, and the sign-off runs were last made in run 16
+  (release 1.3), run 14 (1.2) and run 11 (1.0 and 1.1).
 
 ## Building and testing
 
 The test command is `make ci` (also `.ci/run`). It needs the machine's
 synthesis, layout, simulation and equivalence tools, OpenROAD with
 OpenROAD-flow-scripts (`FLOW_HOME`), OpenSTA, KLayout with its Python
-module, Verilator, Python 3, and the sign-off command `signoff`, which is the
-project's sign-off. [tools/](tools/README.rst) says which tool runs each
+module, Verilator, SymbiYosys with Yosys, Python 3, and the sign-off command
+`signoff`, which is the project's sign-off. [tools/](tools/README.rst) says which tool runs each
 step and holds their command lines. Link `build/` to a folder of your own
 first if it should outlive the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI steps, ending with a count of passed and failed steps (about 7 minutes in run 16) |
-| `make signoff` | release 1.3 in both revisions: release 1.2's lanes and top rebuilt and checked against their sums, the change made on the top, the lanes and the changed top signed off with the own checks, the two revisions side by side (56 minutes in run 16 with four threads each, with the release runs beside it) |
+| `make ci` | the CI steps, ending with a count of passed and failed steps (about 9 minutes in run 20) |
+| `make signoff` | release 2.0 in both revisions: the lanes and tops laid out at 0.909 ns and signed off, with the own checks and the grade's (equivalence with release 1.3's RTL, the stall test, the SLVT share, the tops' pins against release 1.3's), the two revisions side by side (60 minutes in run 20 with four threads each, with the release runs beside it) |
+| `make signoff-release-1.3` | release 1.3 rebuilt and signed off (`RELEASE=1.3`), its layouts checked against `runs/release_1.3.sha256` |
 | `make signoff-release-1.2` | release 1.2 rebuilt and signed off, its layouts checked against `runs/release_1.2.sha256` |
 | `make signoff-releases` | releases 1.0 and 1.1 rebuilt from their unchanged files and signed off, their layouts checked against `runs/release_1.1.sha256` |
-| `make handoff` | the hand-off folders of release 1.3 of both levels and revisions, after `make signoff` |
-| `make meco-views REVISION=twolevel`, `make meco-checks` | the change on release 1.2's top and its views; its own checks |
-| `make meco-net-changes`, `make meco-drc-windows`, `make meco-nets-image` | the nets and layers that the change touched, the DRC windows drawn over them, a picture of them |
+| `make handoff` | the hand-off folders of release 2.0 of both levels and revisions, after `make signoff`; `RELEASE=1.3` for release 1.3's |
+| `make lane-budgets REVISION=twolevel` | the top's share of each path across the lanes' edge on the routed top, from which the lanes' budgets come |
+| `make hs-rtl-equivalence`, `make hs-bench`, `make stall-test` | release 2.0's RTL against release 1.3's and the proof on the start-of-frame bit; the locked bench on it at both periods; the 1,100-cycle refresh stall at every phase |
+| `make meco-views RELEASE=1.3 REVISION=twolevel`, `make meco-checks RELEASE=1.3` | release 1.3's change on release 1.2's top and its views; its own checks |
+| `make meco-net-changes RELEASE=1.3`, `make meco-drc-windows RELEASE=1.3`, `make meco-nets-image RELEASE=1.3` | the nets and layers that the change touched, the DRC windows drawn over them, a picture of them |
 | `make lane-place`, `make top-place REVISION=twolevel` | a level through placement, with the floorplan and scan checks |
 | `make lane-gds`, `make top-gds`, `make lane-views` | routing, GDS and the lane's hand-off views |
 | `make eco-views RELEASE=1.1 REVISION=twolevel` | the ECO of release 1.1 on the routed release 1.0 top, and its GDS and views |
@@ -197,11 +298,12 @@ first if it should outlive the checkout.
 | `make power-table`, `make hold-buffers`, `make clock-gating` | power by group and unit from the sign-off's runs, hold buffers by place, clock gate use on the workload |
 | `make model-test`, `make unit-bench` | the reference model's tests, the coder's unit bench |
 | `make worst-paths REVISION=base` | the five worst paths of each view by register group, and the lane models against flat timing |
-| `signoff run signoff/fbc_top_meco.toml -D revision=base` | the sign-off of one configuration |
+| `signoff run signoff/fbc_top_hs.toml -D revision=base` | the sign-off of one configuration |
 
 `RELEASE=1.1` builds releases 1.0 and 1.1 in their own folders
 (`build/fbc_lane-REV`, `build/fbc_top-REV`, `build/fbc_top_eco-REV`);
 release 1.2 builds in `build/fbc_lane_lp-REV` and `build/fbc_top_lp-REV`,
-and release 1.3, the default, adds `build/fbc_top_meco-REV` to them.
+release 1.3 adds `build/fbc_top_meco-REV` to them, and release 2.0, the
+default, builds in `build/fbc_lane_hs-REV` and `build/fbc_top_hs-REV`.
 Results go to `build/`. Open sign-off items would stand in `tb/pending`;
 there are none.
