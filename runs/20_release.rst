@@ -1,7 +1,8 @@
 Release 2.0
 ===========
 
-A clean checkout of commit b9586b2, with
+The release commit is e4350ec, tagged v2.0 where it was made. A clean
+checkout of commit b9586b2, with
 ``build/`` linked to an empty folder, ran ``make signoff`` with four threads
 for each revision, in one uninterrupted run of 60 minutes 5 seconds, which ended with exit 0. It built the
 grade's lanes and tops of both revisions from committed files, signed off

@@ -24,8 +24,9 @@ until its first start of frame after reset, as a metal-only change of
 release 1.2's top on its spare cells; release 1.2 laid out every level again
 for power, with islands of spare cells, and release 1.1 added a clear of the
 sticky error flag (`ERROR_CLEAR`, configuration address 0x01).
-The figures below come from the clean build of commit b9586b2 that `make
-signoff` made in run 20; the commits after it change only the hand-off
+The release commit is e4350ec (tagged v2.0 where it was made; see the
+[release record](runs/20_release.rst)). The figures below come from the
+clean build of commit b9586b2 that `make signoff` made in run 20; the commits after it change only the hand-off
 constraints check (28a1aed) and the hand-off manifest (036be25), pictures,
 documents and records.
 
