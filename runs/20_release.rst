@@ -81,6 +81,18 @@ timing (run 19's method): ``rst_n`` into the lanes +72.0 ps (base) and
 +46.4 ps (twolevel), against +17.1 ps in release 1.3's twolevel top at
 1.0 GHz; ``rtK_valid`` +133.7 and +102.2 ps, against +77.0 and +43.4 ps.
 
+Release 1.3
+-----------
+
+``make signoff-release-1.3`` ran on another clean checkout, of commit
+036be25, with three threads for each revision, beside the rest of this
+record, in 79 minutes 30 seconds, and ended with exit 0. It built release
+1.2's lanes and top and release 1.3's change from committed files, signed
+off ``fbc_lane_lp`` and ``fbc_top_meco`` in both revisions (SIGNOFF PASS,
+29 and 31 checks), ran their own checks and the rt hold cases, and checked
+all eight final DEF and GDS against ``runs/release_1.3.sha256`` (all
+``OK``).
+
 Hand-off
 --------
 

@@ -263,12 +263,13 @@ Open:
   20,000, at the largest candidate count the specification allows; the
   specification's planned size follows the trial synthesis, and no logic was
   added to reach a size;
-- `make signoff-release-1.3`, `make signoff-release-1.2` and `make
-  signoff-releases` were not run in this release; no stage key of releases
-  1.0 to 1.3 changed (a build of release 1.3 in the work tree with the new
-  Makefile remade nothing), release 1.3's final layouts match
-  `runs/release_1.3.sha256`, and the sign-off runs were last made in run 16
-  (release 1.3), run 14 (1.2) and run 11 (1.0 and 1.1).
+- `make signoff-release-1.2` and `make signoff-releases` were not run in
+  this release; no stage key of releases 1.0 to 1.2 changed, and their
+  sign-off runs were last made in run 14 (1.2) and run 11 (1.0 and 1.1).
+  `make signoff-release-1.3` ran once on a clean checkout of 036be25 (79
+  minutes, exit 0; run 20): it rebuilt release 1.3 from committed files,
+  its eight final DEF and GDS matched `runs/release_1.3.sha256`, and its
+  four whole runs gave SIGNOFF PASS.
 
 ## Building and testing
 
