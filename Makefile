@@ -8,16 +8,23 @@ THREADS ?= 4
 # own; RELEASE=1.1 builds release 1.0's lanes and top and the ECO top of release 1.1 from files
 # that release 1.2 leaves as they were; release 1.3 changes release 1.2's routed top on its spare
 # cells, over release 1.2's lanes; release 2.0 is the 1.1 GHz grade, both levels laid out again
-# with release 1.2's hooks, from release 1.3's RTL with its timing patch, in folders of its own
+# with release 1.2's hooks, from release 1.3's RTL with its timing patch, in folders of its own;
+# release 2.1 lays out a wider top with a deeper write buffer over release 2.0's lanes
 RELEASE ?= 2.0
-ifneq ($(filter 1.2 1.3 2.0,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 2.0 2.1,$(RELEASE)),)
 LP := _lp
 else ifneq ($(RELEASE),1.1)
-$(error RELEASE is 1.1, 1.2, 1.3 or 2.0)
+$(error RELEASE is 1.1, 1.2, 1.3, 2.0 or 2.1)
 endif
 MECO := $(if $(filter 1.3,$(RELEASE)),_meco)
-HS := $(if $(filter 2.0,$(RELEASE)),_hs)
+HS := $(if $(filter 2.0 2.1,$(RELEASE)),_hs)
+DEEP := $(if $(filter 2.1,$(RELEASE)),_deep)
 FLAVOUR := $(if $(HS),$(HS),$(LP))
+
+# the top's own settings and folder, which release 2.1 has apart from its lanes'
+TOP_FLAVOUR := $(if $(DEEP),$(DEEP),$(FLAVOUR))
+flavour_fbc_lane := $(FLAVOUR)
+flavour_fbc_top := $(TOP_FLAVOUR)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 ifeq ($(REVISION),twolevel)
@@ -38,10 +45,13 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
 LANE := $(BUILD)/fbc_lane$(FLAVOUR)-$(REVISION)
-TOP := $(BUILD)/fbc_top$(FLAVOUR)-$(REVISION)
+TOP := $(BUILD)/fbc_top$(TOP_FLAVOUR)-$(REVISION)
 
 # release 2.0's RTL: release 1.3's with the grade's timing patch, in a copy (flow/hs.mk)
 HS_SOURCE := $(BUILD)/hs/source
+
+# release 2.1's RTL: release 2.0's with the patch of the top's units, in a copy (flow/deep.mk)
+DEEP_SOURCE := $(BUILD)/deep/source
 
 # constraints that the lane is synthesized to: in release 2.0 too release 1.3's, since a netlist
 # mapped for 0.909 ns placed the twolevel lane over its 48.0% bound (48.6%, run 17); the layout then
@@ -54,7 +64,12 @@ TOP_LANE_VIEWS ?= $(LANE)/views
 
 # function mode constraints of a level: the grade's own in release 2.0; shift is the same in both
 func_sdc = constraints/$(1)$(HS).func.sdc
-level_mk = flow/$(1).mk $(if $(LP),flow/$(1)$(LP).mk) $(if $(HS),flow/$(1)$(HS).mk)
+level_mk = flow/$(1).mk $(if $(LP),flow/$(1)$(LP).mk) $(if $(HS),flow/$(1)$(HS).mk) \
+  $(if $(and $(DEEP),$(filter fbc_top,$(1))),flow/$(1)$(DEEP).mk)
+
+# the floorplan geometry of a level: release 2.1's top has its own
+floorplan_script = $(if $(and $(DEEP),$(filter fbc_top,$(1))),flow/floorplan_deep.py,flow/floorplan.py)
+placed_check_script = $(if $(and $(DEEP),$(filter fbc_top,$(1))),scripts/check_placed_deep.py,scripts/check_placed.py)
 
 # hooks of release 1.2 by the stage that reads them
 PLACE_HOOKS := $(if $(LP),flow/spare_cells.tcl)
@@ -84,7 +99,7 @@ SYNTH_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) SYNTH_EFF
   SYNTH_DEFINES='$(DEFINES)' SYNTH_RTL='$(RTL_FILES)' SIGNOFF_SDC_DIR=/opt/signoff
 
 # the layout flow of one level: $(1) level, $(2) its build folder
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)$(FLAVOUR).mk \
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)$(flavour_$(1)).mk \
   LEVEL_BUILD=$(abspath $(2)) LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) WORK_HOME=$(abspath $(2))/flow \
   FLOW_VARIANT=$(REVISION) NUM_CORES=$(THREADS) CONSTRAINTS_DIR=$(CURDIR)/constraints \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN*' $(FLOW_TOOL_SETTINGS)
@@ -95,7 +110,7 @@ define level_stages
 $(3)/2_floorplan.odb: $(2)/floorplan.key
 	rm -f $(3)/1_* $(3)/2_*
 	mkdir -p $(3)
-	python3 flow/floorplan.py $(1) $(2)
+	python3 $(call floorplan_script,$(1)) $(1) $(2)
 	cat $(call func_sdc,$(1)) flow/scan_free.sdc > $(2)/flow.sdc
 	cp $(2)/synth/$(1).v $(3)/1_2_yosys.v
 	cp $(2)/flow.sdc $(3)/1_2_yosys.sdc
@@ -110,7 +125,8 @@ $(3)/3_place.odb: $(2)/place.key
 
 $(2)/checked.key: $(3)/3_place.odb FORCE
 	$$(call key,$$< flow/check_placed.tcl scripts/check_placed.py flow/floorplan.py $(call func_sdc,$(1)) \
-	  constraints/$(1).shift.sdc signoff/$(1).toml)
+	  constraints/$(1).shift.sdc signoff/$(1).toml \
+	  $(if $(and $(DEEP),$(filter fbc_top,$(1))),scripts/check_placed_deep.py flow/floorplan_deep.py signoff/fbc_top_deep.toml))
 
 # the placed design against its constraints in each mode, its floorplan and its supplies
 $(2)/checked: $(2)/checked.key
@@ -120,7 +136,7 @@ $(2)/checked: $(2)/checked.key
 	    MODE=$$$$mode > $(2)/check_$$$$mode.log 2>&1 || exit 1; \
 	  ! sed -n '/^constraints .*: begin/,/^constraints .*: end/p' $(2)/check_$$$$mode.log | grep 'not found' || exit 1; \
 	done
-	openroad -python -exit scripts/check_placed.py $(1) $(2)/placed/$(1).def $(CELL_LEFS) $$(MACRO_LEFS_$(1)) \
+	openroad -python -exit $(call placed_check_script,$(1)) $(1) $(2)/placed/$(1).def $(CELL_LEFS) $$(MACRO_LEFS_$(1)) \
 	  > $(2)/check_floorplan.log 2>&1 || { tail $(2)/check_floorplan.log; exit 1; }
 	touch $$@
 
@@ -302,7 +318,8 @@ top-equivalence: $(TOP)/equivalence.done
 top-image: $(TOP)/image.png
 top-routed-image: $(TOP)/routed.png $(TOP)/routed_small.png
 
-$(TOP)/synth.key: $(TOP_LANE_VIEWS).done $(if $(LP),$(BUILD)/lp/source/applied) $(if $(HS),$(HS_SOURCE)/applied) FORCE
+$(TOP)/synth.key: $(TOP_LANE_VIEWS).done $(if $(LP),$(BUILD)/lp/source/applied) $(if $(HS),$(HS_SOURCE)/applied) \
+  $(if $(DEEP),$(DEEP_SOURCE)/applied) FORCE
 	$(call key,$< $(TOP_RTL_FILES) tools/synth.tcl $(TOP_SYNTH_SDC),$(DEFINES))
 
 $(TOP)/synth/fbc_top.v: $(TOP)/synth.key
@@ -314,6 +331,7 @@ $(TOP)/synth/fbc_top.v: $(TOP)/synth.key
 
 $(TOP)/floorplan.key: $(TOP)/synth/fbc_top.v FORCE
 	$(call key,$< $(TOP_LANE_VIEWS).done tools/tools.mk tools/layout_setup.tcl flow/floorplan.py flow/common.mk \
+	  $(if $(DEEP),flow/floorplan_deep.py) \
 	  $(call level_mk,fbc_top) flow/fbc_top.floorplan.tcl \
 	  flow/pin_slots.tcl flow/fbc_top.pins.tcl flow/scan_swap.tcl flow/fbc_top.pdn.tcl $(call func_sdc,fbc_top) \
 	  flow/scan_free.sdc)
@@ -339,7 +357,7 @@ LP_SOURCE := $(BUILD)/lp/source
 LP_CHANGED := $(ECO_TOP_FILES) fbc_ram_64x64_1r1w.sv fbc_tile_fifo.sv fbc_ram_256x128.sv fbc_write_buffer.sv
 LP_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(LP_CHANGED)),$(LP_SOURCE)/rtl/$(notdir $(file)),$(file)))
 LEVEL_RTL_FILES = $(if $(HS),$(HS_RTL_FILES),$(if $(LP),$(LP_RTL_FILES),$(RTL_FILES)))
-TOP_RTL_FILES = $(LEVEL_RTL_FILES)
+TOP_RTL_FILES = $(if $(DEEP),$(DEEP_RTL_FILES),$(LEVEL_RTL_FILES))
 
 .PHONY: lp-source
 
@@ -361,6 +379,7 @@ include flow/meco.mk
 include flow/hs.mk
 include flow/hs_stall.mk
 include flow/hs_equivalence.mk
+include flow/deep.mk
 
 # release 1.2's RTL against release 1.1's: every register, output and memory pin of each level
 # (the memories' clock pins, which the patch gates, compared at the clock they are gated from), and
@@ -394,7 +413,7 @@ $(RTL_EQUIVALENCE)/fbc_ram_64x64_1r1w.done $(RTL_EQUIVALENCE)/fbc_ram_256x128.do
 
 # hand-off views of each level in each revision, in a folder of their own with their sums; in
 # release 1.1 the top is the ECO database
-HANDOFF := $(BUILD)/handoff$(HS)
+HANDOFF := $(BUILD)/handoff$(if $(DEEP),$(DEEP),$(HS))
 HANDOFF_TOP = $(if $(MECO),$(MECO_TOP),$(if $(LP),$(TOP),$(ECO)))
 HANDOFF_TOP_RESULTS = $(if $(MECO),$(MECO_RESULTS),$(if $(LP),$(TOP_RESULTS),$(ECO_RESULTS)))
 handoff_files = $(1).gds $(1).lef $(1).v $(1).func.sdc $(1).shift.sdc \
@@ -415,7 +434,7 @@ handoff:
 	  done > $$report; \
 	  cat $$report; \
 	  cp $$report $(HANDOFF)/$$level-twolevel/pin_identity.txt; \
-	$(if $(HS),$(call handoff_against_release,1.3),$(if $(LP),$(call handoff_against_release,1.1),$(call handoff_against_release,1.0))) \
+	$(if $(DEEP),$(call handoff_against_deep),$(if $(HS),$(call handoff_against_release,1.3),$(if $(LP),$(call handoff_against_release,1.1),$(call handoff_against_release,1.0)))) \
 	$(if $(MECO),$(call handoff_against_release,1.2)) \
 	  for revision in base twolevel; do \
 	    python3 scripts/manifest.py $(HANDOFF)/$$level-$$revision --level $$level --revision $$revision || status=1; \
@@ -483,7 +502,7 @@ handoff-revision: $(LANE)/views.done $(HANDOFF_TOP)/views.done
 # before the top that reads its views, then the own checks of the top, then the ECO of the top and
 # its own checks; a failing step leaves the others to run, and the target fails at the end; the
 # configurations read build/ by name
-SIGNOFF_LEVELS := $(if $(HS),fbc_lane_hs fbc_top_hs,$(if $(MECO),fbc_lane_lp fbc_top_meco,$(if $(LP),fbc_lane_lp fbc_top_lp,fbc_lane fbc_top fbc_top_eco)))
+SIGNOFF_LEVELS := $(if $(DEEP),fbc_lane_hs fbc_top_deep,$(if $(HS),fbc_lane_hs fbc_top_hs,$(if $(MECO),fbc_lane_lp fbc_top_meco,$(if $(LP),fbc_lane_lp fbc_top_lp,fbc_lane fbc_top fbc_top_eco))))
 OWN_CHECKS := scan-shift-lane scan-shift-top reset-check reset-check-lane flat-timing port-skew
 views_target_fbc_lane := lane-views
 views_target_fbc_top := top-views
@@ -493,11 +512,13 @@ views_target_fbc_top_lp := top-views
 views_target_fbc_top_meco := meco-views meco-synth
 views_target_fbc_lane_hs := lane-views
 views_target_fbc_top_hs := top-views
+views_target_fbc_top_deep := top-views
 own_checks_fbc_top := $(OWN_CHECKS)
 own_checks_fbc_top_eco := eco-checks
 own_checks_fbc_top_lp := $(OWN_CHECKS) spare-cells rtl-equivalence-levels
 own_checks_fbc_top_meco := meco-checks
 own_checks_fbc_top_hs := $(OWN_CHECKS) spare-cells hs-checks
+own_checks_fbc_top_deep := $(OWN_CHECKS) spare-cells deep-checks
 
 .PHONY: signoff-revision signoff-base signoff-twolevel
 
@@ -513,23 +534,23 @@ signoff_level = if $(MAKE) --no-print-directory $(views_target_$(1)); then \
 	else status=1; fi;
 
 signoff-base signoff-twolevel: signoff-%:
-	$(MAKE) --no-print-directory signoff-revision REVISION=$* > $(BUILD)/signoff$(FLAVOUR)-$*.log 2>&1 || \
-	  { tail -30 $(BUILD)/signoff$(FLAVOUR)-$*.log; exit 1; }
+	$(MAKE) --no-print-directory signoff-revision REVISION=$* > $(BUILD)/signoff$(TOP_FLAVOUR)-$*.log 2>&1 || \
+	  { tail -30 $(BUILD)/signoff$(TOP_FLAVOUR)-$*.log; exit 1; }
 
 # both revisions side by side, each with its log in build/, after the files that they share; the
 # two run as jobs of the shell, not of make, because the flow's own make would take its goals in
 # parallel under a job server (the floorplan before the netlist it reads)
 signoff:
 	status=0; \
-	$(if $(LP),$(MAKE) --no-print-directory lp-source $(if $(MECO)$(HS),meco-source) $(if $(HS),hs-source) mended-liberty || exit 1;, \
+	$(if $(LP),$(MAKE) --no-print-directory lp-source $(if $(MECO)$(HS),meco-source) $(if $(HS),hs-source) $(if $(DEEP),deep-source) mended-liberty || exit 1;, \
 	  $(MAKE) --no-print-directory eco-source mended-liberty || exit 1; \
 	  $(MAKE) --no-print-directory mended-liberty CHECKS=$(ECO_CHECKS) || exit 1;) \
 	$(MAKE) --no-print-directory signoff-base & base=$$!; \
 	$(MAKE) --no-print-directory signoff-twolevel & twolevel=$$!; \
 	wait $$base || status=1; \
 	wait $$twolevel || status=1; \
-	grep -h '^SIGNOFF ' $(BUILD)/signoff$(FLAVOUR)-base.log $(BUILD)/signoff$(FLAVOUR)-twolevel.log; \
-	$(MAKE) --no-print-directory pin-identity $(if $(HS),hs-pin-identity,$(if $(MECO),meco-pin-identity rt-hold-cases,$(if $(LP),pin-identity-release rtl-equivalence-wrappers,eco-pin-identity))) \
+	grep -h '^SIGNOFF ' $(BUILD)/signoff$(TOP_FLAVOUR)-base.log $(BUILD)/signoff$(TOP_FLAVOUR)-twolevel.log; \
+	$(MAKE) --no-print-directory pin-identity $(if $(DEEP),deep-pin-identity,$(if $(HS),hs-pin-identity,$(if $(MECO),meco-pin-identity rt-hold-cases,$(if $(LP),pin-identity-release rtl-equivalence-wrappers,eco-pin-identity)))) \
 	  || status=1; \
 	exit $$status
 
@@ -563,7 +584,7 @@ signoff-release-1.3:
 # release 1.2 orders the chains again after the clock tree, so its scan checks read the final
 # netlists; its checks keep their own folder
 ifneq ($(LP),)
-CHECKS ?= $(BUILD)/checks$(FLAVOUR)
+CHECKS ?= $(BUILD)/checks$(TOP_FLAVOUR)
 SCAN_LANE_NETLIST ?= $(LANE)/views/fbc_lane.v
 SCAN_LANE_READY ?= $(LANE)/checked $(LANE)/views.done
 SCAN_TOP_NETLIST ?= $(TOP)/views/fbc_top.v
@@ -600,9 +621,10 @@ pin-identity:
 	status=0; \
 	for level in $(PIN_IDENTITY_LEVELS); do \
 	  for view in placed/$$level.def final/$$level.def views/$$level.lef views/$$level.gds; do \
-	    if [ $$view = placed/$$level.def ] || [ -e $(BUILD)/$${level}$(FLAVOUR)-base/$$view ] || [ -e $(BUILD)/$${level}$(FLAVOUR)-twolevel/$$view ]; then \
+	    build=$$(case $$level in fbc_top) echo fbc_top$(TOP_FLAVOUR);; *) echo $${level}$(FLAVOUR);; esac); \
+	    if [ $$view = placed/$$level.def ] || [ -e $(BUILD)/$$build-base/$$view ] || [ -e $(BUILD)/$$build-twolevel/$$view ]; then \
 	      $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	        $(BUILD)/$${level}$(FLAVOUR)-base/$$view $(BUILD)/$${level}$(FLAVOUR)-twolevel/$$view || status=1; \
+	        $(BUILD)/$$build-base/$$view $(BUILD)/$$build-twolevel/$$view || status=1; \
 	    fi; \
 	  done; \
 	done; \
@@ -748,6 +770,7 @@ FUNCTION_CHECKS_fbc_top_lp := lock,design,bench
 FUNCTION_CHECKS_fbc_top_meco := lock,design,bench
 FUNCTION_CHECKS_fbc_lane_hs := lock,design,bench
 FUNCTION_CHECKS_fbc_top_hs := lock,design,bench
+FUNCTION_CHECKS_fbc_top_deep := lock,design,bench
 level_of = $(firstword $(subst -, ,$(1)))
 revision_of = $(lastword $(subst -, ,$(1)))
 
@@ -766,8 +789,8 @@ early-lane: $(LANE)/checked
 	  --out $(SIGNOFF_OUT)/early-fbc_lane$(FLAVOUR)-$(REVISION)
 
 early-top: $(TOP)/synth/fbc_top.v
-	signoff run signoff/fbc_top$(FLAVOUR).toml -D revision=$(REVISION) --early $(TOP)/synth/fbc_top.v -j $(THREADS) \
-	  --out $(SIGNOFF_OUT)/early-fbc_top$(FLAVOUR)-$(REVISION)
+	signoff run signoff/fbc_top$(TOP_FLAVOUR).toml -D revision=$(REVISION) --early $(TOP)/synth/fbc_top.v -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/early-fbc_top$(TOP_FLAVOUR)-$(REVISION)
 
 # continuous integration: every step runs, and the summary counts the ones that failed
 CI_STEPS := model-test eco-model-test unit-bench/base unit-bench/twolevel \

@@ -209,10 +209,19 @@ def describe(pin, units):
     return (f"{kind}: " if kind else "") + ", ".join(places)
 
 
+def east_moved(shapes, edge, shift):
+    """A pin's shapes moved east with the edge, where the pin touches the east edge."""
+    if not any(max(x0, x1) == edge for _, x0, _, x1, _ in shapes):
+        return shapes
+    return frozenset((layer, x0 + shift, y0, x1 + shift, y1) for layer, x0, y0, x1, y1 in shapes)
+
+
 def main():
     parser = argparse.ArgumentParser(description="pins of two layouts of one level must be identical")
     parser.add_argument("--layers", help="the flow's KLayout technology file, for the GDS layer map")
     parser.add_argument("--write", metavar="LIST", help="write the pins of the one view given to a pin list (.pins)")
+    parser.add_argument("--east-moved", action="store_true",
+                        help="the second outline is wider to the east: pins on the first's east edge move with it")
     parser.add_argument("first")
     parser.add_argument("second", nargs="?")
     arguments = parser.parse_args()
@@ -242,6 +251,14 @@ def main():
     differences = []
     if units != other_units:
         differences.append(f"units {units} and {other_units}")
+    if arguments.east_moved:
+        shift = other_outline[2] - outline[2]
+        if shift <= 0 or outline[:2] + outline[3:] != other_outline[:2] + other_outline[3:]:
+            differences.append(f"outline {outline} and {other_outline} differ other than by a wider east edge")
+        else:
+            pins = {name: (kind, east_moved(shapes, outline[2], shift)) for name, (kind, shapes) in pins.items()}
+            outline = other_outline
+            print(f"pins on the east edge of the first moved east by {shift / units:g} um")
     if outline != other_outline:
         differences.append(f"outline {outline} and {other_outline}")
     for name in sorted(set(pins) | set(other_pins)):

@@ -1,0 +1,92 @@
+# release 2.1: release 2.0's top with a write buffer of two memory pairs and 64 slots a lane, on a
+# wider outline, over release 2.0's lanes; its RTL is release 2.0's with a patch of the top's units
+
+DEEP_PATCHES ?= $(wildcard deep/rtl.patch)
+DEEP_RTL_FILES = $(foreach file,$(RTL_FILES),$(DEEP_SOURCE)/rtl/$(notdir $(file)))
+
+.PHONY: deep-source
+
+$(BUILD)/deep/source.key: $(HS_SOURCE)/applied FORCE
+	$(call key,$(HS_SOURCE)/applied $(DEEP_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv model/*.py)))
+
+$(DEEP_SOURCE)/applied: $(BUILD)/deep/source.key
+	rm -rf $(DEEP_SOURCE)
+	mkdir -p $(DEEP_SOURCE)
+	cp -r $(HS_SOURCE)/rtl $(HS_SOURCE)/tb $(HS_SOURCE)/model $(DEEP_SOURCE)/
+	for patch in $(DEEP_PATCHES); do \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(DEEP_SOURCE) < $$patch || exit 1; \
+	done
+	touch $@
+
+deep-source: $(DEEP_SOURCE)/applied
+
+function-fbc_top_deep-base function-fbc_top_deep-twolevel: $(DEEP_SOURCE)/applied
+
+# release 2.0's top pins as lists of its final DEF, abstract and GDS, written from a build with
+# RELEASE=2.0 and committed, so that release 2.1's tops are compared with them without that build
+.PHONY: release-pins-2.0 deep-pin-identity deep-checks
+
+release-pins-2.0:
+	test "$(RELEASE)" = 2.0 || { echo "release-pins-2.0: run with RELEASE=2.0"; exit 1; }
+	mkdir -p $(RELEASE_PINS)
+	for revision in base twolevel; do \
+	  for view in $(call release_pin_views,fbc_top); do \
+	    $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	      --write $(RELEASE_PINS)/2.0-fbc_top-$$revision.$${view##*.}.pins $(BUILD)/fbc_top_hs-$$revision/$$view || exit 1; \
+	  done; \
+	done
+
+# release 2.1's tops against release 2.0's pins, in each revision: west and south pins in place,
+# east pins in their places along the edge, which moved east with the outline
+deep-pin-identity:
+	status=0; \
+	for revision in base twolevel; do \
+	  for view in $(call release_pin_views,fbc_top); do \
+	    $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --east-moved \
+	      $(RELEASE_PINS)/2.0-fbc_top-$$revision.$${view##*.}.pins $(BUILD)/fbc_top_deep-$$revision/$$view || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+define handoff_against_deep
+	  if [ $$level = fbc_top ]; then \
+	    for revision in base twolevel; do \
+	      report=$(HANDOFF)/$$level-$$revision/pin_identity_release_2.0.txt; \
+	      for view in $(call release_pin_views,$$level); do \
+	        $${PYTHON_EXE:-python3} scripts/pin_identity.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --east-moved \
+	          $(RELEASE_PINS)/2.0-$$level-$$revision.$${view##*.}.pins $(HANDOFF)/$$level-$$revision/$$level.$${view##*.} || status=1; \
+	      done > $$report; \
+	      cat $$report; \
+	    done; \
+	  fi;
+endef
+
+# release 2.0 rebuilt and signed off from the files that release 2.1 leaves as they were, and its
+# layouts compared with the checksums of run 20's hand-off
+.PHONY: signoff-release-2.0
+signoff-release-2.0:
+	status=0; \
+	$(MAKE) --no-print-directory signoff RELEASE=2.0 || status=1; \
+	sha256sum --check runs/release_2.0.sha256 || status=1; \
+	exit $$status
+
+# the derivative's own checks of one revision, beside those of release 1.2
+deep-checks: vt-share lane-budgets
+
+# the pin comparison against a wider outline: east pins moved with the edge pass; an east pin off
+# its place, a west pin moved, and an outline that is not wider each fail
+.PHONY: east-pin-cases
+east-pin-cases:
+	@status=0; \
+	for case in "pins_east_moved.def PASS" "pins_east_wrong.def cw_ready:" "pins_west_moved.def in_ready:" \
+	  "pins_east_base.def outline"; do \
+	  set -- $$case; second=$$1; expected=$$2; \
+	  report=$$(python3 scripts/pin_identity.py --east-moved tests/cases/checks/pins_east_base.def tests/cases/checks/$$second); \
+	  result=$$?; \
+	  if [ "$$expected" = PASS ]; then \
+	    found=$$(echo "$$report" | grep -x 'pin identity PASS'); test $$result -eq 0; \
+	  else \
+	    found=$$(echo "$$report" | grep -F "difference: $$expected"); test $$result -eq 1; \
+	  fi && [ -n "$$found" ] && echo "$$second: $$found" || { echo "$$second: expected $$expected"; echo "$$report"; status=1; }; \
+	done; \
+	exit $$status

@@ -1,0 +1,1 @@
+# the twolevel top's power bound is the locked one
