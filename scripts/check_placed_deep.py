@@ -11,6 +11,10 @@ import floorplan_deep  # noqa: E402
 # the derivative's chip floorplan gives the top at most 200 x 258 um
 OUTLINE_LIMIT = (200.0, 258.0)
 
+# the top keeps 8 chains of its own flops, so that its scan ports stay release 2.0's, and the
+# 256-entry write queue lengthens them to about 1,060 flops
+CHAIN_LENGTH = 1100
+
 # release 2.0's placed check, whose script runs its checks as it is read: loaded here without that
 # last call, so that its geometry and feed points can be the derivative's
 RELEASED_CHECK = pathlib.Path(__file__).resolve().parent / "check_placed.py"
@@ -64,6 +68,7 @@ def main():
         print("fault: release 2.1 changes only the top\nfloorplan and scan targets missed")
         sys.exit(1)
     floorplan.top_geometry = floorplan_deep.top_geometry
+    check_placed.CHAIN_LENGTH = CHAIN_LENGTH
     check_placed.check_bumps = check_bumps
     check_released_outline()
     original_outline = check_placed.check_outline
