@@ -15,8 +15,11 @@ from floorplan import ASSEMBLY_WIDTH, RAM_GAP, snap  # noqa: E402
 # Pair 0 stands where release 2.0's memories stood, mirrored so that its pins face east; pair 1
 # stands east of it with its pins facing west, and the buffer's read multiplexer, read register and
 # both pairs' write bus sit in the channel between them. Both pairs keep release 2.0's rows, so
-# the rows above, below and between them stay free of memories for the east-west buses.
-TOP_COLUMN = 84.0
+# the rows above, below and between them stay free of memories for the east-west buses. The
+# column is sized by release 1.0's rule: the top's own cells, 5,024 um2 placed with taps on a 200 um
+# trial die (twolevel), take about half of what the memories and their pin channels leave free,
+# which needs 65.2 um (column below); the east ports' buffers take the 4.6 um east of pair 1.
+TOP_COLUMN = 66.0
 PAIR_CHANNEL = 14.0
 
 # release 2.0's geometry, from which the lanes, the strip and the south pins are kept

@@ -38,38 +38,32 @@ lib = { slow = "build/fbc_lane_hs-$revision/views/fbc_lane_slow.lib", typical = 
 # M9 strap under its 16 um pad, as printed by flow/floorplan_deep.py bumps
 [power]
 sources.VDD = [
-  ["M9", 21.7, 23.0], ["M9", 21.7, 29.0], ["M9", 21.7, 35.0],
-  ["M9", 101.7, 23.0], ["M9", 101.7, 29.0], ["M9", 101.7, 35.0],
-  ["M9", 181.7, 23.0], ["M9", 181.7, 29.0], ["M9", 181.7, 35.0],
-  ["M9", 61.7, 63.0], ["M9", 61.7, 69.0], ["M9", 61.7, 75.0],
-  ["M9", 141.7, 63.0], ["M9", 141.7, 69.0], ["M9", 141.7, 75.0],
-  ["M9", 21.7, 103.0], ["M9", 21.7, 109.0], ["M9", 21.7, 115.0],
-  ["M9", 101.7, 103.0], ["M9", 101.7, 109.0], ["M9", 101.7, 115.0],
-  ["M9", 181.7, 103.0], ["M9", 181.7, 109.0], ["M9", 181.7, 115.0],
-  ["M9", 61.7, 143.0], ["M9", 61.7, 149.0], ["M9", 61.7, 155.0],
-  ["M9", 141.7, 143.0], ["M9", 141.7, 149.0], ["M9", 141.7, 155.0],
-  ["M9", 21.7, 183.0], ["M9", 21.7, 189.0], ["M9", 21.7, 195.0],
-  ["M9", 101.7, 183.0], ["M9", 101.7, 189.0], ["M9", 101.7, 195.0],
-  ["M9", 181.7, 183.0], ["M9", 181.7, 189.0], ["M9", 181.7, 195.0],
-  ["M9", 61.7, 223.0], ["M9", 61.7, 229.0], ["M9", 61.7, 235.0],
-  ["M9", 141.7, 223.0], ["M9", 141.7, 229.0], ["M9", 141.7, 235.0],
+  ["M9", 32.7, 23.0], ["M9", 32.7, 29.0], ["M9", 32.7, 35.0],
+  ["M9", 112.7, 23.0], ["M9", 112.7, 29.0], ["M9", 112.7, 35.0],
+  ["M9", 72.7, 63.0], ["M9", 72.7, 69.0], ["M9", 72.7, 75.0],
+  ["M9", 152.7, 63.0], ["M9", 152.7, 69.0], ["M9", 152.7, 75.0],
+  ["M9", 32.7, 103.0], ["M9", 32.7, 109.0], ["M9", 32.7, 115.0],
+  ["M9", 112.7, 103.0], ["M9", 112.7, 109.0], ["M9", 112.7, 115.0],
+  ["M9", 72.7, 143.0], ["M9", 72.7, 149.0], ["M9", 72.7, 155.0],
+  ["M9", 152.7, 143.0], ["M9", 152.7, 149.0], ["M9", 152.7, 155.0],
+  ["M9", 32.7, 183.0], ["M9", 32.7, 189.0], ["M9", 32.7, 195.0],
+  ["M9", 112.7, 183.0], ["M9", 112.7, 189.0], ["M9", 112.7, 195.0],
+  ["M9", 72.7, 223.0], ["M9", 72.7, 229.0], ["M9", 72.7, 235.0],
+  ["M9", 152.7, 223.0], ["M9", 152.7, 229.0], ["M9", 152.7, 235.0],
 ]
 sources.VSS = [
-  ["M9", 58.3, 23.0], ["M9", 58.3, 29.0], ["M9", 58.3, 35.0],
-  ["M9", 138.3, 23.0], ["M9", 138.3, 29.0], ["M9", 138.3, 35.0],
-  ["M9", 18.3, 63.0], ["M9", 18.3, 69.0], ["M9", 18.3, 75.0],
-  ["M9", 98.3, 63.0], ["M9", 98.3, 69.0], ["M9", 98.3, 75.0],
-  ["M9", 178.3, 63.0], ["M9", 178.3, 69.0], ["M9", 178.3, 75.0],
-  ["M9", 58.3, 103.0], ["M9", 58.3, 109.0], ["M9", 58.3, 115.0],
-  ["M9", 138.3, 103.0], ["M9", 138.3, 109.0], ["M9", 138.3, 115.0],
-  ["M9", 18.3, 143.0], ["M9", 18.3, 149.0], ["M9", 18.3, 155.0],
-  ["M9", 98.3, 143.0], ["M9", 98.3, 149.0], ["M9", 98.3, 155.0],
-  ["M9", 178.3, 143.0], ["M9", 178.3, 149.0], ["M9", 178.3, 155.0],
-  ["M9", 58.3, 183.0], ["M9", 58.3, 189.0], ["M9", 58.3, 195.0],
-  ["M9", 138.3, 183.0], ["M9", 138.3, 189.0], ["M9", 138.3, 195.0],
-  ["M9", 18.3, 223.0], ["M9", 18.3, 229.0], ["M9", 18.3, 235.0],
-  ["M9", 98.3, 223.0], ["M9", 98.3, 229.0], ["M9", 98.3, 235.0],
-  ["M9", 178.3, 223.0], ["M9", 178.3, 229.0], ["M9", 178.3, 235.0],
+  ["M9", 69.3, 23.0], ["M9", 69.3, 29.0], ["M9", 69.3, 35.0],
+  ["M9", 149.3, 23.0], ["M9", 149.3, 29.0], ["M9", 149.3, 35.0],
+  ["M9", 29.3, 63.0], ["M9", 29.3, 69.0], ["M9", 29.3, 75.0],
+  ["M9", 109.3, 63.0], ["M9", 109.3, 69.0], ["M9", 109.3, 75.0],
+  ["M9", 69.3, 103.0], ["M9", 69.3, 109.0], ["M9", 69.3, 115.0],
+  ["M9", 149.3, 103.0], ["M9", 149.3, 109.0], ["M9", 149.3, 115.0],
+  ["M9", 29.3, 143.0], ["M9", 29.3, 149.0], ["M9", 29.3, 155.0],
+  ["M9", 109.3, 143.0], ["M9", 109.3, 149.0], ["M9", 109.3, 155.0],
+  ["M9", 69.3, 183.0], ["M9", 69.3, 189.0], ["M9", 69.3, 195.0],
+  ["M9", 149.3, 183.0], ["M9", 149.3, 189.0], ["M9", 149.3, 195.0],
+  ["M9", 29.3, 223.0], ["M9", 29.3, 229.0], ["M9", 29.3, 235.0],
+  ["M9", 109.3, 223.0], ["M9", 109.3, 229.0], ["M9", 109.3, 235.0],
 ]
 
 [[inserted]]
