@@ -18,9 +18,10 @@ from floorplan import ASSEMBLY_WIDTH, RAM_GAP, snap  # noqa: E402
 # the rows above, below and between them stay free of memories for the east-west buses. The
 # column is sized by release 1.0's rule: the top's own cells, 5,024 um2 placed with taps on a 200 um
 # trial die (twolevel), take about half of what the memories and their pin channels leave free,
-# which needs 65.2 um (column below); the east ports' buffers take the 4.6 um east of pair 1.
+# which needs 65.2 um (column below). Pair 1 stands against the core's east edge, so that no
+# strip of logic too narrow for a spare island is left east of it, and the channel between the
+# pairs takes the rest of the column.
 TOP_COLUMN = 66.0
-PAIR_CHANNEL = 14.0
 
 # release 2.0's geometry, from which the lanes, the strip and the south pins are kept
 RELEASED_TOP = floorplan.top_geometry
@@ -41,14 +42,15 @@ def top_geometry():
     ram_low = snap((height - 2 * ram_height - RAM_GAP) / 2, MACRO_GRID)
     ram_high = snap((height - 2 * ram_height - RAM_GAP) / 2 + ram_height + RAM_GAP, MACRO_GRID)
     pair0_x = snap(STRIP + lane_width + ASSEMBLY_WIDTH, MACRO_GRID)
-    pair1_x = snap(pair0_x + ram_width + PAIR_CHANNEL, MACRO_GRID)
+    pair1_x = snap(core_ux - TOP_ROW_HALO - ram_width, MACRO_GRID, math.floor)
     rams = [(pair0_x, ram_low, "MY"), (pair0_x, ram_high, "MY"), (pair1_x, ram_low, "R0"), (pair1_x, ram_high, "R0")]
 
-    # pin channel on the pin side, the row halo on the back
+    # Pin channel on the pin side and the row halo on the back. Pair 1 is kept out to the core's
+    # edge and across the gap between its memories, a pocket of rows too far from any spare island.
     keepouts = []
-    for x, y, orientation in rams:
-        west, east = (TOP_ROW_HALO, MACRO_CHANNEL) if orientation == "MY" else (MACRO_CHANNEL, TOP_ROW_HALO)
-        keepouts.append((x - west, y - MACRO_CHANNEL, x + ram_width + east, y + ram_height + MACRO_CHANNEL))
+    for x, y, orientation in rams[:2]:
+        keepouts.append((x - TOP_ROW_HALO, y - MACRO_CHANNEL, x + ram_width + MACRO_CHANNEL, y + ram_height + MACRO_CHANNEL))
+    keepouts.append((pair1_x - MACRO_CHANNEL, ram_low - MACRO_CHANNEL, core_ux, ram_high + ram_height + MACRO_CHANNEL))
 
     geometry = {
         "die": (0.0, 0.0, width, height),
