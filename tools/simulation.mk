@@ -2,7 +2,8 @@ SIMULATOR := poppy
 SIMULATION_THREADS ?= 1
 
 # the scripts fill in {top} and {files}; netlists run without the cells' delays and timing checks
-SIMULATE = $(SIMULATOR) sim --threads $(SIMULATION_THREADS) --top {top} -f {files}
+# build threads capped too, so that runs side by side each take one core
+SIMULATE = $(SIMULATOR) sim --threads $(SIMULATION_THREADS) --build-threads 0 --top {top} -f {files}
 SIMULATE_NETLIST = $(SIMULATE) -nospecify
 
 # a testbench of the project's own, with $(1) defined: files that set no time unit get 1 ns, so that
