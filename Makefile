@@ -148,7 +148,7 @@ $(2)/image.png: $(2)/checked flow/layout_image.tcl
 # database; each stage leaves its database, a DEF and its figures in stages/
 $(2)/cts.key: $(3)/3_place.odb FORCE
 	$$(call key,$$< $(2)/flow.sdc flow/clock_tree_prepare.tcl flow/clock_tree.tcl tools/tools.mk flow/common.mk \
-	  $(call level_mk,$(1)) $(CTS_HOOKS))
+	  $(call level_mk,$(1)) $(CTS_HOOKS) $(if $(and $(DEEP),$(filter fbc_top,$(1))),flow/clock_tree_prepare_deep.tcl))
 
 $(3)/4_cts.odb: $(2)/cts.key
 	rm -f $(3)/4_*
@@ -380,6 +380,7 @@ include flow/hs.mk
 include flow/hs_stall.mk
 include flow/hs_equivalence.mk
 include flow/deep.mk
+include flow/deep_tests.mk
 
 # release 1.2's RTL against release 1.1's: every register, output and memory pin of each level
 # (the memories' clock pins, which the patch gates, compared at the clock they are gated from), and

@@ -71,7 +71,7 @@ signoff-release-2.0:
 	exit $$status
 
 # the derivative's own checks of one revision, beside those of release 1.2
-deep-checks: vt-share lane-budgets
+deep-checks: vt-share lane-budgets deep-tests
 
 # the pin comparison against a wider outline: east pins moved with the edge pass; an east pin off
 # its place, a west pin moved, and an outline that is not wider each fail
