@@ -71,7 +71,32 @@ signoff-release-2.0:
 	exit $$status
 
 # the derivative's own checks of one revision, beside those of release 1.2
-deep-checks: vt-share lane-budgets deep-tests
+deep-checks: vt-share deep-lane-budgets deep-tests deep-rtl-equivalence
+
+# the top's shares of the paths across the lanes' edge on the routed top, against the budgets of
+# release 2.0's lanes: the latest at the slow corner, the earliest at the fast one
+.PHONY: deep-lane-budgets lane-budget-cases
+deep-lane-budgets: lane-budgets
+	python3 scripts/lane_budget_check.py $(call func_sdc,fbc_lane) $(TOP)/lane_budgets.slow.txt $(TOP)/lane_budgets.fast.txt
+
+# the check passes a report within the budgets (a routed base top's, its earliest figures made
+# positive), and fails one over a budget (release 2.0's twolevel top), one without a row's
+# figures, and constraints without budgets
+LANE_BUDGET_CASES := tests/cases/lane_budgets
+lane-budget-cases:
+	python3 scripts/lane_budget_check.py $(LANE_BUDGET_CASES)/lane.sdc $(LANE_BUDGET_CASES)/within.slow.txt \
+	  $(LANE_BUDGET_CASES)/within.fast.txt
+	python3 scripts/lane_budget_check.py $(LANE_BUDGET_CASES)/lane.sdc $(LANE_BUDGET_CASES)/over.slow.txt \
+	  $(LANE_BUDGET_CASES)/within.fast.txt | grep -x 'in_valid  *max  *520.2  *490.0  *-30.2 u_lane3/in_valid  MISS'
+	! python3 scripts/lane_budget_check.py $(LANE_BUDGET_CASES)/lane.sdc $(LANE_BUDGET_CASES)/over.slow.txt \
+	  $(LANE_BUDGET_CASES)/within.fast.txt > /dev/null
+	! python3 scripts/lane_budget_check.py $(LANE_BUDGET_CASES)/lane.sdc $(LANE_BUDGET_CASES)/within.slow.txt \
+	  $(LANE_BUDGET_CASES)/early.fast.txt > /dev/null
+	python3 scripts/lane_budget_check.py $(LANE_BUDGET_CASES)/lane.sdc $(LANE_BUDGET_CASES)/cut.slow.txt \
+	  $(LANE_BUDGET_CASES)/within.fast.txt | grep -F "fault: $(LANE_BUDGET_CASES)/cut.slow.txt: cannot read"
+	python3 scripts/lane_budget_check.py $(LANE_BUDGET_CASES)/no_budgets.sdc $(LANE_BUDGET_CASES)/within.slow.txt \
+	  $(LANE_BUDGET_CASES)/within.fast.txt | grep -F 'no port budget found'
+	@echo "lane-budget-cases: the report within the budgets passed and each bad input failed"
 
 # the pin comparison against a wider outline: east pins moved with the edge pass; an east pin off
 # its place, a west pin moved, and an outline that is not wider each fail
@@ -90,3 +115,24 @@ east-pin-cases:
 	  fi && [ -n "$$found" ] && echo "$$second: $$found" || { echo "$$second: expected $$expected"; echo "$$report"; status=1; }; \
 	done; \
 	exit $$status
+
+# release 2.1's top with its slot count set to 32 against release 2.0's top, with the lanes as
+# boxes: the patch leaves release 2.0's logic where one pair is built; the copy of the top differs
+# from the patched one in that one line
+DEEP_EQUIVALENCE := $(BUILD)/deep_equivalence
+deep_proof_top = mkdir -p $(2) && \
+  sed 's/^  parameter int SLOTS = 64$$/  parameter int SLOTS = 32/' $(1)/rtl/fbc_top.sv > $(2)/fbc_top.sv && \
+  test $$(diff $(1)/rtl/fbc_top.sv $(2)/fbc_top.sv | grep -c '^>') -eq 1
+
+.PHONY: deep-rtl-equivalence
+
+deep-rtl-equivalence: $(DEEP_EQUIVALENCE)/fbc_top-$(REVISION).done
+
+$(DEEP_EQUIVALENCE)/fbc_top-$(REVISION).done: $(DEEP_SOURCE)/applied $(HS_SOURCE)/applied tools/hs_equivalence.sh
+	$(call deep_proof_top,$(DEEP_SOURCE),$(basename $@)-rtl)
+	EQUIVALENCE_LIBS='$(SLOW_LIBS) $(RAM)' EQUIVALENCE_DEFINES='$(DEFINES)' EQUIVALENCE_THREADS=$(THREADS) \
+	  EQUIVALENCE_BLACKBOXES=fbc_lane EQUIVALENCE_ADDED= RTL_RELEASED='$(HS_RTL_FILES)' \
+	  RTL_PATCHED='$(filter-out %/fbc_top.sv,$(DEEP_RTL_FILES)) $(basename $@)-rtl/fbc_top.sv' \
+	  tools/hs_equivalence.sh fbc_top $(basename $@) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	cat $(basename $@).log
+	touch $@
