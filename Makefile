@@ -800,10 +800,11 @@ CI_STEPS := model-test eco-model-test unit-bench/base unit-bench/twolevel \
   function-fbc_lane_lp-base function-fbc_lane_lp-twolevel function-fbc_top_lp-base function-fbc_top_lp-twolevel \
   function-fbc_top_meco-base function-fbc_top_meco-twolevel meco-model-test \
   function-fbc_lane_hs-base function-fbc_lane_hs-twolevel function-fbc_top_hs-base function-fbc_top_hs-twolevel \
+  function-fbc_top_deep-base function-fbc_top_deep-twolevel \
   lane-place/base lane-equivalence/base early-lane/base lane-place/twolevel early-lane/twolevel early-top/base \
   reset-check/base reset-check/twolevel simulation-cases pin-identity-cases placed-cases lane-pin-identity \
   spare-cells-cases hold-buffers-cases clock-gating-cases power-table-cases net-changes-cases drc-windows-cases \
-  vt-share-cases path-causes-cases stall-cases hs-equivalence-cases
+  vt-share-cases path-causes-cases stall-cases hs-equivalence-cases east-pin-cases lane-budget-cases deep-cases
 
 .PHONY: ci lane-pin-identity
 
@@ -812,7 +813,7 @@ lane-pin-identity:
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@$(MAKE) --no-print-directory eco-source lp-source meco-source hs-source > $(BUILD)/ci/eco-source.log 2>&1 || { cat $(BUILD)/ci/eco-source.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-source lp-source meco-source hs-source deep-source > $(BUILD)/ci/eco-source.log 2>&1 || { cat $(BUILD)/ci/eco-source.log; exit 1; }
 	@for step in $(filter function-%,$(CI_STEPS)); do \
 	  { $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status; } & \
 	done; \

@@ -71,7 +71,13 @@ signoff-release-2.0:
 	exit $$status
 
 # the derivative's own checks of one revision, beside those of release 1.2
-deep-checks: vt-share deep-lane-budgets deep-tests deep-rtl-equivalence
+deep-checks: vt-share deep-lane-sums deep-lane-budgets deep-tests deep-rtl-equivalence
+
+# the lanes of release 2.1 are release 2.0's: their DEF, database, netlist, abstract, GDS and
+# timing views against the sums of run 20's hand-off
+.PHONY: deep-lane-sums
+deep-lane-sums:
+	sha256sum --check runs/release_2.0_lanes.sha256
 
 # the top's shares of the paths across the lanes' edge on the routed top, against the budgets of
 # release 2.0's lanes: the latest at the slow corner, the earliest at the fast one
