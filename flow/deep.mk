@@ -83,7 +83,8 @@ deep-lane-sums:
 # release 2.0's lanes: the latest at the slow corner, the earliest at the fast one
 .PHONY: deep-lane-budgets lane-budget-cases
 deep-lane-budgets: lane-budgets
-	python3 scripts/lane_budget_check.py $(call func_sdc,fbc_lane) $(TOP)/lane_budgets.slow.txt $(TOP)/lane_budgets.fast.txt
+	python3 scripts/lane_budget_check.py --pending tb/pending $(call func_sdc,fbc_lane) $(TOP)/lane_budgets.slow.txt \
+	  $(TOP)/lane_budgets.fast.txt
 
 # the check passes a report within the budgets (a routed base top's, its earliest figures made
 # positive), and fails one over a budget (release 2.0's twolevel top), one without a row's
@@ -102,7 +103,11 @@ lane-budget-cases:
 	  $(LANE_BUDGET_CASES)/within.fast.txt | grep -F "fault: $(LANE_BUDGET_CASES)/cut.slow.txt: cannot read"
 	python3 scripts/lane_budget_check.py $(LANE_BUDGET_CASES)/no_budgets.sdc $(LANE_BUDGET_CASES)/within.slow.txt \
 	  $(LANE_BUDGET_CASES)/within.fast.txt | grep -F 'no port budget found'
-	@echo "lane-budget-cases: the report within the budgets passed and each bad input failed"
+	python3 scripts/lane_budget_check.py --pending $(LANE_BUDGET_CASES)/pending $(LANE_BUDGET_CASES)/lane.sdc \
+	  $(LANE_BUDGET_CASES)/within.slow.txt $(LANE_BUDGET_CASES)/early.fast.txt | grep -x 'lane budgets OPEN: 0 over, 3 over and listed open'
+	! python3 scripts/lane_budget_check.py --pending $(LANE_BUDGET_CASES)/pending_short $(LANE_BUDGET_CASES)/lane.sdc \
+	  $(LANE_BUDGET_CASES)/within.slow.txt $(LANE_BUDGET_CASES)/early.fast.txt > /dev/null
+	@echo "lane-budget-cases: the report within the budgets passed, listed misses were open, and each bad input failed"
 
 # the pin comparison against a wider outline: east pins moved with the edge pass; an east pin off
 # its place, a west pin moved, and an outline that is not wider each fail

@@ -27,6 +27,10 @@ if {[info exists ::env(IMAGE_NETS)]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+}
+
+# a part of the die alone, such as the top's column, where cells are too small to draw whole
+if {[info exists ::env(IMAGE_AREA)]} {
   set area $::env(IMAGE_AREA)
   set resolution [expr {max([lindex $area 2] - [lindex $area 0], [lindex $area 3] - [lindex $area 1]) / double($pixels)}]
 }

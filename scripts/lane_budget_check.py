@@ -43,6 +43,18 @@ def shares(report):
     return rows
 
 
+def pending(path):
+    """Misses listed as open: rows 'lane-budgets GROUP/BOUND ... reason' of the pending list."""
+    listed = set()
+    if path is None:
+        return listed
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "lane-budgets":
+            listed.update(word for word in words[1:] if re.fullmatch(r"\S+/(max|min)", word))
+    return listed
+
+
 def budget_of(table, direction, bound, group):
     name = group.rstrip("*")
     for entry_direction, entry_bound, patterns, value in table:
@@ -57,8 +69,10 @@ def main():
     parser.add_argument("sdc", help="the lane's function-mode constraints")
     parser.add_argument("slow", help="lane-budgets report at the slow corner: latest shares")
     parser.add_argument("fast", help="lane-budgets report at the fast corner: earliest shares")
+    parser.add_argument("--pending", help="the project's list of open items; a miss listed there is open")
     arguments = parser.parse_args()
     try:
+        listed = pending(arguments.pending)
         table = budgets(arguments.sdc)
         checks = [(row, "max") for row in shares(arguments.slow)] + [(row, "min") for row in shares(arguments.fast)]
     except Fault as fault:
@@ -66,6 +80,7 @@ def main():
         return 1
 
     misses = 0
+    held = 0
     print(f"{'port':16} {'bound':5} {'share_ps':>9} {'budget_ps':>9} {'margin_ps':>9} pin")
     for (group, side, latest, earliest, pin), bound in checks:
         share = latest if bound == "max" else earliest
@@ -80,10 +95,16 @@ def main():
             misses += 1
             continue
         margin = budget - share if bound == "max" else share - budget
-        flag = "" if margin >= 0 else "  MISS"
-        misses += margin < 0
+        flag = ""
+        if margin < 0 and f"{group}/{bound}" in listed:
+            flag = "  MISS, listed open"
+            held += 1
+        elif margin < 0:
+            flag = "  MISS"
+            misses += 1
         print(f"{group:16} {bound:5} {share:9.1f} {budget:9.1f} {margin:9.1f} {pin}{flag}")
-    print(f"lane budgets {'FAIL' if misses else 'PASS'}: {misses} over")
+    verdict = "FAIL" if misses else "OPEN" if held else "PASS"
+    print(f"lane budgets {verdict}: {misses} over, {held} over and listed open")
     return 1 if misses else 0
 
 
