@@ -115,7 +115,7 @@ lane-budget-cases:
 east-pin-cases:
 	@status=0; \
 	for case in "pins_east_moved.def PASS" "pins_east_wrong.def cw_ready:" "pins_west_moved.def in_ready:" \
-	  "pins_east_base.def outline"; do \
+	  "pins_east_base.def outline" "pins_east_stripes.def PASS" "pins_stripe_inside.def VDD:" "pins_stripe_moved.def VDD:"; do \
 	  set -- $$case; second=$$1; expected=$$2; \
 	  report=$$(python3 scripts/pin_identity.py --east-moved tests/cases/checks/pins_east_base.def tests/cases/checks/$$second); \
 	  result=$$?; \

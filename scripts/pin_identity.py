@@ -216,6 +216,18 @@ def east_moved(shapes, edge, shift):
     return frozenset((layer, x0 + shift, y0, x1 + shift, y1) for layer, x0, y0, x1, y1 in shapes)
 
 
+def straps_added(shapes, other_shapes, edge):
+    """Shapes of the second that continue the first's stripes past the first's east edge, or None."""
+    if not shapes < other_shapes:
+        return None
+    stripes = {(layer, y0, y1, x1 - x0) for layer, x0, y0, x1, y1 in shapes}
+    added = other_shapes - shapes
+    for layer, x0, y0, x1, y1 in added:
+        if x1 <= edge or (layer, y0, y1, x1 - x0) not in stripes:
+            return None
+    return added
+
+
 def main():
     parser = argparse.ArgumentParser(description="pins of two layouts of one level must be identical")
     parser.add_argument("--layers", help="the flow's KLayout technology file, for the GDS layer map")
@@ -251,6 +263,7 @@ def main():
     differences = []
     if units != other_units:
         differences.append(f"units {units} and {other_units}")
+    edge = outline[2]
     if arguments.east_moved:
         shift = other_outline[2] - outline[2]
         if shift <= 0 or outline[:2] + outline[3:] != other_outline[:2] + other_outline[3:]:
@@ -267,6 +280,12 @@ def main():
         elif name not in pins:
             differences.append(f"{name} only in the second: {describe(other_pins[name], other_units)}")
         elif pins[name] != other_pins[name]:
+            # a supply's stripes run across the die, so a wider die has more of them; the first's
+            # stay where they were
+            added = straps_added(pins[name][1], other_pins[name][1], edge) if arguments.east_moved else None
+            if added and pins[name][0] == other_pins[name][0]:
+                print(f"{name}: {len(added)} stripes added past the first's east edge")
+                continue
             differences.append(f"{name}: {describe(pins[name], units)}; against {describe(other_pins[name], other_units)}")
     shapes = sum(len(shape_set) for _, shape_set in pins.values())
     print(f"{arguments.first}\n{arguments.second}\n{len(pins)} and {len(other_pins)} pins, {shapes} shapes in the first")
