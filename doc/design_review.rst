@@ -472,3 +472,123 @@ shift margins, and found them sound.
      - port-register skew check (``make port-skew``) on the grade's tops,
        bound 45.5 ps: 31.3 ps (base) and 20.8 ps (twolevel) at SS, flat,
        run 20
+
+The deep write buffer derivative (release 2.1)
+----------------------------------------------
+
+The derivative (the 1.1 GHz grade with a write buffer of four
+``fakeram_256x128`` on a wider top, over release 2.0's lanes) was reviewed in
+the same way against the plan's derivative, the whole plan, the earlier
+reviews, release 2.0's RTL, bench, pins and run records and the kit's memory
+abstracts, with cases worked at 0.909 ns. The review also recomputed the
+chip's slot of 200 x 258 um (about 184 um of width needed), the power bounds
+(about 7.3 mW left for added logic), the extra ``rt`` wire (about 20 ps
+against 40 to 46 ps of margin), the 2:1 read multiplexer and the 256-entry
+write queue at 0.909 ns, the cell and chain estimates and the reasons why
+the kit's other memories do not serve, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - One 64-slot free list, quadrant 0, a 900-cycle stall from the worst
+       phase. The take of slot 31, at about cycle 874, claims slot 32 as
+       the next spare. Pair 0 slots come back from about cycle 902, but the
+       spare is refreshed only at the next take, so the segment that opens
+       at about cycle 966 takes slot 32 where release 2.0 takes the lowest
+       released slot. Its quarter write to pair 1 then overlaps a pair 0
+       read, and a W beat leaves a cycle earlier than in release 2.0.
+     - high
+     - Pair 0 keeps release 2.0's 32-slot free list, and each lane has a
+       second list for pair 1. A pair 1 slot is taken only on a take at
+       which pair 0 has no spare, which is the take at which release 2.0
+       stalls the lane.
+     - ``make deep-compare`` at stalls that reach the boundary event and
+       then drain, every top port on every edge up to the event, which it
+       flags, with release 2.0 stalling there; its bad cases (``make
+       deep-cases``); run 23
+   * - D2
+     - Four aligned quadrants and a 900-cycle stall. Release 2.0's lanes 1
+       to 3 stall at about cycle 874 and restart in write-queue order,
+       while release 2.1's carry on, so the AW order across quadrants
+       differs inside the range in which the plan required identical ports.
+     - medium
+     - Cycle identity up to the first take that finds a lane's pair 0
+       without a spare (820 cycles into a stall at the worst phase, with
+       stalls just short of and beyond it as boundary cases), which the comparison bench flags.
+       Beyond it, for each quadrant and component, the AW addresses, the W
+       data at each address and the reconstructed tiles. The order across
+       quadrants and components stays free, as the interface states.
+     - ``make deep-compare`` on both sides of the event, in both revisions,
+       with the bench's traffic and AXI stalls at every phase, streams
+       aligned and staggered:
+       the first take that finds pair 0 without a spare comes 830 cycles into the stall with aligned streams (phase 62, lane 1) and 820 with staggered streams (phase 78, lane 3), and the ports are identical up to stalls of 819 and 807 cycles; run 23
+   * - D3
+     - The slot count sits in ``fbc_pkg``, which the lanes compile. Raised
+       there, it changes the lanes' RTL, which must stay release 2.0's.
+       Kept at 32, the AXI write master's 5-bit slot ports read slot 32 as
+       slot 0, write slot 0's data and release slot 0 while its segment is
+       still queued, and the 6-bit in-flight count wraps at 64 of the 80
+       segments that a lane can have unanswered, so the lane reads as idle
+       and a frame start is taken with 63 segments still queued.
+     - high
+     - The slot count is the parameter ``SLOTS`` of ``fbc_top`` (64), passed
+       to segment assembly, the write buffer and the AXI write master, with
+       6-bit read and release slots and a 7-bit in-flight count checked by
+       the assertion ``flight_no_wrap``. ``fbc_pkg`` does not change.
+     - ``make deep-stall`` (frames of 22 segments under long stalls);
+       the assertion in every simulation of the top, in the locked bench
+       (``signoff run --only bench`` on ``fbc_top_deep``, both revisions at
+       0.909 ns) and in the sign-off's mutants; the proof at 32 slots
+       against release 2.0's top (``make deep-rtl-equivalence``); sign-off
+       ``levels`` check (``fbc_top_deep``, against the lanes' own runs);
+       run 23
+   * - D4
+     - Release 2.0's ``rst_n`` pin is 3.3 um from the east edge. Moved with
+       the edge to a 200 um die, its path to lane 0 grows by about 38 um,
+       and the top's share from 690.7 to about 717 ps against the lane's
+       690 ps. The share of ``scan_in`` grows from 592.1 to about 625 ps
+       against 615 ps. The lanes cannot change, and a register in front of
+       them would move the reset edges.
+     - medium
+     - The south pins keep release 2.0's positions measured from the west
+       edge. The east pins keep their order and their places along the
+       edge, and the west pins stay.
+     - ``make deep-lane-budgets`` on both final tops against release 2.0's lane
+       budgets: ``rst_n`` 643.0 and 664.0 ps (base and twolevel),
+       ``scan_in`` 563.5 and 579.7 ps;
+       ``make deep-pin-identity``; runs 22 and 23
+
+The review also raised smaller points, which were taken into the
+specification or needed no change.
+
+- Over a memory only M6 runs east to west, so the top's column keeps the
+  rows south of, north of and between the memories free of them, for the
+  ``rt`` buses and the nets that cross a pair. The arrangement is checked
+  on the congestion map and the picture of the trial placement (run 21).
+- The read data's pair select is delayed with the read, so that
+  back-to-back reads from different pairs each return their own data. It is
+  exercised by the stalls of ``make deep-stall``, which drain segments
+  of both pairs (305 back-to-back reads that switch pair with aligned streams, 288 with staggered streams).
+- ``buffer_busy`` covers the command registers of both pairs, so a frame
+  start waits for a quarter write of its lane in pair 1. It is exercised by
+  the frames of ``make deep-stall`` that end on a segment in pair 1
+  (2 to 4 lanes end a frame at a segment position of 249 or more).
+- A start of frame soon after a 1,100-cycle stall waits for the lane's
+  backlog, so ``qK_ready`` can fall after the stall. The stall test measures
+  it with starts up to 350 cycles after the stall, and the specification and
+  integration notes state the figure
+  (436 cycles, 396.3 ns).
+- Release 2.0's README gives the cover at the worst phase as 942 to 952
+  cycles, where its low runs of 165 and 155 cycles give 935 and 945. The
+  figures agree and stay. The cover counts from the start of the stall to
+  the first low cycle, and each low run ends 7 cycles after the stall
+  (release 2.0's stall test: ``q3_ready`` low from S + 942 with 158 of its
+  165 cycles in the stall at phase 78, ``q1_ready`` from S + 952 with 148 of
+  155 at phase 62), so 1,100 + 7 - 165 = 942 and 1,100 + 7 - 155 = 952.

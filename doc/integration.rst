@@ -11,7 +11,9 @@ The block comes in two speed grades. Release 2.0 is the 1.1 GHz grade, with
 release 1.3's function, ports and pins at the top and both levels laid out
 again (The 1.1 GHz grade (release 2.0)). Release 1.3 is the 1.0 GHz grade
 and stays a product, and the other sections describe it and give its
-figures.
+figures. Release 2.1 is a derivative of the 1.1 GHz grade with a write
+buffer of twice the depth on a top widened to the east, over release 2.0's
+lanes (The deep write buffer derivative (release 2.1)).
 
 Release 1.3's top is the routed top of release 1.2, changed on its spare
 cells so that each quadrant's reconstructed tiles are held until its first
@@ -24,7 +26,7 @@ levels of release 1.1 again for power, and release 1.1 added the error clear
 Clock and reset
 ---------------
 
-``vclk`` runs at 1.0 GHz in function (1.1 GHz in release 2.0) and at
+``vclk`` runs at 1.0 GHz in function (1.1 GHz in releases 2.0 and 2.1) and at
 100 MHz during scan shift. The block has no other clock and no asynchronous
 crossing.
 
@@ -338,6 +340,168 @@ Release 1.3 stays a product and stays buildable.
 ``make signoff-release-1.3`` rebuilds it from files that release 2.0 leaves
 as they were, signs it off, and checks its DEF and GDS against the checksums
 of its hand-off (run record Release 1.3, run 16).
+
+The deep write buffer derivative (release 2.1)
+----------------------------------------------
+
+Release 2.1 is the 1.1 GHz grade with a write buffer of four
+``fakeram_256x128`` (64 slots a lane) in place of two, on a top widened to
+the east, to cover a 1 us refresh stall of the NoC (1,100 cycles). The top's
+ports, clock, modes and port budgets are release 2.0's, and so are the
+lanes, file for file. Up to the first time a lane would stall for a
+write-buffer slot in release 2.0, every port of the top behaves as in
+release 2.0 on every cycle. Beyond it, each quadrant's writes and
+reconstructed tiles are those of release 2.0, while the order across
+quadrants and components, which the interface leaves free, and the cycles of
+the transfers may differ (interface description, The deep write buffer
+derivative (release 2.1)).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The top measures 182 x 258 um. The derivative's chip
+floorplan gives it at most 200 x 258 um, and the east channel and the motion
+engine move east with its east edge. The height, the lanes' column and their
+origins, the 10 um channels and the 4 um buffer strip are release 2.0's
+(Placement and outlines). The top's column holds the two memory pairs in
+release 2.0's rows.
+
+=================================== =================== ======================= ============
+instance                            master              origin (um)             orientation
+=================================== =================== ======================= ============
+``u_write_buffer.u_ram0.u_ram``     fakeram_256x128     (129.984, 39.984)       MY
+``u_write_buffer.u_ram1.u_ram``     fakeram_256x128     (129.984, 134.016)      MY
+``u_write_buffer.u_ram2.u_ram``     fakeram_256x128     (160.704, 39.984)       R0
+``u_write_buffer.u_ram3.u_ram``     fakeram_256x128     (160.704, 134.016)      R0
+=================================== =================== ======================= ============
+
+The top's pins keep release 2.0's order, and the pin comparison
+(``make deep-pin-identity``, and ``pin_identity_release_2.0.txt`` in each
+top's hand-off folder) holds them to release 2.0's pin lists.
+
+- The quadrant ports on the west edge stand where release 2.0 has them.
+- The reconstructed tiles, status and AXI ports keep their places along the
+  east edge, at release 2.0's heights and on release 2.0's layers, and
+  stand on the new east edge.
+- Clock, reset and scan keep release 2.0's positions on the south edge,
+  measured from the west edge (x = 114 to 160 um), so the chip's clock,
+  reset and scan routes to the block do not change.
+
+The chip's bumps over the wider die keep release 2.0's 40 um grid, 16 um
+pads and alternation of VDD and VSS, with the six rows from y = 29 um to
+y = 229 um. The columns are centred on the die, one for every full 40 um of
+its width, and the bump at the lower left is VDD. For the final outline the
+columns stand at x = 31, 71, 111 and 151 um. Bumps placed otherwise
+need a new analysis of the drop.
+
+Timing
+~~~~~~
+
+The targets and port budgets are release 2.0's (The 1.1 GHz grade (release
+2.0), Timing), with the same drivers and loads. The ``rt`` ports gain as much
+wire as the die gains width. The top's share of each path across a
+lane's edge is held to release 2.0's lane budgets on both final tops (``make
+deep-lane-budgets``).
+
+============================================ ======= ================================ ====================================
+figure                                       limit   base                             twolevel
+============================================ ======= ================================ ====================================
+worst setup slack at SS, top                 +10 ps  +64.1 ps                         +29.4 ps                          
+worst hold slack, every corner and mode, top +6 ps   +11.6 ps                         +10.8 ps                      
+worst setup slack at SS, flat                +10 ps  +18.0 ps                         +24.1 ps                           
+worst hold slack at FF, flat                 +6 ps   +10.8 ps                         +10.5 ps                          
+top's share of ``in_valid`` at SS            490 ps  451.5 ps                         483.8 ps                            
+top's share of ``rst_n`` at SS               690 ps  643.0 ps                         664.0 ps                         
+top's share of ``scan_in`` at SS             615 ps  563.5 ps                         579.7 ps                           
+port registers from the mean at SS, flat     45.5 ps 41.7 ps                          37.8 ps                           
+insertion delay at SS, mean over registers   --      407.8 ps                         453.6 ps                          
+insertion delay at TT                        --      not measured                     not measured                      
+insertion delay at FF                        --      223.8 ps                         241.6 ps                          
+============================================ ======= ================================ ====================================
+
+The top was laid out again, so the chip's tree must take these insertion
+delays, not release 2.0's.
+
+Refresh stall
+~~~~~~~~~~~~~
+
+Each lane has 64 write-buffer slots, 32 more than in release 2.0, which hold
+about 1,024 more cycles at full rate. The project's stall tests held
+``axi_awready``, ``axi_wready`` and the write responses at every phase of
+the segment round, with all four quadrants at full rate, with the streams
+started together and staggered, and found the following at the worst phase
+(specification, The deep write buffer derivative (release 2.1), Cover of a
+refresh stall).
+
+- The write path covers 1,983
+  cycles (1,802.5 ns at 0.909 ns, streams staggered; 1,985 cycles with aligned streams) of a stall before a
+  quadrant's ``qK_ready`` falls.
+- A 1 us stall holds no ``qK_ready`` low at any phase.
+- No tile or segment is lost at any phase (the stall test's count of lost tiles and segments is 0).
+
+The NoC integrator should compare the NoC's longest write stall with the
+cover, which is for a single stall.
+
+Start of frame after a stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A start of frame waits in the top's intake until every earlier segment of
+its lane has been answered, as in every release. After a long stall the
+lane's segments still in the buffer leave at the rate of the AXI port,
+shared with the other lanes, so a start of frame soon after the stall can
+hold ``qK_ready`` low after the stall has ended. With a start of frame up to
+350 cycles after the end of a 1,100-cycle stall, the start waited up to
+581 cycles in the intake and
+``qK_ready`` was low for up to
+436 cycles (396.3 ns) after the stall. The picture-quality engine
+must be able to wait that long at a frame start that follows a refresh
+stall.
+
+Power
+~~~~~
+
+The two added memories count with 4.4 mW each in the analysis, like the
+other two. The pair 1 memories take a clock edge only when a lane has found
+pair 0 without a spare, so on the sustained workload their clock gates stay
+off.
+
+============================================ ================== ================================ ====================================
+figure                                       limit              base                             twolevel
+============================================ ================== ================================ ====================================
+power of the top with its lanes, TT workload 89.57 mW, 93.22 mW 84.08 mW                         87.32 mW                       
+static drop at the top                       2.2%               1.37%                            1.45%                         
+leakage at TT, top with lanes and memories   --                 0.530 mW                         0.535 mW                            
+============================================ ================== ================================ ====================================
+
+The bounds are release 2.0's with 8.8 mW for the two added memories, and the
+base figure of each pair is the base revision's. At the top each lane draws
+the power of its own sign-off run, as in release 2.0.
+
+Differences from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top holds four ``fakeram_256x128`` in place of two, in two pairs, and
+  the chip must merge four memory layouts in their place.
+- The outline is wider, the east pins move with the east edge, and the
+  bump map spans the wider die. West and south pins stand where they were.
+- The write queue has 256 entries of 11 bits in place of 128 of 10 bits, so
+  the top's eight scan chains grow to about 1,060 flops, and the longest
+  chain takes 1,061 shift
+  cycles.
+- The top was laid out again, so every view of the top is new, with its
+  own insertion delays, chain lengths and spare places. The top holds
+  30 islands of spare cells.
+- The lanes are release 2.0's file for file. Their netlists, DEF, GDS,
+  abstracts and timing views are those of release 2.0's hand-off
+  (``make deep-lane-sums`` compares the 22 files of each revision with release 2.0's sums), and their configurations
+  are signed off again in the release run.
+
+``make handoff RELEASE=2.1`` writes the derivative's folders as
+``build/handoff_deep/LEVEL-REVISION``, with the files listed under Hand-off.
+Release 2.0 stays a product and stays buildable. ``make
+signoff-release-2.0`` rebuilds it from files that release 2.1 leaves as
+they were, signs it off, and checks its DEF and GDS against the checksums of
+its hand-off (``runs/release_2.0.sha256``, run 20).
 
 Hand-off
 --------

@@ -12,8 +12,8 @@ Top ports (fbc_top)
 =================== ===== ======= ====== ==========================================================================
 port                dir   width   edge   function
 =================== ===== ======= ====== ==========================================================================
-``vclk``            in    1       south  clock, 1.0 GHz in function (1.1 GHz in release 2.0), 100 MHz in scan
-                                         shift
+``vclk``            in    1       south  clock, 1.0 GHz in function (1.1 GHz in releases 2.0 and 2.1), 100 MHz
+                                         in scan shift
 ``rst_n``           in    1       south  synchronous reset, active low, also the reset of the AXI interface
 ``scan_en``         in    1       south  scan shift enable, also the test enable of every clock gate
 ``scan_in``         in    24      south  chain inputs; bits 4k+3:4k feed lane k, bits 23:16 the top's own chains
@@ -65,7 +65,7 @@ ports                                  input      output
 ====================================== ========== ==========
 
 The scan budgets hold in both modes. In scan shift every port has 40% of the
-10 ns period. The budgets are the same in ns in release 2.0.
+10 ns period. The budgets are the same in ns in releases 2.0 and 2.1.
 
 Lane ports (fbc_lane)
 ---------------------
@@ -175,3 +175,46 @@ The lane, a hardened partition, gains the output ``rt_frame_start`` on its
 east edge. While ``rt_valid`` is 1, it is 1 when the tile on the lane's
 ``rt`` outputs has kind 0 and the start-of-frame bit (tag bits 1:0 = 0 and
 bit 2 = 1) and 0 otherwise. The top uses it for ``rtK_valid``.
+
+The deep write buffer derivative (release 2.1)
+----------------------------------------------
+
+Release 2.1 keeps every port of the top, with its width, edge, function and
+timing budget, and the lanes are those of release 2.0. Its write buffer has
+64 slots a lane in place of 32 (specification, The deep write buffer
+derivative (release 2.1)).
+
+A lane's boundary event is the first take of a write-buffer slot for one of
+its segments at which the lane's pair 0, the 32 slots of release 2.0's
+buffer, has no spare slot. It is exactly the take at which release 2.0
+stalls that lane's segment assembly for a slot (specification, The deep
+write buffer derivative (release 2.1), Slots and free lists). Given the same
+stimuli at every input, release 2.1 behaves as follows.
+
+================================================== ===========================================================
+case                                               outcome
+================================================== ===========================================================
+every port of the top, up to the first boundary    release 2.0's value at every edge
+event of any lane
+AW addresses of one quadrant and component, after  release 2.0's sequence of addresses
+the event
+W data at each address, after the event            release 2.0's data
+reconstructed tiles of one quadrant, after the     release 2.0's sequence of tiles on ``rtK_data`` and
+event                                              ``rtK_tag`` under ``rtK_valid``
+order of writes across quadrants and components,   free, as in every release, and may differ from release
+after the event                                    2.0's
+edge of a transfer at any port, after the event    may differ from release 2.0's
+start of frame after a long stall                  the word waits in the top's intake until every earlier
+                                                   segment of its lane has been answered, as in every
+                                                   release, so ``qK_ready`` can fall after the stall has
+                                                   ended
+================================================== ===========================================================
+
+With the four quadrants at full rate and a stall of the NoC's write port at
+the worst phase, the write path covers
+1,983 cycles
+(1,802.5 ns) before a ``qK_ready`` falls,
+and a stall of 1,100 cycles (1 us) holds ``qK_ready`` low for
+0 cycles. A start of frame up
+to 350 cycles after the end of a 1,100-cycle stall holds ``qK_ready`` low
+for at most 436 cycles (396.3 ns).

@@ -10,7 +10,9 @@ placed four times inside the top (``fbc_top``). Every lane also returns each
 tile exactly as a decoder rebuilds it, for the motion engine.
 
 The design is built in ASAP7 at 1.0 GHz, and release 2.0 is a second speed
-grade of it at 1.1 GHz (The 1.1 GHz grade (release 2.0)). Two revisions
+grade of it at 1.1 GHz (The 1.1 GHz grade (release 2.0)). Release 2.1
+derives from that grade a top with a write buffer of twice the depth on a
+wider outline (The deep write buffer derivative (release 2.1)). Two revisions
 come from one RTL tree. ``base`` is the design without the two-level tile
 mode, and ``twolevel`` adds it. The revision is selected by the define
 ``FBC_TWO_LEVEL``.
@@ -41,6 +43,10 @@ release      content
 2.0          the 1.1 GHz grade: release 1.3's function, cycle for cycle at every port of the top, at
              vclk 0.909 ns, with both levels of both revisions laid out again and the lane's new output
              ``rt_frame_start``; release 1.3 stays the 1.0 GHz grade
+2.1          the 1.1 GHz grade with a write buffer of four ``fakeram_256x128`` (64 slots a lane) on a top
+             widened to the east: release 2.0's function cycle for cycle until a lane would stall for a
+             slot in release 2.0, release 2.0's lanes unchanged, and the top laid out again in both
+             revisions; releases 2.0 and 1.3 stay products
 ============ ===========================================================================================
 
 Everything below holds for every release unless a behaviour is marked with
@@ -64,7 +70,9 @@ size. The top's own logic was planned at 15,000 and measures 17,088 cells
 twolevel and 17,053 base, the lanes counted as blocks. All four figures are
 from run 7 (sign-off of the four configurations), and runs 8 and 9
 measured the same. The sign-off limits allow 26,000 cells a lane
-and 30,000 at the top, twice the plan, as a ceiling.
+and 30,000 at the top, twice the plan, as a ceiling. Release 2.1's top holds
+four ``fakeram_256x128`` and is planned at about 23,000 cells of its own
+(The deep write buffer derivative (release 2.1), Size, power and drop).
 
 The lane instances are ``u_lane0`` to ``u_lane3``, and lane k serves quadrant
 k. M8 and M9 carry power only.
@@ -510,7 +518,8 @@ for AXI, so that an open segment of one component never blocks the others.
 The write queue keeps completed segments in order of completion, with the
 start-of-line flag of each. Reads for AXI and quarter writes share the
 single-ported SRAMs, and are arbitrated in each cycle. At most 16 writes are
-outstanding.
+outstanding. Release 2.1 has two pairs of these SRAMs and 64 slots a lane
+(The deep write buffer derivative (release 2.1), Write buffer).
 
 Rates, latency and buffering
 ----------------------------
@@ -529,8 +538,10 @@ refresh stall            about 1,000   a lane's 32 slots fill with 29 complete s
                                        words), and the 64-tile FIFO then fills in 128
 ======================== ============= ==========================================================================
 
-The cycle counts hold in every release. What the refresh-stall cover comes to
-in time at 1.1 GHz is given under The 1.1 GHz grade (release 2.0).
+The cycle counts hold in every release up to 2.0. What the refresh-stall
+cover comes to in time at 1.1 GHz is given under The 1.1 GHz grade (release
+2.0), and the cover of release 2.1's deeper buffer under The deep write
+buffer derivative (release 2.1), Cover of a refresh stall.
 
 Memories
 --------
@@ -574,8 +585,9 @@ shift ``constraints/LEVEL.shift``  10.0 ns   1        scan shift at 100 MHz
 Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV on cells
 and nets. Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF. There
 are no multicycle paths. Clock gates are ``ICGx*_ASAP7_75t_*`` behind the
-wrapper ``fbc_clock_gate``, with their test enable on ``scan_en``. Release
-2.0 runs ``vclk`` at 0.909 ns in function (The 1.1 GHz grade (release 2.0)).
+wrapper ``fbc_clock_gate``, with their test enable on ``scan_en``. Releases
+2.0 and 2.1 run ``vclk`` at 0.909 ns in function (The 1.1 GHz grade (release
+2.0)).
 
 Floorplan
 ---------
@@ -619,7 +631,8 @@ The reconstructed tiles and the AXI port leave on the east edge, clock,
 reset and scan on the south edge.
 
 Outlines, macro placement and pin positions are the same in both revisions,
-at both levels.
+at both levels. Release 2.1's top is wider and holds four SRAMs (The deep
+write buffer derivative (release 2.1), Outline).
 
 Power
 -----
@@ -672,7 +685,8 @@ and the lengths follow the flops of each level. The top holds about 6,700 flops 
 own (write queue, quarter accumulators, plane addresses, staged and active
 registers, AXI slices), so four chains would hold about 1,700 each. A chain
 stays within one level. The scan ports stand in the RTL with their outputs
-tied low, and the chains are stitched in the layout.
+tied low, and the chains are stitched in the layout. In release 2.1 the
+larger write queue lengthens the top's eight chains to about 1,060 flops.
 
 Spare cells
 -----------
@@ -1012,3 +1026,288 @@ and ``signoff/fbc_top_hs.toml``, named ``fbc_lane_hs-$revision`` and
 which takes its period from the design. Release 1.3 stays buildable with
 ``RELEASE=1.3``, and ``make signoff-release-1.3`` rebuilds it and checks its
 layouts against the checksums of run 16's hand-off.
+
+The deep write buffer derivative (release 2.1)
+----------------------------------------------
+
+At 1.1 GHz a 1 us refresh stall of the memory NoC lasts 1,100 cycles, and
+release 2.0's write path covers 942 to 952 of them at the worst phase (The
+1.1 GHz grade (release 2.0), Refresh stall). Release 2.1 is a derivative of
+the 1.1 GHz grade with a write buffer of twice the depth. It has four
+``fakeram_256x128``, 64 slots a lane, and the top widens to the east to hold
+them. The clock, modes, timing targets, port budgets and ports are those of
+release 2.0, and the lanes are release 2.0's, file for file. Releases 2.0
+and 1.3 stay products and stay buildable.
+
+The kit's other memories do not serve. Its 128-bit memory comes only 256
+words deep, and its 256-bit memories have no write mask, while the buffer
+writes 128-bit quarters.
+
+Write buffer
+~~~~~~~~~~~~
+
+The buffer is two pairs of ``fakeram_256x128``, 256 segments in all. A
+slot's pair is the top bit of its 6-bit number.
+
+==== ============================== ==================== =========================================
+pair memories (bank 0, bank 1)      slots of each lane   use
+==== ============================== ==================== =========================================
+0    ``u_ram0``, ``u_ram1``         0 to 31              release 2.0's buffer, all ordinary traffic
+1    ``u_ram2``, ``u_ram3``         32 to 63             segments that find pair 0 without a spare
+==== ============================== ==================== =========================================
+
+Within a pair the address is release 2.0's, ``{lane, slot[4:0], beat}``.
+Bank 0 of the pair holds quarters 0 and 2 of a segment and bank 1 quarters 1
+and 3, so each bank holds one 128-bit half of a beat, as in release 2.0. The
+write data of bank 0 reach bank 0 of both pairs, and likewise for bank 1,
+and only the pair of the written slot is enabled.
+
+Each pair has its own command register at its pins (enable, write enable and
+address), so the clock gate in each memory's wrapper opens only for that
+pair's own accesses. Pair 1's address register loads only on pair 1's
+accesses, so that its long nets stay still while ordinary traffic uses pair 0
+alone. The arbitration is release 2.0's. A read for AXI takes both banks of
+both pairs in its cycle, and quarter writes take the banks in the other
+cycles, so a read of one pair never overlaps a write to the other.
+
+The read data of the two pairs pass a 2:1 multiplexer in front of the read
+register. Its select, the pair of the read slot, is registered with the read
+command and again with the memory access, so it reaches the multiplexer in
+the cycle in which that read's data leave the memories. Back-to-back reads
+from different pairs therefore each return their own data.
+
+``buffer_busy`` of a lane is high while a quarter write of that lane stands
+in the command register of either pair. It holds off the lane's frame start
+with the other conditions of Frame start.
+
+Slots and free lists
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane has two free lists, one for each pair. Pair 0's is release 2.0's
+32-slot list, unchanged, so it hands out the lowest free slot of pair 0
+exactly as release 2.0 does. A segment takes a slot of pair 1 only on a take
+at which pair 0 has no spare slot. That take is the boundary event of the
+lane, and it is exactly the take at which release 2.0 stalls the lane's
+segment assembly for a slot. Until the first boundary event of any lane,
+every port of the top has release 2.0's value at every edge. After it, pair
+0 still serves every take at which it has a spare.
+
+A single 64-slot list would leave release 2.0's behaviour before the
+boundary. When it hands out slot 31 it claims slot 32 as its next spare, and
+the next segment takes slot 32 even though pair 0 slots have been released by
+then, where release 2.0 takes the lowest released slot.
+
+Slot count and widths
+~~~~~~~~~~~~~~~~~~~~~
+
+The slot count is the parameter ``SLOTS`` of ``fbc_top``, 64 in release 2.1.
+The top passes it to segment assembly and the write buffer, and its width
+``SLOT_BITS`` to the AXI write master, and every width below follows it.
+With ``SLOTS`` = 32 the top has one pair and one free list a lane, and the
+patched RTL at 32 slots is proved equal to release 2.0's top
+(``make deep-rtl-equivalence``).
+
+The package ``fbc_pkg`` does not change, because the lanes compile it too and
+stay release 2.0's. ``SLOTS_PER_LANE`` stays 32 there, and in the top it
+now gives the slots of one pair.
+
+=================================== ============== ============== ==========================================
+item                                release 2.0    release 2.1    content
+=================================== ============== ============== ==========================================
+slots a lane                        32             64
+slot number                         5 bits         6 bits         bit 5 selects the pair
+memory address                      8 bits         8 bits         lane, slot bits 4:0, beat
+read and release slot of the AXI    5 bits         6 bits
+write master
+segments of a lane not yet          up to 48       up to 80       the lane's slots and 16 outstanding writes
+answered
+in-flight count                     6 bits         7 bits         checked by ``flight_no_wrap``
+write queue                         128 x 10 bits  256 x 11 bits  lane, component, slot, start of line
+=================================== ============== ============== ==========================================
+
+The in-flight count of a lane counts its completed segments that the B
+channel has not yet answered, and the lane counts as idle for a frame start
+only when it is 0. Each of these segments holds a slot or is one of at most
+16 outstanding writes, so there are at most 64 + 16 = 80 and the count has
+7 bits. The assertion ``flight_no_wrap`` in segment assembly fails if the
+count would step up from all ones or down from zero. With release 2.0's
+6 bits it would wrap at 64, and a frame start could be taken with segments
+of the lane still queued.
+
+The write queue holds every completed segment of every lane, so it has 256
+entries of 11 bits. It stays in flip-flops, and each entry is a register
+behind its own clock gate, enabled only by a push into that entry, so the
+queue's clock power follows the pushes and not its depth.
+
+Cover of a refresh stall
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane completes one segment every 32 cycles at full rate (three components
+of sixteen tiles in 96 cycles), so its 32 added slots hold about 1,024 more
+cycles. The write path is planned to cover about 1,960 cycles (1.8 us) of a
+stall at the worst phase, and a 1 us stall should leave every ``qK_ready``
+high.
+
+The project's stall tests (``make deep-stall``) hold ``axi_awready``,
+``axi_wready`` and the write responses at every one of the 96 phases of the
+segment round, with all four quadrants at full rate, with the streams started
+together and with q2 and q3 started 3 and 6 cycles late, in both revisions.
+A stall of 1,100 cycles must leave every ``qK_ready`` high. Longer stalls
+measure the cover in cycles. Every run checks every tile and segment.
+
+==================================================================== ===============================================
+figure, at the worst phase                                           result
+==================================================================== ===============================================
+``qK_ready`` low in a 1,100-cycle stall                              0
+stall covered before a ``qK_ready`` falls                            1,983
+                                                                     (1,802.5 ns)
+stall at which the first take finds a lane's pair 0 without a spare  820
+tiles or segments lost                                               none
+==================================================================== ===============================================
+
+A start of frame still waits at the head of the top's intake until every
+earlier segment of its lane has been answered (Frame start). After a long
+stall the lane's segments in the buffer leave at the rate of the AXI port,
+shared with the other lanes, so a start of frame soon after the stall can
+wait long enough for ``qK_ready`` to fall after the stall has ended. The
+stall tests place a start of frame at positions up to 350 cycles after the
+end of a 1,100-cycle stall and measure how long it waits in the intake and
+how long ``qK_ready`` is low after the stall.
+
+==================================================================== ===============================================
+figure, start of frame up to 350 cycles after a 1,100-cycle stall    result
+==================================================================== ===============================================
+longest wait of the start of frame in the intake                     581
+longest ``qK_ready`` low run after the stall                         436 cycles (396.3 ns)
+==================================================================== ===============================================
+
+Outline
+~~~~~~~
+
+The height of 258 um, the lanes' column, their places, the 10 um channels and
+the 4 um west strip are release 2.0's. The top column widens to the east and
+is sized as in release 1.0, with the top's own placed cells at about half of
+the column area that the memories and their pin channels leave free,
+measured on a trial placement on a 200 um die (run 21).
+
+================================ ================ ======================================================
+item                             figure           derivation
+================================ ================ ======================================================
+top's own placed cells           5,023.6 um2      trial placement of the twolevel revision, taps
+                                                  included (base 5,014.1 um2)
+memories with their channels     6,884 um2        pair 0: 2 x (16.72 + 2 + 0.5) x (84 + 2 x 2) um, the
+                                                  pin channel, the row halo and 2 um to the north and
+                                                  south; pair 1 from its pin channel to the core's
+                                                  edge, 19.23 x 182.03 um, the gap between its
+                                                  memories included
+top column                       66 um            (2 x 5,023.6 + 6,884) / 258 = 65.6 um, rounded up
+top die                          182 x 258 um     4 (strip) + 110 (lane) + 66 (column) + 2
+die area                         46,956 um2       the chip floorplan allows 200 x 258 um (51,600 um2)
+================================ ================ ======================================================
+
+The data flow from west to east through the lanes' coded-word pins, segment
+assembly, the write buffer, the AXI write master and the east ports. Segment
+assembly keeps its 16 um east of the lanes. Pair 0 stands east of it at
+x = 130 um, mirrored so that its pins face east. Pair 1 stands against the
+core's east edge at x = 164.2 um with its pins facing west, so both pairs'
+pins face one channel, 17.5 um from pair 0's back to pair 1's pins, which
+holds the write bus, the read multiplexer and the read register. The trial
+placed few cells east of pair 1, and nothing but the east pins lies there
+now. The rows between pair 1's two memories are kept out with the pair, as
+they lay more than 20 um from any spare island.
+
+Both pairs stand in release 2.0's rows, bank 0 below and bank 1 above, so
+the rows south of the memories, north of them and between the two banks
+hold no memory. The memories block M1 to M4, and over a memory only M6 runs
+east to west, since M5 and M7 run north to south. The ``rt`` buses from the
+lanes' east pins to the east ports (812 nets) and the nets that cross a pair
+find their east-west tracks on M6 over the memories or on M2 to M6 in the
+free rows.
+
+Pins
+~~~~
+
+The top's ports and pin order are release 2.0's.
+
+- West pins keep release 2.0's positions.
+- East pins keep release 2.0's order and their places along the edge, and
+  move east with the edge.
+- South pins (clock, reset and scan) keep release 2.0's positions measured
+  from the west edge, between x = 114 and 160 um.
+
+The south pins stay because of the lanes' budgets. On a 200 um die, moved
+east with the edge, ``rst_n`` would have about 38 um more wire to lane 0, and
+the top's share of the path would grow from 690.7 to about 717 ps against
+the lane's 690 ps. ``scan_in`` would grow from 592.1 to about 625 ps against
+615 ps. The lanes cannot change, and a register in front of them would move
+the reset edges.
+
+Every share of a path that the top takes across a lane's edge must stay
+within release 2.0's lane budgets (The 1.1 GHz grade (release 2.0), Port
+budgets) on the final tops of both revisions. Release 2.0's twolevel top took
+520.2 ps of ``in_valid`` against 490 ps and 690.7 ps of ``rst_n`` against
+690 ps, and release 2.1 mends both in the top's own layout. The ``rt`` ports
+gain as much wire as the die gains width, about 38 um on a 200 um die.
+
+The top keeps eight scan chains of its own flops, so the scan ports do not
+change. The 256-entry write queue lengthens the chains to about 1,060 flops
+each, and the project's placed check allows chains of up to 1,100 flops.
+
+Size, power and drop
+~~~~~~~~~~~~~~~~~~~~
+
+The top's own logic is planned at about 23,000 cells, release 2.0's about
+17,400 and about 5,000 for the write queue and the second free lists. Trial
+synthesis gives 21,706 (base) and 21,709 (twolevel).
+The sign-off limits allow 46,000, twice the plan, as a ceiling.
+
+Power on the sustained workload at TT and 0.909 ns is bounded by release
+2.0's bound and the analysis figure of the two added memories, 2 x 4.4 mW.
+The pair 1 memories' clock gates stay off on the workload.
+
+=================== ==========
+configuration       bound
+=================== ==========
+top, base           89.57 mW
+top, twolevel       93.22 mW
+=================== ==========
+
+Both figures include the four lanes. The twolevel bound is the sign-off
+limit, and the base bound is the project's own goal. Static drop stays at
+most 2.2% at the top, SLVT cells at most 32% of the top's cells, and the
+spare islands follow the 20 um rule over the wider column, which gives
+30 islands on a 3 x 10 grid, every point of the logic area within 18.3 um of one.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is release 2.0's with the patch ``deep/rtl.patch``,
+which touches the top's file, segment assembly and the write buffer.
+``RELEASE=2.1`` builds the top in ``build/fbc_top_deep-REV`` over release
+2.0's lanes in ``build/fbc_lane_hs-REV``. The top signs off with
+``signoff/fbc_top_deep.toml``, named ``fbc_top_deep-$revision``, and the
+lanes with ``signoff/fbc_lane_hs.toml``. Both are judged by release 1.3's
+bench, unchanged, at 0.909 ns. Release 2.0 stays buildable with
+``RELEASE=2.0``, and ``make signoff-release-2.0`` rebuilds it and checks its
+layouts against the checksums of run 20's hand-off
+(``runs/release_2.0.sha256``). The project's own checks of the derivative
+are these.
+
+====================================== ===============================================================
+make target                            check
+====================================== ===============================================================
+``deep-compare``                       release 2.0's and release 2.1's RTL on the same stimuli, every
+                                       top port on every edge up to the first boundary event, which
+                                       it flags and at which release 2.0 must stall; beyond it, for
+                                       each quadrant and component, the AW addresses, the W data at
+                                       each address and the reconstructed tiles
+``deep-stall``                         the stalls and frame starts under Cover of a refresh stall,
+                                       and frames of 22 segments under long stalls
+``deep-cases``                         the bad cases of both benches, each of which must fail
+``deep-rtl-equivalence``               the patched RTL at 32 slots against release 2.0's top
+``deep-pin-identity``                  the top's pins in both revisions against release 2.0's
+``deep-lane-budgets``                  the top's share of every path across a lane's edge on the
+                                       final tops, against release 2.0's lane budgets
+``deep-lane-sums``                     the lanes' files against release 2.0's hand-off
+``deep-checks``                        all of these but the cases, with the SLVT share
+====================================== ===============================================================
