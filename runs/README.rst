@@ -586,3 +586,33 @@ ideal clocks.
      - 0
      - 3,965 own
      - `release 2.0 <20_release.rst>`_
+   * - 22
+     - top twolevel
+     - final, work build
+     - +29.4
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 4,970 own
+     - `release 2.1 <23_release.rst>`_
+   * - 23
+     - top base
+     - clean build, sign-off
+     - +64.1
+     - 0
+     - +11.6
+     - --
+     - 0
+     - 5,043 own
+     - `release 2.1 <23_release.rst>`_
+   * - 23
+     - top twolevel
+     - clean build, sign-off
+     - +29.4
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 4,970 own
+     - `release 2.1 <23_release.rst>`_

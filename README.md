@@ -10,7 +10,16 @@ Two revisions come from one RTL tree:
 `base`, and `twolevel`, which adds a two-level tile mode for text and
 graphics.
 
-This is version 2.0, which adds a second speed grade. Release 2.0 is the
+This is version 2.1. Release 2.1 is a derivative of the 1.1 GHz grade
+with a write buffer of four `fakeram_256x128` in two pairs (64 slots a
+lane) on a top widened to 182 x 258 um (`fbc_top_deep`), over release
+2.0's lanes file for file, so that a 1 us refresh stall of the NoC (1,100
+cycles) holds no `qK_ready` low. It builds with `RELEASE=2.1`; the
+default build is still release 2.0, and releases 2.0 and 1.3 stay
+products. Its figures come from the clean build of commit 88482e4 that
+`make signoff RELEASE=2.1` made in run 23 ([release 2.1](#release-21-the-deep-write-buffer-derivative)).
+
+Version 2.0 added a second speed grade. Release 2.0 is the
 1.1 GHz grade (`vclk` 0.909 ns) for an 8K144 derivative on the same chip
 floorplan: release 1.3's function cycle for cycle at every port of the top,
 with release 1.3's ports, pins and pin order, and both levels of both
@@ -30,9 +39,48 @@ clean build of commit b9586b2 that `make signoff` made in run 20; the commits af
 constraints check (28a1aed) and the hand-off manifest (036be25), pictures,
 documents and records.
 
+![Routed top, base revision, release 2.1 (run 23)](doc/images/fbc_top_deep-base.png)
+
 ![Routed top, base revision, release 2.0 (run 20)](doc/images/fbc_top_hs-base.png)
 
 ## Targets and results
+
+### Release 2.1, the deep write buffer derivative
+
+The four configurations (`fbc_top_deep` and, again, `fbc_lane_hs`, both
+revisions) gave SIGNOFF PASS in whole runs on the clean build of run 23
+([runs/23_release.rst](runs/23_release.rst)); the trial and the outline
+are in [runs/21_deep_trial.rst](runs/21_deep_trial.rst). The lanes are
+release 2.0's: their final DEF and GDS in that build match
+`runs/release_2.0.sha256`, and a clean `make signoff-release-2.0` rebuilt
+release 2.0 with its eight sums matching.
+
+| target | limit | top base | top twolevel |
+|---|---|---|---|
+| setup at SS 0.63 V 100 C, 0.909 ns | +10 ps | +64.1 ps | +29.4 ps |
+| hold at every corner, both modes | +6 ps | +11.6 ps | +10.8 ps |
+| flat timing, setup at SS and hold at FF | +10 ps, +6 ps | +18.0, +10.8 ps | +24.1, +10.5 ps |
+| port-register skew, flat, SS | 45.5 ps | 41.7 ps | 37.8 ps |
+| top's share of `in_valid`, `rst_n`, `scan_in` | 490, 690, 615 ps | 451.5, 643.0, 563.5 ps | 483.8, 664.0, 579.7 ps |
+| power of the top with its lanes, TT workload | 89.57 mW (own), 93.22 mW | 84.08 mW | 87.32 mW |
+| static IR drop at the top | 2.2% | 1.37% | 1.45% |
+| outline (die area goal 51,600 um2) | at most 200 x 258 um | 182 x 258 um | 182 x 258 um |
+| synthesized cells, own | about 23,000 | 21,698 | 21,701 |
+| scan chains of the top | 8 | 8 of 1,061 own | 8 of 1,061 own |
+| spare islands, farthest logic | 20 um | 30, 18.3 um | 30, 18.3 um |
+| 1,100-cycle stall at every phase, aligned and staggered (own test) | no `qK_ready` low, nothing lost | none low, nothing lost | the same |
+| stall cover at the worst phase (own test) | measured | 1,983 cycles (1,802.5 ns) | the same |
+| ports equal to release 2.0's up to the first take beyond pair 0 (own test) | cycle for cycle | up to stalls of 807 (staggered) and 819 cycles (aligned) | the same |
+
+The locked bench passes unchanged at 0.909 ns in both revisions, and at
+32 slots the top is proved equal to release 2.0's (`make
+deep-rtl-equivalence`). The pins are release 2.0's: west and south pins in
+place, east pins moved with the edge, and the two added VDD and VSS stripes
+past release 2.0's east edge (`make deep-pin-identity`). Stall figures
+(`make deep-tests`): the cover is 1,985 cycles with aligned streams; a
+start of frame up to 350 cycles after a 1,100-cycle stall waits up to 581
+cycles (528.1 ns) and holds `qK_ready` low up to 436 cycles (396.3 ns)
+after the stall, against 362 in release 2.0.
 
 ### Release 2.0, the 1.1 GHz grade
 
@@ -205,14 +253,33 @@ Closed:
   own checks and the 1,100-cycle stall test; review rows H1 to H5 each name
   their test or run.
 
+- release 2.1 (runs 21 to 23), the deep write buffer derivative: the RTL
+  as a patch over release 2.0's with the slot count a top parameter, the
+  outline sized from the trial placement, release 2.0's lanes file for
+  file, the pins against release 2.0's, the 1,100-cycle stall covered at
+  every phase in both revisions, and review rows D1 to D4 each naming
+  their test or run.
+
 Open:
+- release 2.1, one surviving mutant of the reserve free list (bit 25 left
+  out of its spare flag): it costs a lane one of its 64 slots after a
+  second long stall that finds slot 25 the list's only free slot, with no
+  data lost, so no bench sees it; a bench that counts the segments a lane
+  holds exactly when `qK_ready` falls was not written;
+- release 2.1, the earliest shares of the quadrant streams at the lanes'
+  tile inputs lie 1.9 to 5.7 ps (base) and 2.7 to 3.8 ps (twolevel) before
+  the lanes' minimum budget of 0 ps (release 2.0's tops: 0.9 to 6.3 ps);
+  the top's hold over the lanes' views holds +10.8 ps at FF (listed in
+  `tb/pending`, run 22);
+- release 2.1 was not run through `make handoff`, and its insertion delay
+  at TT was not measured;
 - release 2.0, the write buffer's cover of a refresh stall (H3): at 1.1 GHz
   a 1 us stall of the NoC is 1,100 cycles, and at the worst phase the write
-  path covers 942 to 952 cycles (856 to 865 ns), so one quadrant's
-  `qK_ready` stays low for up to 155 cycles (140.9 ns), 165 cycles
-  (150.0 ns) with staggered streams, with nothing lost; the grade keeps the
-  memories, and the integration notes say what the source and the NoC must
-  allow;
+  path covers 942 to 952 cycles (856 to 865 ns), counted from the start of
+  the stall to the first low cycle, so one quadrant's `qK_ready` stays low
+  for up to 155 cycles (140.9 ns), 165 cycles (150.0 ns) with staggered
+  streams, each run ending 7 cycles after the stall (1,100 + 7 - 165 = 942
+  and 1,100 + 7 - 155 = 952), with nothing lost; release 2.1 covers it;
 - release 2.0, the lanes' budgets on the final twolevel top: the top's
   share of `in_valid` is 520.2 ps against the lane's 490 ps budget, and of
   `rst_n` 690.7 ps against 690 ps; the top's sign-off over the lanes' views
@@ -285,6 +352,9 @@ first if it should outlive the checkout.
 |---|---|
 | `make ci` | the CI steps, ending with a count of passed and failed steps (about 9 minutes in run 20) |
 | `make signoff` | release 2.0 in both revisions: the lanes and tops laid out at 0.909 ns and signed off, with the own checks and the grade's (equivalence with release 1.3's RTL, the stall test, the SLVT share, the tops' pins against release 1.3's), the two revisions side by side (60 minutes in run 20 with four threads each, with the release runs beside it) |
+| `make signoff RELEASE=2.1` | release 2.1 in both revisions: release 2.0's lanes and the wider top laid out and signed off, with the own checks and the derivative's (`deep-checks`: lane sums, lane budgets, benches, proof at 32 slots) and the pins against release 2.0's (72 minutes in run 23 with four threads each) |
+| `make signoff-release-2.0` | release 2.0 rebuilt and signed off, its layouts checked against `runs/release_2.0.sha256` (56 minutes in run 23) |
+| `make deep-tests RELEASE=2.1`, `make deep-cases RELEASE=2.1` | release 2.1's benches against release 2.0's RTL and under long stalls, and their bad cases |
 | `make signoff-release-1.3` | release 1.3 rebuilt and signed off (`RELEASE=1.3`), its layouts checked against `runs/release_1.3.sha256` |
 | `make signoff-release-1.2` | release 1.2 rebuilt and signed off, its layouts checked against `runs/release_1.2.sha256` |
 | `make signoff-releases` | releases 1.0 and 1.1 rebuilt from their unchanged files and signed off, their layouts checked against `runs/release_1.1.sha256` |
