@@ -75,8 +75,25 @@ it (56 minutes): release 2.0's eight final DEF and GDS matched
 Release runs
 ------------
 
-``signoff run --release`` of the four configurations on run 23's build; see
-the excerpts in ``runs/signoff/``.
+``signoff run --release`` of the four configurations on run 23's build at
+commit a094af4 (three threads each, side by side) gave SIGNOFF PASS in all
+four; see the excerpts in ``runs/signoff/``::
+
+  SIGNOFF PASS fbc_lane_hs-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fbc_lane_hs-twolevel: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fbc_top_deep-base: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS fbc_top_deep-twolevel: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+That checkout had no locked limits beside it, so the lock check was not
+applicable there. A checkout of the same commit beside the locked limits,
+on the same build, then ran ``signoff run --only lock`` for the four
+configurations, and each passed (3 of 3 items). The mutation check of the
+tops passed with two survivors: the reserve free list's bit 25 (all) and
+bit 16 of the frame-done count (control), the latter known since release
+1.0.
+
+``.ci/run`` on a clean checkout of commit 550a17d passed 48 steps with none
+failed (19.5 minutes, beside the release runs).
 
 Not done
 --------
