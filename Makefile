@@ -9,8 +9,9 @@ THREADS ?= 4
 # that release 1.2 leaves as they were; release 1.3 changes release 1.2's routed top on its spare
 # cells, over release 1.2's lanes; release 2.0 is the 1.1 GHz grade, both levels laid out again
 # with release 1.2's hooks, from release 1.3's RTL with its timing patch, in folders of its own;
-# release 2.1 lays out a wider top with a deeper write buffer over release 2.0's lanes
-RELEASE ?= 2.0
+# release 2.1 lays out a wider top with a deeper write buffer over release 2.0's lanes, and is the
+# product that a plain make builds
+RELEASE ?= 2.1
 ifneq ($(filter 1.2 1.3 2.0 2.1,$(RELEASE)),)
 LP := _lp
 else ifneq ($(RELEASE),1.1)

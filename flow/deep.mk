@@ -70,8 +70,42 @@ signoff-release-2.0:
 	sha256sum --check runs/release_2.0.sha256 || status=1; \
 	exit $$status
 
+# release 2.1 rebuilt and signed off, and its layouts compared with the checksums of its hand-off
+.PHONY: signoff-release-2.1 release-sums-2.1
+signoff-release-2.1:
+	status=0; \
+	$(MAKE) --no-print-directory signoff RELEASE=2.1 || status=1; \
+	sha256sum --check runs/release_2.1.sha256 || status=1; \
+	exit $$status
+
+# the final DEF and GDS of each level and revision, as the hand-off manifests list them, under the
+# names that the build gives them, with the commit that the manifests name
+release-sums-2.1:
+	test "$(RELEASE)" = 2.1 || { echo "release-sums-2.1: run with RELEASE=2.1"; exit 1; }
+	commits=$$(for folder in $(HANDOFF)/*-*; do sed -n 2p $$folder/manifest.csv | awk -F, '{ print $$(NF - 2) ($$(NF - 1) == "clean" ? "" : "-modified") }'; done | sort -u); \
+	test $$(echo "$$commits" | wc -w) -eq 1 || { echo "release-sums-2.1: the manifests name several commits, or a modified work tree: $$commits"; exit 1; }; \
+	{ echo "# final DEF and GDS of release 2.1, from the hand-off manifests of commit $$commits; written by make release-sums-2.1, checked by make signoff-release-2.1"; \
+	  for revision in base twolevel; do \
+	    for pair in fbc_lane:fbc_lane_hs fbc_top:fbc_top_deep; do \
+	      level=$${pair%%:*}; build=$${pair#*:}; \
+	      for view in def gds; do \
+	        sum=$$(awk -F, -v file=$$level.$$view '$$1 == file { print $$NF }' $(HANDOFF)/$$level-$$revision/manifest.csv); \
+	        test -n "$$sum" || { echo "release-sums-2.1: $$level.$$view not in $(HANDOFF)/$$level-$$revision" >&2; exit 1; }; \
+	        echo "$$sum  build/$$build-$$revision/final/$$level.$$view"; \
+	      done; \
+	    done; \
+	  done; } > runs/release_2.1.sha256.next && mv runs/release_2.1.sha256.next runs/release_2.1.sha256
+	cat runs/release_2.1.sha256
+
 # the derivative's own checks of one revision, beside those of release 1.2
-deep-checks: vt-share deep-lane-sums deep-lane-budgets deep-tests deep-rtl-equivalence
+deep-checks: vt-share deep-lane-sums deep-lane-budgets deep-tests deep-rtl-equivalence insertion-typical
+
+# the routed top's clock insertion delay at TT, in the session that times its stages at SS and FF
+TIMING_LIBRARIES_typical = $(call corner_libraries,TT)
+.PHONY: insertion-typical
+insertion-typical: $(TOP_RESULTS)/6_final.odb $(foreach flavour,LVT RVT SLVT,$(call sequential_library,$(flavour),TT))
+	$(call stage_timing,fbc_top,$(TOP),6_final,extracted,typical)
+	grep -H insertion_mean $(foreach corner,slow typical fast,$(TOP)/stages/6_final.signoff_$(corner).txt)
 
 # the lanes of release 2.1 are release 2.0's: their DEF, database, netlist, abstract, GDS and
 # timing views against the sums of run 20's hand-off
