@@ -98,7 +98,7 @@ release-sums-2.1:
 	cat runs/release_2.1.sha256
 
 # the derivative's own checks of one revision, beside those of release 1.2
-deep-checks: vt-share deep-lane-sums deep-lane-budgets deep-tests deep-rtl-equivalence insertion-typical
+deep-checks: vt-share deep-lane-sums deep-lane-budgets deep-tests deep-rtl-equivalence insertion-typical frame-done-long
 
 # the routed top's clock insertion delay at TT, in the session that times its stages at SS and FF
 TIMING_LIBRARIES_typical = $(call corner_libraries,TT)
