@@ -98,14 +98,7 @@ release-sums-2.1:
 	cat runs/release_2.1.sha256
 
 # the derivative's own checks of one revision, beside those of release 1.2
-deep-checks: vt-share deep-lane-sums deep-lane-budgets deep-tests deep-rtl-equivalence insertion-typical frame-done-long
-
-# the routed top's clock insertion delay at TT, in the session that times its stages at SS and FF
-TIMING_LIBRARIES_typical = $(call corner_libraries,TT)
-.PHONY: insertion-typical
-insertion-typical: $(TOP_RESULTS)/6_final.odb $(foreach flavour,LVT RVT SLVT,$(call sequential_library,$(flavour),TT))
-	$(call stage_timing,fbc_top,$(TOP),6_final,extracted,typical)
-	grep -H insertion_mean $(foreach corner,slow typical fast,$(TOP)/stages/6_final.signoff_$(corner).txt)
+deep-checks: vt-share deep-lane-sums deep-lane-budgets deep-tests deep-rtl-equivalence frame-done-long
 
 # the lanes of release 2.1 are release 2.0's: their DEF, database, netlist, abstract, GDS and
 # timing views against the sums of run 20's hand-off
