@@ -382,6 +382,7 @@ include flow/hs_stall.mk
 include flow/hs_equivalence.mk
 include flow/deep.mk
 include flow/deep_tests.mk
+include flow/deep_reserve.mk
 include flow/frame_done.mk
 
 # release 1.2's RTL against release 1.1's: every register, output and memory pin of each level
@@ -807,7 +808,7 @@ CI_STEPS := model-test eco-model-test unit-bench/base unit-bench/twolevel \
   reset-check/base reset-check/twolevel simulation-cases pin-identity-cases placed-cases lane-pin-identity \
   spare-cells-cases hold-buffers-cases clock-gating-cases power-table-cases net-changes-cases drc-windows-cases \
   vt-share-cases path-causes-cases stall-cases hs-equivalence-cases east-pin-cases lane-budget-cases deep-cases \
-  frame-done-long-cases
+  deep-reserve-cases frame-done-long-cases
 
 .PHONY: ci lane-pin-identity
 

@@ -20,6 +20,13 @@ sdc = ["constraints/fbc_top_hs.func.sdc"]
 name = "shift"
 sdc = ["constraints/fbc_top.shift.sdc"]
 
+# three long stalls, each lane's segments counted at the ports against the buffer's capacity
+[[extra_bench]]
+top = "fbc_deep_reserve_tb"
+files = ["build/deep/source/tb/fbc_model_pkg.sv", "build/deep/source/tb/fbc_stimulus_pkg.sv", "tests/deep/fbc_deep_env.sv",
+  "tests/deep/fbc_deep_reserve_tb.sv"]
+plusargs = ["+phase=0", "+phase=48"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macro_models/fakeram_256x128.sv"]
