@@ -33,6 +33,14 @@ DEEP_COVER_MAX := 2050
 DEEP_FRAME_POSITIONS := $(shell seq -s, 0 10 350)
 DEEP_WAIT_MAX := 480
 
+# Shortest gap from the end of a 1,100-edge stall to the arrival of q0's next frame start beat from
+# which on no qK_ready falls at any phase, searched between these bounds, and the range accepted for
+# it (3,006 edges with the streams together, 2,922 with q2 and q3 late).
+DEEP_GAP_FROM := 2000
+DEEP_GAP_TO := 4000
+DEEP_GAP_MIN := 2850
+DEEP_GAP_MAX := 3100
+
 # 22-segment frames: 1,100-edge stalls across the first frame's end, and 2,300-edge stalls from
 # early in the second frame, which leave more than 64 segments of a lane unanswered
 DEEP_FRAMES_SHORT := +lengths=1100 +positions=$(shell seq -s, 170 10 350)
@@ -67,7 +75,10 @@ deep-stall: $(DEEP_SOURCE)/applied
 	      --need-switches +test=sweep +stall_cycles=1100 +low_max=0 $(deep_offsets_$(arrangement))) \
 	    $(call deep_step,$(revision),cover-$(arrangement),cover, \
 	      --cover-from $(DEEP_COVER_FROM) --cover-to $(DEEP_COVER_TO) --cover-min $(DEEP_COVER_MIN) \
-	      --cover-max $(DEEP_COVER_MAX) +test=sweep $(deep_offsets_$(arrangement)))) \
+	      --cover-max $(DEEP_COVER_MAX) +test=sweep $(deep_offsets_$(arrangement))) \
+	    $(call deep_step,$(revision),frame-gap-$(arrangement),gap, \
+	      --gap-from $(DEEP_GAP_FROM) --gap-to $(DEEP_GAP_TO) --gap-min $(DEEP_GAP_MIN) --gap-max $(DEEP_GAP_MAX) \
+	      +test=frame_gap +stall_cycles=1100 $(deep_offsets_$(arrangement)))) \
 	  $(call deep_step,$(revision),frame-start,stall, \
 	    +test=frame_start +stall_cycles=1100 +wait_max=$(DEEP_WAIT_MAX) +positions=$(DEEP_FRAME_POSITIONS)) \
 	  $(call deep_step,$(revision),frames-short,stall,+test=frames $(DEEP_FRAMES_SHORT)) \
@@ -102,6 +113,7 @@ deep-cases: $(DEEP_SOURCE)/applied $(HS_SOURCE)/applied
 	$(call deep_expect,short_stall_switches,stall,--need-switches +test=sweep +stall_cycles=600 +low_max=0,fail,no back-to-back reads from different pairs); \
 	$(call deep_expect,one_pair_cover,cover,$(call deep_patch,one_pair) --cover-from 600 --cover-to $(DEEP_COVER_TO) --cover-min $(DEEP_COVER_MIN) --cover-max $(DEEP_COVER_MAX) +test=sweep,fail,cover of [0-9]* edges$(deep_comma) $(DEEP_COVER_MIN) to $(DEEP_COVER_MAX) expected); \
 	$(call deep_expect,one_pair_frame_start,stall,$(call deep_patch,one_pair) +test=frame_start +stall_cycles=1100 +wait_max=$(DEEP_WAIT_MAX) +positions=0$(deep_comma)200,fail,q[0-3]_ready low during the stall); \
+	$(call deep_expect,long_stall_gap,gap,--gap-from $(DEEP_GAP_FROM) --gap-to $(DEEP_GAP_TO) --gap-min $(DEEP_GAP_MIN) --gap-max $(DEEP_GAP_MAX) +test=frame_gap +stall_cycles=1200,fail,frame gap of [0-9]* edges$(deep_comma) $(DEEP_GAP_MIN) to $(DEEP_GAP_MAX) expected); \
 	$(call deep_expect,frame_start_wait,stall,+test=frame_start +stall_cycles=1100 +wait_max=300 +positions=0,fail,qK_ready low for [0-9]* cycles after the stall$(deep_comma) at most 300 allowed); \
 	$(call deep_expect,flight_six_bits,stall,$(call deep_patch,flight_six_bits) +test=frames $(DEEP_FRAMES_LONG),fail,started with sts_frame_done low); \
 	$(call deep_expect,frames_short_flight,stall,--need-flight 65 +test=frames $(DEEP_FRAMES_SHORT),fail,no lane had 65 segments unanswered); \

@@ -14,6 +14,7 @@ TOPS = {"compare": "fbc_deep_compare_tb", "stall": "fbc_deep_stall_tb"}
 VERDICTS = {"compare": "COMPARE", "stall": "DEEP"}
 DECLARATION = re.compile(r"^\s*(?:module|package|interface)\s+(\w+)", re.M)
 PHASES = 96
+CLEAR_GAPS = 4
 TIME_LIMIT = 1800
 ASSERTION = re.compile(r"^ERROR: .*assertion failed")
 
@@ -109,8 +110,8 @@ def simulate(arguments, bench, listing, plusargs, tag):
     return passed, lines
 
 
-def run_parts(arguments, bench, listing, plusargs, jobs):
-    groups = parts(plusargs, jobs)
+def run_parts(arguments, bench, listing, plusargs, jobs, groups=None):
+    groups = groups or parts(plusargs, jobs)
     with ThreadPoolExecutor(max_workers=len(groups)) as pool:
         results = list(pool.map(lambda item: simulate(arguments, bench, listing, item[1] + plusargs, f"-{item[0]}"),
                                 enumerate(groups)))
@@ -235,9 +236,87 @@ def cover_search(arguments, listing, plusargs, jobs, period):
     return low
 
 
+def report_frame_gap(records, period):
+    falls = [record for record in records if int(record["longest"]) > 0]
+    print(f"{len(records)} phases, q0's frame start beat {records[0]['gap']} edges after the stall: qK_ready fell in {len(falls)}")
+    if falls:
+        worst = max(falls, key=lambda record: (int(record["longest"]), -int(record["fall"])))
+        print(f"longest qK_ready low run {worst['longest']} cycles ({int(worst['longest']) * period:.1f} ns), q{worst['quadrant']} "
+              f"at phase {worst['phase']} (blanking {worst['blanking']}), first fall {worst['fall']} edges after the stall")
+
+
+# each gap puts the stall at another phase of the round, so the figure is not monotonic edge by edge:
+# bisection over full phase sweeps, then every gap near it with no blanking (the worst blanking
+# wherever seen), then full sweeps until CLEAR_GAPS gaps in a row drop no qK_ready.
+def gap_search(arguments, listing, plusargs, jobs, period):
+    phases = int(plusarg(plusargs, "phase_last", PHASES - 1)) - int(plusarg(plusargs, "phase_first", 0)) + 1
+    last_fall = None
+
+    def run(gaps, extra, groups, count):
+        nonlocal last_fall
+        passed, lines = run_parts(arguments, "stall", listing, [f"+gaps={','.join(map(str, gaps))}"] + extra + plusargs, jobs,
+                                  groups)
+        found = [record for record in trials(lines) if int(record["failures"]) == 0]
+        if not passed or len(found) != count:
+            show_problems(lines)
+            sys.exit(f"fault: the trials at gaps {gaps[0]} to {gaps[-1]} did not complete ({len(found)} of {count})\nDEEP FAIL")
+        hits = [record for record in found if int(record["longest"]) > 0]
+        for record in hits:
+            if last_fall is None or (int(record["gap"]), int(record["longest"])) > (int(last_fall["gap"]), int(last_fall["longest"])):
+                last_fall = record
+        return hits
+
+    def falls(gap):
+        hits = run([gap], [], None, phases)
+        return max(hits, key=lambda record: int(record["longest"])) if hits else None
+
+    low, high = arguments.gap_from, arguments.gap_to
+    first = falls(low)
+    if first is None:
+        sys.exit(f"no qK_ready falls at a gap of {low} edges already\nDEEP FAIL")
+    if falls(high) is not None:
+        sys.exit(f"a qK_ready still falls at a gap of {high} edges\nDEEP FAIL")
+    while high - low > 1:
+        middle = (low + high) // 2
+        if falls(middle) is None:
+            high = middle
+        else:
+            low = middle
+    bisected = high
+
+    # no blanking, split over the jobs by gap
+    gaps = list(range(max(arguments.gap_from, high - PHASES), high + 2 * PHASES))
+    groups = [[f"+gaps={','.join(map(str, gaps[i::jobs]))}"] for i in range(jobs)]
+    hits = run(gaps, ["+blanking=0"], groups, len(gaps))
+    if hits:
+        high = max(high, max(int(record["gap"]) for record in hits) + 1)
+    if high >= gaps[-1]:
+        sys.exit(f"a qK_ready falls with no blanking at a gap of {gaps[-1]} edges\nDEEP FAIL")
+
+    clear = 0
+    gap = high
+    while clear < CLEAR_GAPS:
+        if falls(gap) is None:
+            clear += 1
+        else:
+            clear = 0
+            high = gap + 1
+        gap += 1
+
+    print(f"at a gap of {arguments.gap_from} edges qK_ready is low for up to {first['longest']} cycles, q{first['quadrant']} "
+          f"at phase {first['phase']}")
+    print(f"bisection: {bisected} edges; with no blanking {len(hits)} of the gaps {gaps[0]} to {gaps[-1]} drop a qK_ready; "
+          f"every phase clear from {high} to {gap - 1} edges")
+    print(f"frame gap: from {high} edges ({high * period:.1f} ns) between the stall's end and q0's frame start beat no "
+          f"qK_ready falls at any phase; the last fall, at {last_fall['gap']} edges, holds q{last_fall['quadrant']} low for "
+          f"{last_fall['longest']} cycles at phase {last_fall['phase']} (blanking {last_fall['blanking']}), "
+          f"{last_fall['fall']} edges after the stall")
+    return high
+
+
 def main():
     parser = argparse.ArgumentParser(description="release 2.1's benches: the comparison with release 2.0, and the stalls")
-    parser.add_argument("bench", choices=["compare", "stall", "cover"])
+    parser.add_argument("bench", choices=["compare", "stall", "cover", "gap"])
     parser.add_argument("--deep-source", required=True, type=Path, help="release 2.1's folder with rtl/ and tb/")
     parser.add_argument("--hs-source", type=Path, help="release 2.0's folder with rtl/, for the comparison")
     parser.add_argument("--work", required=True, type=Path)
@@ -250,11 +329,15 @@ def main():
     parser.add_argument("--cover-to", type=int, default=2600)
     parser.add_argument("--cover-min", type=int)
     parser.add_argument("--cover-max", type=int)
+    parser.add_argument("--gap-from", type=int, default=2000)
+    parser.add_argument("--gap-to", type=int, default=4000)
+    parser.add_argument("--gap-min", type=int)
+    parser.add_argument("--gap-max", type=int)
     parser.add_argument("plusargs", nargs="*")
     arguments = parser.parse_intermixed_args()
     started = time.monotonic()
     arguments.work.mkdir(parents=True, exist_ok=True)
-    bench = "stall" if arguments.bench == "cover" else arguments.bench
+    bench = "stall" if arguments.bench in ("cover", "gap") else arguments.bench
     if bench == "compare" and not arguments.hs_source:
         parser.error("the comparison needs --hs-source")
     period = float(plusarg(arguments.plusargs, "period_ns", 0.909))
@@ -268,6 +351,16 @@ def main():
         print(f"{time.monotonic() - started:.1f} s, logs in {arguments.work}")
         if arguments.cover_min is not None and not arguments.cover_min <= cover <= arguments.cover_max:
             print(f"cover of {cover} edges, {arguments.cover_min} to {arguments.cover_max} expected")
+            print(f"{verdict} FAIL")
+            return 1
+        print(f"{verdict} PASS")
+        return 0
+
+    if arguments.bench == "gap":
+        gap = gap_search(arguments, listing, arguments.plusargs, arguments.jobs, period)
+        print(f"{time.monotonic() - started:.1f} s, logs in {arguments.work}")
+        if arguments.gap_min is not None and not arguments.gap_min <= gap <= arguments.gap_max:
+            print(f"frame gap of {gap} edges, {arguments.gap_min} to {arguments.gap_max} expected")
             print(f"{verdict} FAIL")
             return 1
         print(f"{verdict} PASS")
@@ -288,6 +381,8 @@ def main():
         report_sweep(records, period)
     elif records[0]["kind"] == "frame_start":
         report_frame_start(records, period)
+    elif records[0]["kind"] == "frame_gap":
+        report_frame_gap(records, period)
     elif records[0]["kind"] == "frame_end":
         report_frame_end(records)
         ends = sum(int(record["ends"]) for record in records)

@@ -178,12 +178,21 @@ module fbc_deep_env
   longint component0_tiles = 0;
   fifo #(longint) start_beats [4];
 
+  // edge at which each frame start beat is first offered, which is its take while qK_ready stays high
+  fifo #(longint) start_arrivals [4];
+  bit start_offered [4];
+
+  function bit start_beat(int k);
+    return q_valid[k] === 1'b1 && q_tag[k][1:0] == 2'd0 && q_tag[k][TAG_SOF];
+  endfunction
+
   function void take_beat(int k);
     model[k].accept(q_data[k], q_tag[k], cycle);
     sent[k]++;
     source_active[k] = 0;
     if (q_tag[k][1:0] == 2'd0 && q_tag[k][TAG_SOF]) begin
       start_beats[k].push(cycle);
+      start_offered[k] = 0;
     end
     if (k == 0 && q_tag[k][1:0] == 2'd0) begin
       if (component0_tiles == stall_tile && stall_start < 0) begin
@@ -475,6 +484,10 @@ module fbc_deep_env
         monitor_frames(k);
         check_frame_done(k);
         measure_ready(k);
+        if (start_beat(k) && !start_offered[k]) begin
+          start_arrivals[k].push(cycle);
+          start_offered[k] = 1;
+        end
         if (source_active[k] && q_ready[k] === 1'b1) begin
           take_beat(k);
         end
@@ -500,6 +513,7 @@ module fbc_deep_env
       low_since[k] = -1;
       frames_started[k] = 0;
       done_cycle[k] = -1;
+      start_offered[k] = 0;
     end
     w_record.delete();
     rewritten = 0;
@@ -597,6 +611,7 @@ module fbc_deep_env
       low_runs[k] = new();
       start_commits[k] = new();
       start_beats[k] = new();
+      start_arrivals[k] = new();
     end
   endfunction
 

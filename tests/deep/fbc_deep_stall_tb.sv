@@ -43,6 +43,11 @@ module fbc_deep_stall_tb;
   int response_delay_max = 40;
   int wait_max = -1;
   int tail_gap = 24;
+  int gaps [$];
+  int fixed_blanking = -1;
+  int frame_gap = -1;
+  int gap_rows = 0;
+  int blanking = 0;
 
   logic vclk = 1'b0;
   logic rst_n = 1'b0;
@@ -232,6 +237,11 @@ module fbc_deep_stall_tb;
           push_frame(k, 0, FIRST_ROWS, offset[k], stall_tile);
           push_frame(k, 1, SECOND_ROWS, 0, stall_tile + 1);
         end
+        "frame_gap": begin
+          push_frame(k, 0, gap_rows, offset[k], stall_tile);
+          // planes 8 MB on, past the long first frame's rows
+          push_frame(k, 8, SECOND_ROWS, blanking, stall_tile + 1);
+        end
         "frame_end": push_frame_end(k, offset[k]);
         default: begin
           for (int f = 0; f < SHORT_FRAMES; f++) begin
@@ -351,6 +361,64 @@ module fbc_deep_stall_tb;
     end
   endtask
 
+  // the stall ends frame_gap edges before q0's next start beat arrives. frames end on a segment
+  // boundary, so each phase of the round is reached through 0 to 95 idle edges (blanking) before the
+  // next configuration. without a fall q0 takes component 0 tile i 6 * i edges after tile 0, and the
+  // start beat 11 + blanking edges after its last one.
+  task automatic gap_trial(int phase, int span);
+    int segment;
+    int longest;
+    longint first_fall;
+    int after_longest;
+    int after_total;
+    longint measured;
+    int quadrant;
+    blanking = ((phase - span) % PHASES + PHASES) % PHASES;
+    segment = (span - phase + blanking) / PHASES;
+    if (frame_gap < 0 || segment < reference_segment || TILES_PER_SEGMENT * segment >= gap_rows * WIDTH) begin
+      fail($sformatf("a gap of %0d edges puts the stall outside segments %0d to %0d of a %0d-row frame", frame_gap,
+                     reference_segment, gap_rows * WIDTH / TILES_PER_SEGMENT - 1, gap_rows));
+      return;
+    end
+    run_trial("frame_gap", TILES_PER_SEGMENT * segment, phase, stall_cycles);
+    check_ready(longest, first_fall, after_longest, after_total);
+    measured = env.start_arrivals[0].size() == 2 ? env.start_arrivals[0].items[1] - env.stall_start - env.stall_cycles : -1;
+    if (longest == 0 && measured != frame_gap) begin
+      fail($sformatf("q0's frame start beat arrived %0d edges after the stall, %0d intended", measured, frame_gap));
+    end
+    quadrant = -1;
+    for (int k = 0; k < 4; k++) begin
+      if (env.start_commits[k].size() != 2) begin
+        fail($sformatf("q%0d: %0d frame starts made, 2 expected", k, env.start_commits[k].size()));
+      end
+      if (env.longest_low(k, 0, -1) > 0 && (quadrant < 0 || env.longest_low(k, 0, -1) > env.longest_low(quadrant, 0, -1))) begin
+        quadrant = k;
+      end
+    end
+    $display("TRIAL frame_gap phase %0d gap %0d blanking %0d segment %0d fall %0d longest %0d quadrant %0d failures %0d", phase,
+             measured, blanking, segment, first_fall < 0 ? -1 : first_fall - stall_cycles, longest, quadrant, trial_failures);
+  endtask
+
+  // every phase of each gap, or with a fixed blanking the one phase that it gives
+  task automatic test_frame_gap();
+    int span;
+    if (gaps.size() == 0) begin
+      fail("no gaps given (+gaps)");
+    end
+    foreach (gaps[i]) begin
+      frame_gap = gaps[i];
+      gap_rows = (stall_cycles + frame_gap + PHASES * (reference_segment + 3)) / (6 * WIDTH) + 1;
+      span = 6 * (gap_rows * WIDTH - 1) + 10 - stall_cycles - frame_gap;
+      if (fixed_blanking >= 0) begin
+        gap_trial((span + fixed_blanking) % PHASES, span);
+      end else begin
+        for (int p = phase_first; p <= phase_last; p++) begin
+          gap_trial(p, span);
+        end
+      end
+    end
+  endtask
+
   // 22-segment frames, and stalls that start at q0's component 0 tile given by each position
   task automatic test_frames();
     int longest;
@@ -416,6 +484,7 @@ module fbc_deep_stall_tb;
     void'($value$plusargs("low_max=%d", low_max));
     void'($value$plusargs("wait_max=%d", wait_max));
     void'($value$plusargs("tail_gap=%d", tail_gap));
+    void'($value$plusargs("blanking=%d", fixed_blanking));
     void'($value$plusargs("offset1=%d", offset[1]));
     void'($value$plusargs("offset2=%d", offset[2]));
     void'($value$plusargs("offset3=%d", offset[3]));
@@ -431,7 +500,10 @@ module fbc_deep_stall_tb;
     if ($value$plusargs("lengths=%s", list)) begin
       parse_list(list, lengths);
     end
-    if (test == "sweep") begin
+    if ($value$plusargs("gaps=%s", list)) begin
+      parse_list(list, gaps);
+    end
+    if (test == "sweep" || test == "frame_gap") begin
       list = $sformatf("%0d", stall_cycles);
     end else if (!$value$plusargs("lengths=%s", list)) begin
       list = $sformatf("%0d", stall_cycles);
@@ -452,6 +524,7 @@ module fbc_deep_stall_tb;
       "frame_start": test_frame_start();
       "frames": test_frames();
       "frame_end": test_frame_end();
+      "frame_gap": test_frame_gap();
       default: fail($sformatf("no test named %s", test));
     endcase
 

@@ -31,7 +31,8 @@ module fbc_stall_tb;
   // frame of every trial: 16 rows of 32 tiles, two segments of each component a row
   localparam int ROWS = 16;
   localparam int WIDTH = 32;
-  localparam int FRAME_SEGMENTS = ROWS * WIDTH / TILES_PER_SEGMENT;
+  localparam int SEGMENTS_PER_ROW = WIDTH / TILES_PER_SEGMENT;
+  localparam int FRAME_SEGMENTS = ROWS * SEGMENTS_PER_ROW;
   localparam logic [31:0] LINE_PITCH = 32'h0000_8000;
   localparam int BEATS = 5 + ROWS * WIDTH * COMPONENTS;
 
@@ -257,6 +258,7 @@ module fbc_stall_tb;
   logic [511:0] w_bursts [$];
   logic [255:0] w_first_beat;
   int w_beat = 0;
+  int plane_writes [4][3];
   int outstanding [4];
   int outstanding_peak = 0;
   longint writes_checked = 0;
@@ -283,6 +285,15 @@ module fbc_stall_tb;
       return;
     end
     segment = model[k].take_segment(found);
+
+    // own address layout, so that a register the bench failed to write shows up
+    if (aw.address !== plane_base(k, found, phase) + 40'(plane_writes[k][found] / SEGMENTS_PER_ROW) * LINE_PITCH +
+                       40'(64 * (plane_writes[k][found] % SEGMENTS_PER_ROW))) begin
+      fail($sformatf("q%0d c%0d segment %0d written at %h, not at its row and column of the frame", k, found,
+                     plane_writes[k][found], aw.address));
+    end
+    plane_writes[k][found]++;
+
     for (int t = 0; t < 16; t++) begin
       if (data[32 * t +: 32] !== segment.data[32 * t +: 32]) begin
         fail($sformatf("q%0d c%0d segment at %h (tiles %0d to %0d): tile %0d word expected %h, seen %h", k, found, aw.address,
@@ -486,8 +497,8 @@ module fbc_stall_tb;
   // five configuration beats, the two-level mode on odd quadrants, then one frame at one tile every two cycles
   function void push_frame(int k, int variant);
     logic [39:0] base;
-    push(k, config_beat(REG_LANE_CTRL, 32'(k % 2), 1'b1, LINE_PITCH, 23'd0), CONFIG_TAG, offset[k]);
-    push(k, config_beat(REG_FRAME_SEGMENTS, 32'(FRAME_SEGMENTS), 1'b0, 32'd0, 23'd0), CONFIG_TAG, 0);
+    push(k, config_beat(REG_LANE_CTRL, 32'(k % 2), 1'b0, 32'd0, 23'd0), CONFIG_TAG, offset[k]);
+    push(k, config_beat(REG_LINE_PITCH, LINE_PITCH, 1'b1, 32'(FRAME_SEGMENTS), 23'd0), CONFIG_TAG, 0);
     for (int c = 0; c < 3; c++) begin
       base = plane_base(k, c, variant);
       push(k, config_beat(8'(REG_BASE0_LO + 2 * c), {base[31:6], 6'd0}, 1'b1, {24'd0, base[39:32]}, 23'd0), CONFIG_TAG, 0);
@@ -559,6 +570,7 @@ module fbc_stall_tb;
       sent[k] = 0;
       taken[k] = 0;
       outstanding[k] = 0;
+      plane_writes[k] = '{0, 0, 0};
       run[k] = 0;
       trial.low_during[k] = 0;
       trial.low_after[k] = 0;
