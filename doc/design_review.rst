@@ -564,6 +564,37 @@ the kit's other memories do not serve, and found them sound.
        budgets: ``rst_n`` 643.0 and 664.0 ps (base and twolevel),
        ``scan_in`` 563.5 and 579.7 ps;
        ``make deep-pin-identity``; runs 22 and 23
+   * - D5
+     - Lane 1's reserve free list with bit 25 inverted in its spare flag. In
+       a stall long enough to take all 64 slots, the take of slot 63 leaves
+       the list's mask empty, and the flag stays set with slot 32 as the
+       spare, so the next segments of the lane take slot 32 while it is in
+       use. Their quarter writes overwrite its unread segment, each extra
+       segment pushes a write-queue entry, and ``q1_ready`` never falls.
+       The locked bench's longest stall is 1,000 cycles, and no lane empties
+       its reserve list there, so the mutant survived.
+     - medium
+     - No design change. A bench at the top's ports counts the segments
+       that each lane takes from the start of each of three long stalls
+       until its ``qK_ready`` falls, against the capacity that the
+       specification derives and against the first stall.
+     - ``make deep-reserve`` (both revisions, an extra bench of the top's
+       sign-off) and ``make deep-reserve-cases`` (the bit-25 mutant and a
+       pair 0 list that loses slot 31); the sign-off's mutation check in
+       the whole runs; run 24
+   * - D6
+     - A start of frame soon after a 1,100-cycle stall with every stream at
+       full rate up to it. The frame waits for the lane's backlog, and
+       ``qK_ready`` can fall after the stall ends. Release 2.1 measured only
+       starts up to 350 cycles after the stall, which does not tell the
+       picture-quality engine how long a gap is safe.
+     - low
+     - No design change. The shortest gap with no ``qK_ready`` low at any
+       phase is measured, and the integration notes set it against a 4K144
+       quadrant's vertical blanking (3,006 against 305,556 cycles).
+     - ``make deep-stall`` (the frame-gap steps, held to 2,850 to 3,100
+       cycles) and its bad case of a 1,200-cycle stall in ``make
+       deep-cases``; run 24
 
 The review also raised smaller points, which were taken into the
 specification or needed no change.

@@ -414,13 +414,17 @@ top's share of ``in_valid`` at SS            490 ps  451.5 ps                   
 top's share of ``rst_n`` at SS               690 ps  643.0 ps                         664.0 ps                         
 top's share of ``scan_in`` at SS             615 ps  563.5 ps                         579.7 ps                           
 port registers from the mean at SS, flat     45.5 ps 41.7 ps                          37.8 ps                           
-insertion delay at SS, mean over registers   --      407.8 ps                         453.6 ps                          
-insertion delay at TT                        --      not measured                     not measured                      
-insertion delay at FF                        --      223.8 ps                         241.6 ps                          
+insertion delay at SS, mean over registers   --      414.9 ps                         459.0 ps
+insertion delay at TT                        --      296.3 ps                         322.5 ps
+insertion delay at FF                        --      228.1 ps                         245.4 ps
 ============================================ ======= ================================ ====================================
 
 The top was laid out again, so the chip's tree must take these insertion
-delays, not release 2.0's.
+delays, not release 2.0's. They are the sign-off's mean clock arrival at the
+top's own registers at each corner, with the lanes as their timing views, in
+the clean build of run 24. Timed flat with the lanes' registers, the
+project's port-register check gives a mean of 407.8 and 453.6 ps at SS and
+223.8 and 241.6 ps at FF.
 
 Refresh stall
 ~~~~~~~~~~~~~
@@ -456,6 +460,23 @@ hold ``qK_ready`` low after the stall has ended. With a start of frame up to
 436 cycles (396.3 ns) after the stall. The picture-quality engine
 must be able to wait that long at a frame start that follows a refresh
 stall.
+
+A start of frame that comes late enough after the stall finds ``qK_ready``
+high throughout. The gap from the end of a 1,100-cycle stall to the start
+of frame at which no ``qK_ready`` falls at any phase is 3,006 cycles
+(2,732.5 ns) with the four streams started together and 2,922 cycles with
+q2 and q3 started 3 and 6 cycles late, in both revisions, with every stream
+at full rate up to 0 to 95 cycles before the start (specification, The deep
+write buffer derivative (release 2.1), Cover of a refresh stall).
+
+A 4K144 quadrant with the line timing of the specification (4,400 x 2,250
+at 144 Hz) has 324,000 lines a second, 3,395 cycles a line at 1.1 GHz, and
+90 lines of vertical blanking, 305,556 cycles (277.8 us). The gap is about
+1% of it. A stall that ends within 3,006 cycles of a start of frame has
+therefore ended inside the vertical blanking, where no tiles arrive, and the
+buffer drains before the frame starts, provided that the picture-quality
+engine sends each frame's last tiles in step with the video timing and not
+in a burst at the end of the blanking.
 
 Power
 ~~~~~
@@ -496,8 +517,27 @@ Differences from release 2.0
   (``make deep-lane-sums`` compares the 22 files of each revision with release 2.0's sums), and their configurations
   are signed off again in the release run.
 
-``make handoff RELEASE=2.1`` writes the derivative's folders as
+``make handoff`` writes the derivative's folders as
 ``build/handoff_deep/LEVEL-REVISION``, with the files listed under Hand-off.
+Against release 2.0's hand-off the top's folders differ as follows.
+
+- The outline is 182 x 258 um in the LEF, DEF and GDS, in place of 162 x
+  258 um.
+- The east pins stand 20 um further east, in release 2.0's order and at its
+  heights. West and south pins are unchanged.
+- The wider die carries two more VDD and two more VSS M9 stripes, past
+  release 2.0's east edge, and release 2.0's stripes stand where they were.
+- The netlist, LEF and DEF hold four ``fakeram_256x128`` in place of two,
+  and the chip merges four memory layouts.
+- ``spare_cells.csv`` lists 30 islands in place of 20.
+- ``pin_identity_release_2.0.txt`` compares the top's DEF, LEF and GDS with
+  release 2.0's pin lists, and reports the moved east pins and the added
+  stripes.
+
+The lanes' folders hold release 2.0's files, whose sums equal those of
+release 2.0's hand-off. The final DEF and GDS of both levels and revisions
+are recorded in ``runs/release_2.1.sha256``, which ``make
+signoff-release-2.1`` checks after a rebuild.
 Release 2.0 stays a product and stays buildable. ``make
 signoff-release-2.0`` rebuilds it from files that release 2.1 leaves as
 they were, signs it off, and checks its DEF and GDS against the checksums of
@@ -508,8 +548,10 @@ Hand-off
 
 ``make handoff RELEASE=1.3`` writes one folder of release 1.3 for each level
 and revision, named ``build/handoff/LEVEL-REVISION`` (for example
-``build/handoff/fbc_top-base``), and ``make handoff`` writes those of the
-1.1 GHz grade (The 1.1 GHz grade (release 2.0)). The chip needs the top's
+``build/handoff/fbc_top-base``), ``make handoff RELEASE=2.0`` writes those
+of the 1.1 GHz grade (The 1.1 GHz grade (release 2.0)) in
+``build/handoff_hs``, and ``make handoff`` those of release 2.1 (The deep
+write buffer derivative (release 2.1)) in ``build/handoff_deep``. The chip needs the top's
 folder of the chosen revision. The lane's folder serves to time or check the
 top flat and holds the same files under the name ``fbc_lane``. Release 1.3's
 top's files come from the changed database and are new. Its lanes' folders
@@ -546,6 +588,10 @@ file                               content
                                    revision (release 1.2)
 ``pin_identity_release_1.2.txt``   pins of the top's DEF, LEF and GDS compared with release 1.2's of the same
                                    revision (release 1.3)
+``pin_identity_release_1.3.txt``   pins of the top's DEF, LEF and GDS compared with release 1.3's of the same
+                                   revision (release 2.0)
+``pin_identity_release_2.0.txt``   pins of the top's DEF, LEF and GDS compared with release 2.0's of the same
+                                   revision, east pins moved with the edge (release 2.1)
 ``spare_cells.csv``                every spare cell: name, cell, place of its origin in um, island (release 1.2),
                                    and in the top of release 1.3 the use of each spare that the change took
                                    (``used_by``)

@@ -341,6 +341,14 @@ Frame done
 stays high until the next start of frame or reset. A ``FRAME_SEGMENTS`` of 0
 never sets it. Writes beyond that count go on at the following addresses.
 
+The status unit counts the answered writes in threes, in a count of 20 bits
+like the register, so a frame of up to 1,048,575 segments a plane is
+counted exactly. A full 4K quadrant has 64,800 segments a plane and never
+sets bit 16 of the count. The frame-done check (``make frame-done-long``)
+runs one frame of quadrant 1 alone at full rate with ``FRAME_SEGMENTS`` =
+65,580, so the count passes 65,536, and requires ``sts_frame_done[1]`` to
+rise exactly 3 edges after answered write 196,740 and not before.
+
 Configuration
 -------------
 
@@ -975,6 +983,14 @@ longest ``qK_ready`` low run, q2 and q3 started 3 and 6 cycles late  165 cycles 
 tiles or segments lost                                               none at any phase
 ==================================================================== ===========================================
 
+Up to release 2.1 the bench wrote the line pitch as the second register of
+its lane control beat, to address 0x01 (``ERROR_CLEAR``), so the pitch
+stayed 0 and the frames' rows overlapped in memory. The bench now writes
+the pitch to 0x02 and checks every segment's address against the frame's
+rows and columns. Every figure above, and every phase's log, is unchanged
+by the correction, since the write path's timing does not depend on the
+addresses.
+
 Every tile was accepted once, and every segment written once, in order, with
 the right address and data. The cover is less than the derivation under
 Rates, latency and buffering gives (about 890 cycles until the coder stops
@@ -1180,6 +1196,69 @@ figure, start of frame up to 350 cycles after a 1,100-cycle stall    result
 longest wait of the start of frame in the intake                     581
 longest ``qK_ready`` low run after the stall                         436 cycles (396.3 ns)
 ==================================================================== ===============================================
+
+The gap test (``+test=frame_gap``) measures how far the start of frame must
+follow the stall for no ``qK_ready`` to fall. The gap runs from the first
+edge after the stall with ``axi_awready`` and ``axi_wready`` high again to
+the first edge with q0's start-of-frame beat valid. Every phase of the
+segment round is swept, by 0 to 95 idle cycles before the next frame, and
+the streams run at full rate up to them. Whether a ``qK_ready`` falls does
+not change monotonically with the gap, so the search bisects, then tries
+every gap from one segment round below the result to two above, and ends
+with four clear gaps in a row. The figure is the smallest gap from which on
+no ``qK_ready`` falls at any phase.
+
+==================================================================== ===============================================
+figure, start of frame after a 1,100-cycle stall, both revisions     result
+==================================================================== ===============================================
+gap with no ``qK_ready`` low, streams started together               3,006 cycles (2,732.5 ns)
+gap with no ``qK_ready`` low, q2 and q3 started 3 and 6 cycles late  2,922 cycles (2,656.1 ns)
+==================================================================== ===============================================
+
+After the stall the lanes' backlog leaves the buffer at about 0.17
+segments a cycle against the 0.125 that the four streams bring in at full
+rate, so each cycle of stall adds about 2.8 cycles of gap (a 1,200-cycle
+stall needs 3,282). A second stall within about 3 us of the first therefore
+finds the buffer still partly full, and the cover applies to a single stall.
+
+Segments taken in a long stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a lane's ``qK_ready`` falls in a long stall, all 64 of its slots hold
+segments, both free lists are empty and neither holds a spare. The first
+tile of the next segment waits at the head of the top's intake, and the 74
+beats accepted last wait in front of segment assembly.
+
+=================================================================== =====
+place                                                               beats
+=================================================================== =====
+the lane's input register, FIFO and S0 (``qK_ready`` is low while   64
+64 accepted beats wait for S1)
+S1 to S6 and the coded-word queue (issue control reserves at most   8
+8 words)
+the top's intake register slice (output register and skid entry)   2
+total                                                               74
+=================================================================== =====
+
+The write queue adds nothing, because its entries are completed segments
+that already hold slots. Let P be the segment starts among the 74 held beats,
+6, 5 or 4 when the waiting tile is of component 0, 1 or 2, and H the
+segments that the lane holds when the stall starts (opened and not yet
+written, counting those that the three beats read ahead by the W path
+complete). A lane then takes exactly 64 + P - H segments from the start of
+a long stall until its ``qK_ready`` falls. Over the 96 phases H is 3 to 6
+and P is 4 to 6, so a lane takes 63 to 66 segments, and its ``qK_ready``
+falls 2,032 to 2,135 cycles into the stall.
+
+The reserve bench (``tests/deep/fbc_deep_reserve_tb.sv``, ``make
+deep-reserve``, an extra bench of the top's sign-off) runs three frames of
+20 rows with a 2,300-cycle stall in each and full recovery between them,
+with stream K started 8K cycles after q0. At the ports it counts each lane's
+segment starts (tile 0 of 16 of a component) and tiles accepted from the
+first edge with ``axi_awready`` and ``axi_wready`` both low to the edge at
+which ``qK_ready`` first falls. Every count must equal 64 + P - H and the
+first stall's count. A lane whose ``qK_ready`` does not fall in a stall
+fails with the number of segments that fit.
 
 Outline
 ~~~~~~~

@@ -10,14 +10,22 @@ Two revisions come from one RTL tree:
 `base`, and `twolevel`, which adds a two-level tile mode for text and
 graphics.
 
-This is version 2.1. Release 2.1 is a derivative of the 1.1 GHz grade
+This is version 2.1.1. Release 2.1 is a derivative of the 1.1 GHz grade
 with a write buffer of four `fakeram_256x128` in two pairs (64 slots a
 lane) on a top widened to 182 x 258 um (`fbc_top_deep`), over release
 2.0's lanes file for file, so that a 1 us refresh stall of the NoC (1,100
-cycles) holds no `qK_ready` low. It builds with `RELEASE=2.1`; the
-default build is still release 2.0, and releases 2.0 and 1.3 stay
-products. Its figures come from the clean build of commit 88482e4 that
-`make signoff RELEASE=2.1` made in run 23 ([release 2.1](#release-21-the-deep-write-buffer-derivative)).
+cycles) holds no `qK_ready` low. It is the default product: a plain `make
+signoff` builds and signs it off, and `make handoff` writes its folders.
+Releases 2.0 and 1.3 stay products (`make signoff-release-2.0`, `make
+signoff-release-1.3`). Version 2.1.1 adds no layout change. Its layouts are
+release 2.1's of run 23, now recorded as `runs/release_2.1.sha256`, with
+the hand-off, a bench of the reserve free list, a long check of the
+frame-done count and the gap that a start of frame needs after a stall.
+The release commit is the one tagged v2.1.1 where it was made (see the
+[release record](runs/24_release.rst)). The figures come from the clean
+build of commit 384dbdd that `make signoff` made in run 24; the commits
+after it change only documents, records and report excerpts
+([release 2.1](#release-21-the-deep-write-buffer-derivative)).
 
 Version 2.0 added a second speed grade. Release 2.0 is the
 1.1 GHz grade (`vclk` 0.909 ns) for an 8K144 derivative on the same chip
@@ -39,7 +47,7 @@ clean build of commit b9586b2 that `make signoff` made in run 20; the commits af
 constraints check (28a1aed) and the hand-off manifest (036be25), pictures,
 documents and records.
 
-![Routed top, base revision, release 2.1 (run 23)](doc/images/fbc_top_deep-base.png)
+![Routed top, base revision, release 2.1 (run 23, unchanged in run 24)](doc/images/fbc_top_deep-base.png)
 
 ![Routed top, base revision, release 2.0 (run 20)](doc/images/fbc_top_hs-base.png)
 
@@ -48,12 +56,15 @@ documents and records.
 ### Release 2.1, the deep write buffer derivative
 
 The four configurations (`fbc_top_deep` and, again, `fbc_lane_hs`, both
-revisions) gave SIGNOFF PASS in whole runs on the clean build of run 23
-([runs/23_release.rst](runs/23_release.rst)); the trial and the outline
-are in [runs/21_deep_trial.rst](runs/21_deep_trial.rst). The lanes are
-release 2.0's: their final DEF and GDS in that build match
-`runs/release_2.0.sha256`, and a clean `make signoff-release-2.0` rebuilt
-release 2.0 with its eight sums matching.
+revisions) gave SIGNOFF PASS in the release run of run 24
+([runs/24_release.rst](runs/24_release.rst)), from a checkout beside the
+locked limits, on the clean build that `make signoff` made. Release 2.1 was
+first signed off in run 23 ([runs/23_release.rst](runs/23_release.rst));
+the trial and the outline are in [runs/21_deep_trial.rst](runs/21_deep_trial.rst).
+The final DEF and GDS of both levels and revisions in run 24 equal those of
+`runs/release_2.1.sha256`, and every figure of the sign-off's record equals
+run 23's. The lanes are release 2.0's: their files match
+`runs/release_2.0_lanes.sha256`.
 
 | target | limit | top base | top twolevel |
 |---|---|---|---|
@@ -71,10 +82,22 @@ release 2.0 with its eight sums matching.
 | 1,100-cycle stall at every phase, aligned and staggered (own test) | no `qK_ready` low, nothing lost | none low, nothing lost | the same |
 | stall cover at the worst phase (own test) | measured | 1,983 cycles (1,802.5 ns) | the same |
 | ports equal to release 2.0's up to the first take beyond pair 0 (own test) | cycle for cycle | up to stalls of 807 (staggered) and 819 cycles (aligned) | the same |
+| segments a lane takes in a long stall before its `qK_ready` falls, three stalls (reserve bench) | the specification's capacity (64 slots and what lies before them), equal in every stall | 63 to 66, equal in all three | the same |
+| gap from a 1,100-cycle stall to a start of frame with no `qK_ready` low (own test) | measured | 3,006 cycles (2,922 staggered) | the same |
+| `sts_frame_done` of a frame of 65,580 segments a plane (own check) | exactly at answered write 196,740 | 3 edges after it | the same |
+| mutants caught, all and control, whole run with the extra bench | 85%, 70% | 100%, 95% | 100%, 95% |
+| insertion delay at SS, TT and FF (sign-off) | reported | 414.9, 296.3, 228.1 ps | 459.0, 322.5, 245.4 ps |
 
 The locked bench passes unchanged at 0.909 ns in both revisions, and at
 32 slots the top is proved equal to release 2.0's (`make
-deep-rtl-equivalence`). The pins are release 2.0's: west and south pins in
+deep-rtl-equivalence`). The reserve bench (`make deep-reserve`) is an
+extra bench of the top's sign-off, where it counts for coverage and
+mutants; in its whole run the mutation check catches the reserve free
+list's bit-25 mutant through it. At a release the sign-off counts the
+locked bench alone, which leaves that mutant and bit 16 of the frame-done
+count as its two survivors, within the bars (96.7% and 95%). The own check
+`make frame-done-long` catches the second (about 10 s a revision, in each
+revision's own checks of `make signoff`). The pins are release 2.0's: west and south pins in
 place, east pins moved with the edge, and the two added VDD and VSS stripes
 past release 2.0's east edge (`make deep-pin-identity`). Stall figures
 (`make deep-tests`): the cover is 1,985 cycles with aligned streams; a
@@ -203,16 +226,22 @@ and 44 of 53 (twolevel), all without a marker.
 
 ## Hand-off
 
-`make handoff` writes one folder for each level and revision of the grade
-under `build/handoff_hs/` (`fbc_top-base`, `fbc_top-twolevel`,
-`fbc_lane-base`, `fbc_lane-twolevel`); with `RELEASE=1.3` it writes release
-1.3's under `build/handoff/`. Each holds the routed database and final DEF,
+`make handoff` writes one folder for each level and revision of release
+2.1 under `build/handoff_deep/` (`fbc_top-base`, `fbc_top-twolevel`,
+`fbc_lane-base`, `fbc_lane-twolevel`); with `RELEASE=2.0` it writes release
+2.0's under `build/handoff_hs/`, and with `RELEASE=1.3` release 1.3's under
+`build/handoff/`. Each holds the routed database and final DEF,
 the GDS, the LEF abstract, the netlist, constraints of function and
 scan-shift mode resolved for the routed layout, Liberty models and SPEF at
 the slow, typical and fast corners, the list of spare cells with their
 places, a manifest with every file's checksum and the commit, and the pin
-comparisons with the other revision and, for the top, with release 1.3's
-pins (with release 1.1 and 1.2 in release 1.3's folders). The grade's lane
+comparisons with the other revision and, for the top, with the previous
+release's pins (release 2.0's in release 2.1, release 1.3's in release
+2.0, release 1.1's and 1.2's in release 1.3). Release 2.1's top differs
+from release 2.0's in its outline, its east pins, which moved 20 um east
+with the edge, two more VDD and VSS M9 stripes, four memories in place of
+two and 30 spare islands in place of 20; its lanes' files are release
+2.0's, sum for sum. The grade's lane
 has one more output pin, `rt_frame_start`, on its east edge; every other
 pin of the lane and every pin of the top is where release 1.3 has it. The
 [integration notes](doc/integration.rst) say how to read them in, give the
@@ -258,21 +287,32 @@ Closed:
   outline sized from the trial placement, release 2.0's lanes file for
   file, the pins against release 2.0's, the 1,100-cycle stall covered at
   every phase in both revisions, and review rows D1 to D4 each naming
-  their test or run.
+  their test or run;
+- release 2.1.1 (run 24): release 2.1 the default build, handed off with
+  its DEF and GDS sums in `runs/release_2.1.sha256` and its insertion
+  delays at SS, TT and FF; the reserve bench, which catches the reserve
+  free list's bit-25 mutant, and the frame-done check past 65,536 triples,
+  which catches bit 16, each failing on its bad cases; the gap from a
+  stall to a start of frame set against a 4K144 quadrant's vertical
+  blanking (integration notes); release 2.0's stall bench writing the line
+  pitch to 0x02 with no figure changed; review rows D5 and D6.
 
 Open:
-- release 2.1, one surviving mutant of the reserve free list (bit 25 left
-  out of its spare flag): it costs a lane one of its 64 slots after a
-  second long stall that finds slot 25 the list's only free slot, with no
-  data lost, so no bench sees it; a bench that counts the segments a lane
-  holds exactly when `qK_ready` falls was not written;
+- release 2.1 at a release: the sign-off counts only the locked bench for
+  mutants at a release, which leaves two survivors within the bars, the
+  reserve free list's bit 25 (caught by the reserve bench in the whole
+  runs) and bit 16 of the frame-done count (caught by `make
+  frame-done-long`);
+- release 2.1, the write queue of 256 entries has no check against
+  overflow: it cannot overflow while every entry holds one of the 256
+  slots, and it peaks at 250 in the reserve bench, but with a slot handed
+  out twice (the bit-25 mutant) it wraps to empty and drops the queued
+  segments of every lane without an error;
 - release 2.1, the earliest shares of the quadrant streams at the lanes'
   tile inputs lie 1.9 to 5.7 ps (base) and 2.7 to 3.8 ps (twolevel) before
   the lanes' minimum budget of 0 ps (release 2.0's tops: 0.9 to 6.3 ps);
   the top's hold over the lanes' views holds +10.8 ps at FF (listed in
   `tb/pending`, run 22);
-- release 2.1 was not run through `make handoff`, and its insertion delay
-  at TT was not measured;
 - release 2.0, the write buffer's cover of a refresh stall (H3): at 1.1 GHz
   a 1 us stall of the NoC is 1,100 cycles, and at the worst phase the write
   path covers 942 to 952 cycles (856 to 865 ns), counted from the start of
@@ -311,10 +351,11 @@ Open:
   gates (run 13); the integration notes give the new delays, and the balance
   between the levels holds (port registers within 29 ps of the mean with the
   lanes read flat, 50 ps allowed);
-- one surviving control mutant at the top, bit 16 of the frame-done response
-  count, which only a frame of over 65,536 segment triples on one lane
-  reaches (6.3 million cycles); the bench's runs cannot reach it in their
-  time budget;
+- one surviving control mutant at the top in releases 1.0 to 2.0, bit 16
+  of the frame-done response count, which only a frame of over 65,536
+  segment triples on one lane reaches (6.3 million cycles); their benches
+  do not reach it, and release 2.1's own check `make frame-done-long`
+  does, on the same status unit;
 - the sign-off's DRC judges a sample of each die's 10 um windows; with
   further seeds the runs drew 49 and 51 of the lanes' 66 windows and 171 and
   154 of the top's 442 (run 8), all without a marker; the rest, mostly over
@@ -351,14 +392,17 @@ first if it should outlive the checkout.
 | command | what it does |
 |---|---|
 | `make ci` | the CI steps, ending with a count of passed and failed steps (about 9 minutes in run 20) |
-| `make signoff` | release 2.0 in both revisions: the lanes and tops laid out at 0.909 ns and signed off, with the own checks and the grade's (equivalence with release 1.3's RTL, the stall test, the SLVT share, the tops' pins against release 1.3's), the two revisions side by side (60 minutes in run 20 with four threads each, with the release runs beside it) |
-| `make signoff RELEASE=2.1` | release 2.1 in both revisions: release 2.0's lanes and the wider top laid out and signed off, with the own checks and the derivative's (`deep-checks`: lane sums, lane budgets, benches, proof at 32 slots) and the pins against release 2.0's (72 minutes in run 23 with four threads each) |
-| `make signoff-release-2.0` | release 2.0 rebuilt and signed off, its layouts checked against `runs/release_2.0.sha256` (56 minutes in run 23) |
-| `make deep-tests RELEASE=2.1`, `make deep-cases RELEASE=2.1` | release 2.1's benches against release 2.0's RTL and under long stalls, and their bad cases |
+| `make signoff` | release 2.1 in both revisions: release 2.0's lanes and the wider top laid out and signed off, with the own checks and the derivative's (`deep-checks`: lane sums, lane budgets, benches, proof at 32 slots, the frame-done check) and the pins against release 2.0's, the two revisions side by side (about 73 minutes with four threads each) |
+| `make signoff-release-2.1` | release 2.1 rebuilt and signed off, its layouts checked against `runs/release_2.1.sha256` |
+| `make signoff-release-2.0` | release 2.0 rebuilt and signed off (`RELEASE=2.0`), its layouts checked against `runs/release_2.0.sha256` |
+| `make deep-tests`, `make deep-cases` | release 2.1's benches against release 2.0's RTL and under long stalls, with the gap to a start of frame, and their bad cases |
+| `make deep-reserve`, `make deep-reserve-cases` | the reserve bench in both revisions, and its two bad free lists |
+| `make frame-done-long FRAME_DONE_REVISIONS='base twolevel'`, `make frame-done-long-cases` | the frame of 65,580 segments a plane and its `sts_frame_done`, and the count with bit 16 held at 0 |
 | `make signoff-release-1.3` | release 1.3 rebuilt and signed off (`RELEASE=1.3`), its layouts checked against `runs/release_1.3.sha256` |
 | `make signoff-release-1.2` | release 1.2 rebuilt and signed off, its layouts checked against `runs/release_1.2.sha256` |
 | `make signoff-releases` | releases 1.0 and 1.1 rebuilt from their unchanged files and signed off, their layouts checked against `runs/release_1.1.sha256` |
-| `make handoff` | the hand-off folders of release 2.0 of both levels and revisions, after `make signoff`; `RELEASE=1.3` for release 1.3's |
+| `make handoff` | the hand-off folders of release 2.1 of both levels and revisions, after `make signoff` (about 10 minutes); `RELEASE=2.0` and `RELEASE=1.3` for those releases' |
+| `make release-sums-2.1` | `runs/release_2.1.sha256` written from the hand-off manifests |
 | `make lane-budgets REVISION=twolevel` | the top's share of each path across the lanes' edge on the routed top, from which the lanes' budgets come |
 | `make hs-rtl-equivalence`, `make hs-bench`, `make stall-test` | release 2.0's RTL against release 1.3's and the proof on the start-of-frame bit; the locked bench on it at both periods; the 1,100-cycle refresh stall at every phase |
 | `make meco-views RELEASE=1.3 REVISION=twolevel`, `make meco-checks RELEASE=1.3` | release 1.3's change on release 1.2's top and its views; its own checks |
@@ -375,7 +419,10 @@ first if it should outlive the checkout.
 `RELEASE=1.1` builds releases 1.0 and 1.1 in their own folders
 (`build/fbc_lane-REV`, `build/fbc_top-REV`, `build/fbc_top_eco-REV`);
 release 1.2 builds in `build/fbc_lane_lp-REV` and `build/fbc_top_lp-REV`,
-release 1.3 adds `build/fbc_top_meco-REV` to them, and release 2.0, the
-default, builds in `build/fbc_lane_hs-REV` and `build/fbc_top_hs-REV`.
-Results go to `build/`. Open sign-off items would stand in `tb/pending`;
-there are none.
+release 1.3 adds `build/fbc_top_meco-REV` to them, release 2.0 builds in
+`build/fbc_lane_hs-REV` and `build/fbc_top_hs-REV`, and release 2.1, the
+default, in `build/fbc_lane_hs-REV` and `build/fbc_top_deep-REV`.
+Results go to `build/`. Open items of the own checks stand in `tb/pending`:
+it lists one, release 2.1's earliest shares of the quadrant streams at the
+lanes' tile inputs, which `make deep-lane-budgets` reports as open. The
+sign-off has no open item.
