@@ -616,3 +616,23 @@ ideal clocks.
      - 0
      - 4,970 own
      - `release 2.1 <23_release.rst>`_
+   * - 24
+     - top base
+     - clean build, hand-off, release run
+     - +64.1
+     - 0
+     - +11.6
+     - --
+     - 0
+     - 5,043 own
+     - `release 2.1.1 <24_release.rst>`_
+   * - 24
+     - top twolevel
+     - clean build, hand-off, release run
+     - +29.4
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 4,970 own
+     - `release 2.1.1 <24_release.rst>`_

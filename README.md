@@ -374,10 +374,11 @@ Open:
 - `make signoff-release-1.2` and `make signoff-releases` were not run in
   this release; no stage key of releases 1.0 to 1.2 changed, and their
   sign-off runs were last made in run 14 (1.2) and run 11 (1.0 and 1.1).
-  `make signoff-release-1.3` ran once on a clean checkout of 036be25 (79
-  minutes, exit 0; run 20): it rebuilt release 1.3 from committed files,
-  its eight final DEF and GDS matched `runs/release_1.3.sha256`, and its
-  four whole runs gave SIGNOFF PASS.
+  `make signoff-release-1.3` ran on clean checkouts of 036be25 (79
+  minutes, exit 0; run 20) and of 72e4951 (58 minutes, exit 0; run 24):
+  each rebuilt release 1.3 from committed files, its eight final DEF and
+  GDS matched `runs/release_1.3.sha256`, and its four whole runs gave
+  SIGNOFF PASS.
 
 ## Building and testing
 
@@ -391,9 +392,9 @@ first if it should outlive the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI steps, ending with a count of passed and failed steps (about 9 minutes in run 20) |
-| `make signoff` | release 2.1 in both revisions: release 2.0's lanes and the wider top laid out and signed off, with the own checks and the derivative's (`deep-checks`: lane sums, lane budgets, benches, proof at 32 slots, the frame-done check) and the pins against release 2.0's, the two revisions side by side (about 73 minutes with four threads each) |
-| `make signoff-release-2.1` | release 2.1 rebuilt and signed off, its layouts checked against `runs/release_2.1.sha256` |
+| `make ci` | the CI steps, ending with a count of passed and failed steps (50 steps in about 15 minutes in run 24) |
+| `make signoff` | release 2.1 in both revisions: release 2.0's lanes and the wider top laid out and signed off, with the own checks and the derivative's (`deep-checks`: lane sums, lane budgets, benches, proof at 32 slots, the frame-done check) and the pins against release 2.0's, the two revisions side by side (73 minutes on a work build, 98 minutes in run 24 beside two other builds, four threads each) |
+| `make signoff-release-2.1` | release 2.1 rebuilt and signed off, its layouts checked against `runs/release_2.1.sha256` (98 minutes in run 24) |
 | `make signoff-release-2.0` | release 2.0 rebuilt and signed off (`RELEASE=2.0`), its layouts checked against `runs/release_2.0.sha256` |
 | `make deep-tests`, `make deep-cases` | release 2.1's benches against release 2.0's RTL and under long stalls, with the gap to a start of frame, and their bad cases |
 | `make deep-reserve`, `make deep-reserve-cases` | the reserve bench in both revisions, and its two bad free lists |
