@@ -52,22 +52,25 @@ The configuration arrives in the quadrant's own stream, ahead of the start of
 frame it is meant for (registers in the specification, Configuration). The
 usual sequence for a quadrant is one beat with ``BASE0_LO`` and ``BASE0_HI``,
 one for each other plane, one with ``LINE_PITCH`` and ``FRAME_SEGMENTS``,
-and then the frame's first tile with the start-of-frame bit. Settings become
-active at that tile and hold for the whole frame, so a source may send the
-next frame's configuration at any time during the current one.
+and then the frame's first tile with the start-of-frame bit. Settings other
+than ``LANE_CTRL`` become active at that tile and hold for the whole frame,
+so a source may send the next frame's configuration at any time during the
+current one. ``LANE_CTRL`` acts from the next tile of the stream.
 
 Segments of one plane are written in stream order. Writes of different
 quadrants and planes interleave freely on the port, with the quadrant number
-on ``axi_awid``. ``sts_frame_done[k]`` is a level that rises when every write
-of quadrant k's frame has been answered and falls at its next start of frame.
+on ``axi_awid``. ``sts_frame_done[k]`` is a level that rises when 3 x ``FRAME_SEGMENTS``
+writes of quadrant k have been answered since its last start of frame, and
+falls at its next start of frame.
 ``sts_error`` is sticky. In release 1.0 only a reset clears it. In release
 1.1 a configuration beat of any quadrant that writes 1 to ``ERROR_CLEAR``
 (address 0x01, see the specification, Error clear) clears it without a
 reset, so the AXI port and the other quadrants go on undisturbed.
 
 The clear acts inside the top when it takes the beat's value word, which is
-13 edges after the beat is accepted at the quadrant port when the lane is
-idle, and later behind queued tiles or a waiting start of frame. A cause in
+12 edges after the beat is accepted at the quadrant port when the lane is
+idle (13 when the value is the second register of a pair), and later behind
+queued tiles or a waiting start of frame. A cause in
 the same quadrant's stream is ordered with the clear. A B response, or a
 cause from another quadrant, that comes between the beat and the clear
 acting may be lost. To clear without losing an error, send the clear while
@@ -435,7 +438,10 @@ about 1,024 more cycles at full rate. The project's stall tests held
 the segment round, with all four quadrants at full rate, with the streams
 started together and staggered, and found the following at the worst phase
 (specification, The deep write buffer derivative (release 2.1), Cover of a
-refresh stall).
+refresh stall). Outside the stall their NoC held ``axi_awready`` and
+``axi_wready`` high and answered each write 16 to 40 cycles after its AW
+and its last W beat, and every figure of this section and the next holds
+for that NoC.
 
 - The write path covers 1,983
   cycles (1,802.5 ns at 0.909 ns, streams staggered; 1,985 cycles with aligned streams) of a stall before a
@@ -459,7 +465,8 @@ hold ``qK_ready`` low after the stall has ended. With a start of frame up to
 ``qK_ready`` was low for up to
 436 cycles (396.3 ns) after the stall. The picture-quality engine
 must be able to wait that long at a frame start that follows a refresh
-stall.
+stall. The wait grows with the NoC's answer delay, so a NoC that answers
+later than 40 cycles after the last W beat makes it longer.
 
 A start of frame that comes late enough after the stall finds ``qK_ready``
 high throughout. The gap from the end of a 1,100-cycle stall to the start

@@ -2,7 +2,8 @@ Suwon-FBC interface
 ===================
 
 All ports are synchronous to the rising edge of ``vclk``. A transfer on a
-valid/ready pair takes place at a rising edge at which both are high. Formats
+valid/ready pair takes place at a rising edge at which both are high. A
+source may lower ``qK_valid`` without a transfer. Formats
 of tiles, tags, coded words and configuration beats are given in the
 specification.
 
@@ -45,7 +46,8 @@ port                dir   width   edge   function
 ``axi_bready``      out   1       east   high whenever the block is out of reset
 ``axi_bid``         in    2       east   lane number of the answered write
 ``axi_bresp``       in    2       east   response; anything but OKAY sets the sticky error
-``sts_frame_done``  out   4       east   bit K: frame of quadrant K written and answered
+``sts_frame_done``  out   4       east   bit K: 3 x ``FRAME_SEGMENTS`` writes of quadrant K answered since its last
+                                         start of frame
 ``sts_error``       out   1       east   sticky error, cleared by reset, and in release 1.1 also by ``ERROR_CLEAR``
 =================== ===== ======= ====== ==========================================================================
 
@@ -74,7 +76,8 @@ Lane ports (fbc_lane)
 port                dir   width   edge   function
 =================== ===== ======= ====== ==========================================================================
 ``in_valid``        in    1       west   beat valid
-``in_ready``        out   1       west   high while out of reset and fewer than 64 accepted beats wait for S1
+``in_ready``        out   1       west   a register: at each edge, whether fewer than 64 of the beats accepted up to
+                                         the edge before were still waiting for S1 after it
 ``in_data``         in    96      west   tile or configuration data
 ``in_tag``          in    4       west   tag
 ``rt_valid``        out   1       east   reconstructed tile valid, one cycle a tile
@@ -210,11 +213,13 @@ start of frame after a long stall                  the word waits in the top's i
                                                    ended
 ================================================== ===========================================================
 
-With the four quadrants at full rate and a stall of the NoC's write port at
-the worst phase, the write path covers
+With the four quadrants at full rate, a stall of the NoC's write port at
+the worst phase, and ``axi_awready`` and ``axi_wready`` high outside the
+stall with each write answered 16 to 40 cycles after its AW and its last W
+beat, the write path covers
 1,983 cycles
 (1,802.5 ns) before a ``qK_ready`` falls,
 and a stall of 1,100 cycles (1 us) holds ``qK_ready`` low for
 0 cycles. A start of frame up
 to 350 cycles after the end of a 1,100-cycle stall holds ``qK_ready`` low
-for at most 436 cycles (396.3 ns).
+for at most 436 cycles (396.3 ns), and longer where the NoC answers later.

@@ -293,8 +293,8 @@ little-endian.
 A component 0 tile with the start-of-frame bit starts a new segment for all
 three components, in the lane (whose tile counts restart, so the next tile
 of each component predicts 2048) and in the top, which drops any open
-segment of that lane with fewer than sixteen tiles and sets the sticky
-error. A segment never spans two frames.
+segment of that lane with fewer than sixteen tiles, returns its slot to
+the lane's free list and sets the sticky error. A segment never spans two frames.
 
 Segments are written to a plane of the component in memory. For component c
 of quadrant k, with the registers of the frame:
@@ -304,7 +304,9 @@ of quadrant k, with the registers of the frame:
   tile) marks a row step for all three components. The next segment of each
   component that starts on or after that tile is written ``LINE_PITCH`` bytes
   after the start of the row before, and restarts the column. Several line
-  starts before one segment start give one step;
+  starts before one segment start give one step. A row step that comes
+  before a component's first segment of the frame is dropped for that
+  component;
 - every other segment is written 64 bytes after the one before it.
 
 Tile rows are meant to be multiples of sixteen tiles wide. A narrower or
@@ -376,9 +378,9 @@ register (see Errors). Writes to other addresses are ignored, and release
 ==== ================= ===== ========================================================================
 addr name              reset fields
 ==== ================= ===== ========================================================================
-0x00 LANE_CTRL         0     bit 0 ``TWO_LEVEL_EN``: the two-level mode (``twolevel`` revision; ignored in ``base``)
+0x00 LANE_CTRL         0     bit 0 ``TWO_LEVEL_EN``: the two-level mode (``twolevel`` revision; ignored in ``base``); bits 31:1 reserved, ignored
 0x01 ERROR_CLEAR       --    release 1.1: bit 0 = 1 clears ``sts_error``, bit 0 = 0 does nothing; bits 31:1 reserved
-0x02 LINE_PITCH        0     bytes from one tile row of a plane to the next; bits 5:0 are ignored
+0x02 LINE_PITCH        0     unsigned bytes from one tile row of a plane to the next; bits 5:0 are ignored
 0x03 FRAME_SEGMENTS    0     bits 19:0: segments of each component plane in a frame
 0x04 BASE0_LO          0     component 0 plane, address bits 31:6 (bits 5:0 ignored)
 0x05 BASE0_HI          0     component 0 plane, bits 7:0 are address bits 39:32
@@ -408,7 +410,7 @@ Errors
 A broken rotation is still coded correctly, because the lane spaces tiles of
 one component (see Lane). After reset the first expected component is 0.
 ``sts_frame_done`` rises within 8 cycles of the B response that completes its
-count. ``sts_error`` is set after its cause is taken inside the block, which
+count, and ``sts_error`` within 8 cycles of a B response that sets it. ``sts_error`` is set after its cause is taken inside the block, which
 for a broken rotation or a dropped segment can be later than the beat at the
 quadrant port.
 
@@ -441,8 +443,9 @@ configuration beat is accepted on ``qK_valid`` and ``qK_ready``.
   ``cw_ready`` high, the lane passes the beat's three words on at edges
   C + 10, C + 11 and C + 12, and the top takes each at the next edge. The
   clear therefore acts at edge C + 12 when it is the first register and at
-  C + 13 when it is the second of a pair, and ``sts_error`` reads 0 at every
-  edge from C + 14 on, unless a cause comes in that window.
+  C + 13 when it is the second of a pair. ``sts_error`` reads 0 from edge
+  C + 13 for the first register and from C + 14 for the second of a pair,
+  unless a cause comes in that window.
 
 Behind queued tiles, a full coded-word queue or a start of frame that waits
 at the head of the intake, the clear acts later by the time those take, and
@@ -500,8 +503,9 @@ So the coder never stalls once a beat is in S1. With the rotation kept, tiles
 of one component are six cycles apart and the lane runs at full rate. A
 broken rotation is coded correctly but slower.
 
-``in_ready`` is high while the lane is out of reset and fewer than 64
-accepted beats wait to enter S1.
+``in_ready`` is a register: at each edge it shows whether fewer than 64 of
+the beats accepted up to the edge before were still waiting for S1 after
+it.
 
 Top
 ---
@@ -526,7 +530,8 @@ for AXI, so that an open segment of one component never blocks the others.
 The write queue keeps completed segments in order of completion, with the
 start-of-line flag of each. Reads for AXI and quarter writes share the
 single-ported SRAMs, and are arbitrated in each cycle. At most 16 writes are
-outstanding. Release 2.1 has two pairs of these SRAMs and 64 slots a lane
+outstanding, counted from a write's first AW or W transfer to its B
+response. Release 2.1 has two pairs of these SRAMs and 64 slots a lane
 (The deep write buffer derivative (release 2.1), Write buffer).
 
 Rates, latency and buffering
@@ -1170,6 +1175,9 @@ segment round, with all four quadrants at full rate, with the streams started
 together and with q2 and q3 started 3 and 6 cycles late, in both revisions.
 A stall of 1,100 cycles must leave every ``qK_ready`` high. Longer stalls
 measure the cover in cycles. Every run checks every tile and segment.
+Outside the stall the tests' NoC holds ``axi_awready`` and ``axi_wready``
+high and answers each write 16 to 40 cycles after its AW and its last W
+beat.
 
 ==================================================================== ===============================================
 figure, at the worst phase                                           result
@@ -1196,6 +1204,8 @@ figure, start of frame up to 350 cycles after a 1,100-cycle stall    result
 longest wait of the start of frame in the intake                     581
 longest ``qK_ready`` low run after the stall                         436 cycles (396.3 ns)
 ==================================================================== ===============================================
+
+The wait, the low run and the gap below grow with the NoC's answer delay.
 
 The gap test (``+test=frame_gap``) measures how far the start of frame must
 follow the stall for no ``qK_ready`` to fall. The gap runs from the first
@@ -1236,7 +1246,7 @@ the lane's input register, FIFO and S0 (``qK_ready`` is low while   64
 64 accepted beats wait for S1)
 S1 to S6 and the coded-word queue (issue control reserves at most   8
 8 words)
-the top's intake register slice (output register and skid entry)   2
+the top's intake register slice (output register, skid entry)     2
 total                                                               74
 =================================================================== =====
 
