@@ -9,17 +9,19 @@ THREADS ?= 4
 # that release 1.2 leaves as they were; release 1.3 changes release 1.2's routed top on its spare
 # cells, over release 1.2's lanes; release 2.0 is the 1.1 GHz grade, both levels laid out again
 # with release 1.2's hooks, from release 1.3's RTL with its timing patch, in folders of its own;
-# release 2.1 lays out a wider top with a deeper write buffer over release 2.0's lanes, and is the
+# release 2.1 lays out a wider top with a deeper write buffer over release 2.0's lanes; release
+# 2.1.2 lays that top out again with the AXI valids low from the first edge of reset, and is the
 # product that a plain make builds
-RELEASE ?= 2.1
-ifneq ($(filter 1.2 1.3 2.0 2.1,$(RELEASE)),)
+RELEASE ?= 2.1.2
+ifneq ($(filter 1.2 1.3 2.0 2.1 2.1.2,$(RELEASE)),)
 LP := _lp
 else ifneq ($(RELEASE),1.1)
-$(error RELEASE is 1.1, 1.2, 1.3, 2.0 or 2.1)
+$(error RELEASE is 1.1, 1.2, 1.3, 2.0, 2.1 or 2.1.2)
 endif
 MECO := $(if $(filter 1.3,$(RELEASE)),_meco)
-HS := $(if $(filter 2.0 2.1,$(RELEASE)),_hs)
-DEEP := $(if $(filter 2.1,$(RELEASE)),_deep)
+HS := $(if $(filter 2.0 2.1 2.1.2,$(RELEASE)),_hs)
+DEEP := $(if $(filter 2.1 2.1.2,$(RELEASE)),_deep)
+AXI_RESET := $(if $(filter 2.1.2,$(RELEASE)),deep/axi_reset.patch)
 FLAVOUR := $(if $(HS),$(HS),$(LP))
 
 # the top's own settings and folder, which release 2.1 has apart from its lanes'
@@ -51,7 +53,8 @@ TOP := $(BUILD)/fbc_top$(TOP_FLAVOUR)-$(REVISION)
 # release 2.0's RTL: release 1.3's with the grade's timing patch, in a copy (flow/hs.mk)
 HS_SOURCE := $(BUILD)/hs/source
 
-# release 2.1's RTL: release 2.0's with the patch of the top's units, in a copy (flow/deep.mk)
+# release 2.1's RTL: release 2.0's with the patch of the top's units, in a copy (flow/deep.mk);
+# release 2.1.2 adds the patch of the AXI valids
 DEEP_SOURCE := $(BUILD)/deep/source
 
 # constraints that the lane is synthesized to: in release 2.0 too release 1.3's, since a netlist
@@ -383,6 +386,7 @@ include flow/hs_equivalence.mk
 include flow/deep.mk
 include flow/deep_tests.mk
 include flow/deep_reserve.mk
+include flow/deep_axi_reset.mk
 include flow/frame_done.mk
 
 # release 1.2's RTL against release 1.1's: every register, output and memory pin of each level
@@ -808,7 +812,7 @@ CI_STEPS := model-test eco-model-test unit-bench/base unit-bench/twolevel \
   reset-check/base reset-check/twolevel simulation-cases pin-identity-cases placed-cases lane-pin-identity \
   spare-cells-cases hold-buffers-cases clock-gating-cases power-table-cases net-changes-cases drc-windows-cases \
   vt-share-cases path-causes-cases stall-cases hs-equivalence-cases east-pin-cases lane-budget-cases deep-cases \
-  deep-reserve-cases frame-done-long-cases
+  deep-reserve-cases deep-axi-reset-cases frame-done-long-cases
 
 .PHONY: ci lane-pin-identity
 

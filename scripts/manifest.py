@@ -37,6 +37,7 @@ OPTIONAL_FILES = {"pin_identity.txt": ("pin identity report", "-"),
                   "pin_identity_release_1.2.txt": ("pin identity report against release 1.2", "-"),
                   "pin_identity_release_1.3.txt": ("pin identity report against release 1.3", "-"),
                   "pin_identity_release_2.0.txt": ("pin identity report against release 2.0", "-"),
+                  "pin_identity_release_2.1.txt": ("pin identity report against release 2.1", "-"),
                   "spare_cells.csv": ("spare cells and their places", "-")}
 
 

@@ -27,6 +27,14 @@ files = ["build/deep/source/tb/fbc_model_pkg.sv", "build/deep/source/tb/fbc_stim
   "tests/deep/fbc_deep_reserve_tb.sv"]
 plusargs = ["+phase=0", "+phase=48"]
 
+# resets that cut a write held by the memory system or live traffic, with the write valids low at
+# edge A + 1 of each reset and after
+[[extra_bench]]
+top = "fbc_deep_axi_reset_tb"
+files = ["build/deep/source/tb/fbc_model_pkg.sv", "build/deep/source/tb/fbc_stimulus_pkg.sv", "tests/deep/fbc_deep_env.sv",
+  "tests/deep/fbc_deep_axi_reset_tb.sv"]
+plusargs = ["+test=all"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macro_models/fakeram_256x128.sv"]

@@ -209,6 +209,8 @@ module fbc_deep_compare_tb;
     return g_hs.env.stall_start;
   endfunction
 
+  // ports are compared out of reset only: from release 2.1.2 on, axi_awvalid, axi_wvalid and
+  // axi_wlast fall just after the first edge of a reset, an edge before release 2.0's
   always @(posedge vclk) begin
     cycle++;
     if (in_trial && rst_n === 1'b1) begin
