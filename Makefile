@@ -770,15 +770,16 @@ pin-identity-cases:
 
 # sign-off: each run gets a folder of its own, since a run empties its folder
 SIGNOFF_OUT := $(BUILD)/signoff
+# coverage and mutants on the product's configurations, with every bench that its sign-off counts
 FUNCTION_CHECKS_fbc_lane := lock,design,bench
-FUNCTION_CHECKS_fbc_top := lock,design,bench,coverage,mutants
-FUNCTION_CHECKS_fbc_top_eco := lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_fbc_top := lock,design,bench
+FUNCTION_CHECKS_fbc_top_eco := lock,design,bench
 FUNCTION_CHECKS_fbc_lane_lp := lock,design,bench
 FUNCTION_CHECKS_fbc_top_lp := lock,design,bench
 FUNCTION_CHECKS_fbc_top_meco := lock,design,bench
-FUNCTION_CHECKS_fbc_lane_hs := lock,design,bench
+FUNCTION_CHECKS_fbc_lane_hs := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_fbc_top_hs := lock,design,bench
-FUNCTION_CHECKS_fbc_top_deep := lock,design,bench
+FUNCTION_CHECKS_fbc_top_deep := lock,design,bench,coverage,mutants
 level_of = $(firstword $(subst -, ,$(1)))
 revision_of = $(lastword $(subst -, ,$(1)))
 
