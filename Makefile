@@ -135,9 +135,11 @@ $(2)/checked.key: $(3)/3_place.odb FORCE
 # the placed design against its constraints in each mode, its floorplan and its supplies
 $(2)/checked: $(2)/checked.key
 	rm -f $$@
-	for mode in shift func; do \
+	for check in shift:constraints/$(1).shift.sdc func:$(call func_sdc,$(1)); do \
+	  mode=$$$${check%%:*}; \
 	  $$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_$$$$mode \
-	    MODE=$$$$mode > $(2)/check_$$$$mode.log 2>&1 || exit 1; \
+	    MODE=$$$$mode PLACED_CONSTRAINTS=$(CURDIR)/$$$${check#*:} PLACED_OUT=$(abspath $(2))/placed \
+	    > $(2)/check_$$$$mode.log 2>&1 || exit 1; \
 	  ! sed -n '/^constraints .*: begin/,/^constraints .*: end/p' $(2)/check_$$$$mode.log | grep 'not found' || exit 1; \
 	done
 	openroad -python -exit $(call placed_check_script,$(1)) $(1) $(2)/placed/$(1).def $(CELL_LEFS) $$(MACRO_LEFS_$(1)) \
@@ -525,8 +527,8 @@ own_checks_fbc_top := $(OWN_CHECKS)
 own_checks_fbc_top_eco := eco-checks
 own_checks_fbc_top_lp := $(OWN_CHECKS) spare-cells rtl-equivalence-levels
 own_checks_fbc_top_meco := meco-checks
-own_checks_fbc_top_hs := $(OWN_CHECKS) spare-cells hs-checks
-own_checks_fbc_top_deep := $(OWN_CHECKS) spare-cells deep-checks
+own_checks_fbc_top_hs := $(OWN_CHECKS) flat-margin-case spare-cells hs-checks
+own_checks_fbc_top_deep := $(OWN_CHECKS) flat-margin-case spare-cells deep-checks
 
 .PHONY: signoff-revision signoff-base signoff-twolevel
 
@@ -809,7 +811,7 @@ CI_STEPS := model-test eco-model-test unit-bench/base unit-bench/twolevel \
   function-fbc_top_meco-base function-fbc_top_meco-twolevel meco-model-test \
   function-fbc_lane_hs-base function-fbc_lane_hs-twolevel function-fbc_top_hs-base function-fbc_top_hs-twolevel \
   function-fbc_top_deep-base function-fbc_top_deep-twolevel \
-  lane-place/base lane-equivalence/base early-lane/base lane-place/twolevel early-lane/twolevel early-top/base \
+  lane-place/base placed-constraint-cases lane-equivalence/base early-lane/base lane-place/twolevel early-lane/twolevel early-top/base \
   reset-check/base reset-check/twolevel simulation-cases pin-identity-cases placed-cases lane-pin-identity \
   spare-cells-cases hold-buffers-cases clock-gating-cases power-table-cases net-changes-cases drc-windows-cases \
   vt-share-cases path-causes-cases stall-cases hs-equivalence-cases east-pin-cases lane-budget-cases deep-cases \

@@ -1,6 +1,6 @@
 source $::env(FLOORPLAN_GEOMETRY)
 set mode $::env(MODE)
-set out $::env(LEVEL_BUILD)/placed
+set out $::env(PLACED_OUT)
 file mkdir $out
 set faults {}
 
@@ -11,9 +11,11 @@ foreach library $::env(SLOW_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/3_place.odb
 set block [ord::get_db_block]
 
-# the mode's own constraints; a name that matches nothing is reported as not found
-puts "constraints $mode: begin"
-read_sdc $::env(CONSTRAINTS_DIR)/$::env(DESIGN_NAME).$mode.sdc
+# the mode's constraints, the file that the stage's key names; a name that matches nothing is
+# reported as not found between these two lines, and the make rule fails on that report
+set constraints $::env(PLACED_CONSTRAINTS)
+puts "constraints $mode: begin, $constraints"
+read_sdc $constraints
 puts "constraints $mode: end"
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

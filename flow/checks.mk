@@ -7,7 +7,7 @@ LAYOUT_CASES := tests/cases/checks
 # copies of the sequential libraries drop the condition on that arc.
 MENDED_LIBERTY = $(CHECKS)/liberty
 sequential_library = $(MENDED_LIBERTY)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
-MENDED_SEQUENTIAL = $(foreach corner,SS FF,$(foreach flavour,LVT RVT SLVT,$(call sequential_library,$(flavour),$(corner))))
+MENDED_SEQUENTIAL = $(foreach corner,SS TT FF,$(foreach flavour,LVT RVT SLVT,$(call sequential_library,$(flavour),$(corner))))
 
 .PHONY: mended-liberty
 mended-liberty: $(MENDED_SEQUENTIAL)
@@ -22,13 +22,22 @@ corner_libraries = $(foreach flavour,LVT RVT SLVT,$(call sequential_library,$(fl
   SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz AO_$(flavour)_$(1)_nldm_211120.lib.gz \
   OA_$(flavour)_$(1)_nldm_211120.lib.gz)) $(REGFILE) $(RAM)
 TIMING_LIBRARIES_slow = $(call corner_libraries,SS)
+TIMING_LIBRARIES_typical = $(call corner_libraries,TT)
 TIMING_LIBRARIES_fast = $(call corner_libraries,FF)
 TYPICAL_ONLY_CELLS = $(basename $(notdir $(REGFILE) $(RAM)))
 
-# setup at the slow corner, hold at both, in each mode
-TIMING_SIDES_slow := max min
-TIMING_SIDES_fast := min
+# sessions of the port register checks
 TIMING_SESSIONS := func-slow func-fast shift-slow shift-fast
+
+# flat timing in the 1.1 GHz grade: setup and hold at every corner, each against the grade's least
+# slack; the 1.0 GHz releases judge setup at SS and hold at SS and FF, against 0 ps
+FLAT_CORNERS := slow $(if $(HS),typical) fast
+FLAT_SESSIONS := $(foreach mode,func shift,$(addprefix $(mode)-,$(FLAT_CORNERS)))
+FLAT_SETUP_SLACK := $(if $(HS),10,0)
+FLAT_HOLD_SLACK := $(if $(HS),6,0)
+TIMING_SIDES_slow := max min
+TIMING_SIDES_typical := max min
+TIMING_SIDES_fast := $(if $(HS),max min,min)
 session_mode = $(word 1,$(subst -, ,$(1)))
 session_corner = $(word 2,$(subst -, ,$(1)))
 
@@ -54,6 +63,10 @@ timing_session = TIMING_LIBRARIES='$(TIMING_LIBRARIES_$(call session_corner,$(3)
 flat_session = $(call timing_session,$(1),fbc_top,$(2),$(FLAT_NETLISTS),$(call flat_parasitics,$(call session_corner,$(2))),$(3),$(4))
 lane_session = $(call timing_session,$(1),fbc_lane,$(2),$(LANE_NETLISTS),$(call lane_parasitics,$(call session_corner,$(2))),$(3),$(4))
 
+# flat timing against a least setup and hold slack in ps: $(1) setup, $(2) hold, $(3) mode and corner,
+# $(4) added constraints, $(5) log
+flat_timing_session = FLAT_SETUP_SLACK=$(1) FLAT_HOLD_SLACK=$(2) $(call flat_session,flat_timing.tcl,$(3),$(4),$(5))
+
 # a session that ends without its verdict failed
 verdicts = status=0; \
   for log in $(1); do \
@@ -63,15 +76,27 @@ verdicts = status=0; \
   done; \
   exit $$status
 
-.PHONY: flat-timing port-skew port-skew-lane port-skew-top timing-cases placed-cases
+.PHONY: flat-timing port-skew port-skew-lane port-skew-top timing-cases flat-margin-case placed-cases
+.PHONY: placed-constraint-cases
 
 # every path of the top with the lanes read flat, each session on its own
-flat-timing: $(addprefix flat-timing-,$(TIMING_SESSIONS))
-	@$(call verdicts,$(TIMING_SESSIONS:%=$(TIMING_CHECKS)/flat-%.log))
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+	@$(call verdicts,$(FLAT_SESSIONS:%=$(TIMING_CHECKS)/flat-%.log))
 
 flat-timing-%: $(TIMED_TOP)/views.done $(LANE)/views.done $(MENDED_SEQUENTIAL)
 	mkdir -p $(TIMING_CHECKS)
-	-$(call flat_session,flat_timing.tcl,$*,,$(TIMING_CHECKS)/flat-$*.log)
+	-$(call flat_timing_session,$(FLAT_SETUP_SLACK),$(FLAT_HOLD_SLACK),$*,,$(TIMING_CHECKS)/flat-$*.log)
+
+# flat timing must miss a setup slack of 60 ps at SS in function mode, more than the layout gives,
+# while its worst setup slack is still positive
+FLAT_MARGIN_CASE = $(TIMING_CHECKS)/cases/flat_margin.log
+
+flat-margin-case: $(TIMED_TOP)/views.done $(LANE)/views.done $(MENDED_SEQUENTIAL)
+	mkdir -p $(TIMING_CHECKS)/cases
+	-$(call flat_timing_session,60,$(FLAT_HOLD_SLACK),func-slow,,$(FLAT_MARGIN_CASE))
+	tail -1 $(FLAT_MARGIN_CASE) | grep 'flat timing func slow: missed'
+	grep -m 1 -E '^  setup missed: [0-9]+ endpoints under \+60\.0 ps, worst \+[0-9.]+ ps' $(FLAT_MARGIN_CASE)
+	@echo "flat-margin-case: flat timing missed a bar above the layout's slack"
 
 # clock arrival at the port registers of each level; at the top, the lanes' registers are read flat
 port-skew: port-skew-lane port-skew-top
@@ -97,9 +122,9 @@ TIGHT_CONSTRAINTS := $(LAYOUT_CASES)/flat_tight.sdc
 DELAYED_CLOCK = $(TIMING_CHECKS)/cases/delayed_clock
 DELAYED_PARASITICS = fbc_lane $(DELAYED_CLOCK)/fbc_lane_slow.spef
 
-timing-cases: $(TOP)/views.done $(LANE)/views.done $(MENDED_SEQUENTIAL)
+timing-cases: $(TOP)/views.done $(LANE)/views.done $(MENDED_SEQUENTIAL) flat-margin-case
 	mkdir -p $(TIMING_CHECKS)/cases
-	-$(call flat_session,flat_timing.tcl,func-slow,$(TIGHT_CONSTRAINTS),$(TIMING_CHECKS)/cases/flat_tight.log)
+	-$(call flat_timing_session,$(FLAT_SETUP_SLACK),$(FLAT_HOLD_SLACK),func-slow,$(TIGHT_CONSTRAINTS),$(TIMING_CHECKS)/cases/flat_tight.log)
 	tail -1 $(TIMING_CHECKS)/cases/flat_tight.log | grep 'flat timing func slow: missed'
 	grep -m 1 -E '^ +-[0-9.]+ ps .*\(u_lane2 to top\)' $(TIMING_CHECKS)/cases/flat_tight.log
 	grep -m 1 -E '^ +-[0-9.]+ ps .*\(top to u_lane1\)' $(TIMING_CHECKS)/cases/flat_tight.log
@@ -124,6 +149,38 @@ placed-cases:
 	  test "$$(grep '^fault: ' $$log)" = "fault: $${fault#*:}" || { cat $$log; exit 1; }; \
 	  echo "placed_$$name: failed for its fault"; \
 	done
+
+# the placed check in function mode on the lane's placed database: the grade's constraints pass, a
+# copy with one more line, on a port that the lane does not have, fails on that name alone, and a copy
+# without the coded words' output delays fails on their unconstrained endpoints alone
+PLACED_CONSTRAINT_CASES = $(CHECKS)/cases/placed-constraints
+placed_constraint_case = $(call orfs,fbc_lane,$(LANE)) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl \
+  RUN_LOG_NAME_STEM=$(1) LOG_DIR=$(abspath $(PLACED_CONSTRAINT_CASES))/flow MODE=func PLACED_CONSTRAINTS=$(abspath $(2)) \
+  PLACED_OUT=$(abspath $(PLACED_CONSTRAINT_CASES))/$(1) > $(PLACED_CONSTRAINT_CASES)/$(1).log 2>&1
+placed_constraint_reports = sed -n '/^constraints .*: begin/,/^constraints .*: end/p' $(PLACED_CONSTRAINT_CASES)/$(1).log | \
+  grep 'not found'
+
+placed-constraint-cases:
+	test -e $(LANE_RESULTS)/3_place.odb || { echo "no placed database in $(LANE)"; exit 1; }
+	rm -rf $(PLACED_CONSTRAINT_CASES)
+	mkdir -p $(PLACED_CONSTRAINT_CASES)
+	$(call placed_constraint_case,good,$(call func_sdc,fbc_lane)) || { tail -20 $(PLACED_CONSTRAINT_CASES)/good.log; exit 1; }
+	! $(call placed_constraint_reports,good)
+	grep -x 'placed design checks pass in func' $(PLACED_CONSTRAINT_CASES)/good.log
+	{ cat $(call func_sdc,fbc_lane); echo 'set_output_delay 470 -clock vclk [get_ports cw_last]'; } \
+	  > $(PLACED_CONSTRAINT_CASES)/unmatched.sdc
+	if $(call placed_constraint_case,unmatched,$(PLACED_CONSTRAINT_CASES)/unmatched.sdc) && \
+	  ! $(call placed_constraint_reports,unmatched); then echo "unmatched: passed"; exit 1; fi
+	test "$$($(call placed_constraint_reports,unmatched) | wc -l)" = 1
+	$(call placed_constraint_reports,unmatched) | grep -F "port 'cw_last' not found"
+	sed '/^set_output_delay .*cw_valid/d' $(call func_sdc,fbc_lane) > $(PLACED_CONSTRAINT_CASES)/unconstrained.sdc
+	test "$$(diff $(call func_sdc,fbc_lane) $(PLACED_CONSTRAINT_CASES)/unconstrained.sdc | grep -c '^<')" = 2
+	if $(call placed_constraint_case,unconstrained,$(PLACED_CONSTRAINT_CASES)/unconstrained.sdc); then \
+	  echo "unconstrained: passed"; exit 1; fi
+	! $(call placed_constraint_reports,unconstrained)
+	test "$$(grep '^fault: ' $(PLACED_CONSTRAINT_CASES)/unconstrained.log)" = "fault: check_setup in func"
+	grep -m 1 'unconstrained endpoints' $(PLACED_CONSTRAINT_CASES)/unconstrained.log
+	@echo "placed-constraint-cases: the grade's constraints passed, and each bad copy failed for its fault"
 
 # the five worst paths of each view by register group, and the top timed with the lane's model
 # against the flat timing; the views are read as they stand, so their sums must match the flow's

@@ -14,9 +14,13 @@ proc region_of {end} {
   expr {$from eq $to ? $from : "$from to $to"}
 }
 
+# an endpoint fails below the least slack of its check
+set least [dict create max $::env(FLAT_SETUP_SLACK) min $::env(FLAT_HOLD_SLACK)]
+
 set missed 0
 foreach side $::env(TIMING_SIDES) {
   set check [dict get {max setup min hold} $side]
+  set bar [dict get $least $side]
 
   # the worst path to every endpoint, worst first
   set ends [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack]
@@ -31,14 +35,14 @@ foreach side $::env(TIMING_SIDES) {
     if {![dict exists $worst $region]} {
       dict set worst $region $slack
     }
-    if {$slack < 0} {
+    if {$slack < $bar} {
       dict incr failures $region
-      set total [expr {$total + $slack}]
+      set total [expr {$total + $slack - $bar}]
     }
   }
   set failing [tcl::mathop::+ 0 {*}[dict values $failures]]
 
-  puts "\n$check, $::session_name: [llength $ends] endpoints"
+  puts [format "\n%s, %s: %d endpoints, least slack %+.1f ps" $check $::session_name [llength $ends] $bar]
   puts [format "  %-24s %9s %10s %8s" region endpoints "worst ps" failing]
   foreach region [lsort -dictionary [dict keys $counts]] {
     set count [expr {[dict exists $failures $region] ? [dict get $failures $region] : 0}]
@@ -51,17 +55,19 @@ foreach side $::env(TIMING_SIDES) {
       [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] [region_of $end]]
   }
 
-  if {$failing} {
-    set missed 1
-    puts [format "  %s missed: %d failing endpoints, total %.1f ps" $check $failing $total]
-    report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1
-  } elseif {[llength $ends]} {
-    puts "  $check met"
-  } else {
+  if {![llength $ends]} {
     set missed 1
     puts "  $check: no path is timed"
+  } elseif {$failing} {
+    set missed 1
+    puts [format "  %s missed: %d endpoints under %+.1f ps, worst %+.1f ps, %.1f ps short in total" \
+      $check $failing $bar [get_property [lindex $ends 0] slack] [expr {-$total}]]
+    report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  } else {
+    puts [format "  %s met: worst %+.1f ps, least %+.1f ps" $check [get_property [lindex $ends 0] slack] $bar]
   }
 }
 
-puts "\nflat timing $::session_name: [expr {$missed ? "missed" : "met"}], [elapsed] s"
+puts [format "\nflat timing %s: %s, setup at least %+.1f ps, hold at least %+.1f ps, %s s" $::session_name \
+  [expr {$missed ? "missed" : "met"}] $::env(FLAT_SETUP_SLACK) $::env(FLAT_HOLD_SLACK) [elapsed]]
 exit $missed
