@@ -131,34 +131,34 @@ fbc_top_deep-base,bench_cycles,4051
 fbc_top_deep-base,bench_lane_samples_per_cycle,4
 fbc_top_deep-base,bench_recon_latency_cycles,8
 fbc_top_deep-base,bench_stall_coding_cycles,998
-fbc_top_deep-base,cell_area_um2,5043
+fbc_top_deep-base,cell_area_um2,5075.27
 fbc_top_deep-base,core_area_um2,46449.7
 fbc_top_deep-base,die_area_um2,46956
 fbc_top_deep-base,excepted_endpoints,0
 fbc_top_deep-base,exceptions,2
-fbc_top_deep-base,hold_slack_ns,0.01159
+fbc_top_deep-base,hold_slack_ns,0.011374
 fbc_top_deep-base,period_ns,0.909
-fbc_top_deep-base,power_mw,84.0815
-fbc_top_deep-base,setup_slack_ns,0.064149
-fbc_top_deep-base,synth_cells,21698
+fbc_top_deep-base,power_mw,84.1988
+fbc_top_deep-base,setup_slack_ns,0.042288
+fbc_top_deep-base,synth_cells,21804
 fbc_top_deep-base,timed_endpoints,38116
-fbc_top_deep-base,wire_length_um,267174
+fbc_top_deep-base,wire_length_um,266114
 fbc_top_deep-twolevel,bench_cycles,4051
 fbc_top_deep-twolevel,bench_lane_samples_per_cycle,4
 fbc_top_deep-twolevel,bench_recon_latency_cycles,8
 fbc_top_deep-twolevel,bench_stall_coding_cycles,998
-fbc_top_deep-twolevel,cell_area_um2,4969.77
+fbc_top_deep-twolevel,cell_area_um2,5080.23
 fbc_top_deep-twolevel,core_area_um2,46449.7
 fbc_top_deep-twolevel,die_area_um2,46956
 fbc_top_deep-twolevel,excepted_endpoints,0
 fbc_top_deep-twolevel,exceptions,2
-fbc_top_deep-twolevel,hold_slack_ns,0.010772
+fbc_top_deep-twolevel,hold_slack_ns,0.008573
 fbc_top_deep-twolevel,period_ns,0.909
-fbc_top_deep-twolevel,power_mw,87.3244
-fbc_top_deep-twolevel,setup_slack_ns,0.029378
-fbc_top_deep-twolevel,synth_cells,21701
+fbc_top_deep-twolevel,power_mw,87.2708
+fbc_top_deep-twolevel,setup_slack_ns,0.038844
+fbc_top_deep-twolevel,synth_cells,21699
 fbc_top_deep-twolevel,timed_endpoints,38116
-fbc_top_deep-twolevel,wire_length_um,269748
+fbc_top_deep-twolevel,wire_length_um,264648
 fbc_top_eco-base,bench_cycles,4051
 fbc_top_eco-base,bench_lane_samples_per_cycle,4
 fbc_top_eco-base,bench_recon_latency_cycles,8
