@@ -13,7 +13,9 @@ again (The 1.1 GHz grade (release 2.0)). Release 1.3 is the 1.0 GHz grade
 and stays a product, and the other sections describe it and give its
 figures. Release 2.1 is a derivative of the 1.1 GHz grade with a write
 buffer of twice the depth on a top widened to the east, over release 2.0's
-lanes (The deep write buffer derivative (release 2.1)).
+lanes (The deep write buffer derivative (release 2.1)). Release 2.1.2
+replaces it, with the AXI valids low from the first edge of reset and the
+top laid out again (Release 2.1.2).
 
 Release 1.3's top is the routed top of release 1.2, changed on its spare
 cells so that each quadrant's reconstructed tiles are held until its first
@@ -26,7 +28,7 @@ levels of release 1.1 again for power, and release 1.1 added the error clear
 Clock and reset
 ---------------
 
-``vclk`` runs at 1.0 GHz in function (1.1 GHz in releases 2.0 and 2.1) and at
+``vclk`` runs at 1.0 GHz in function (1.1 GHz in releases 2.0 to 2.1.2) and at
 100 MHz during scan shift. The block has no other clock and no asynchronous
 crossing.
 
@@ -353,7 +355,9 @@ the east, to cover a 1 us refresh stall of the NoC (1,100 cycles). The top's
 ports, clock, modes and port budgets are release 2.0's, and so are the
 lanes, file for file. Up to the first time a lane would stall for a
 write-buffer slot in release 2.0, every port of the top behaves as in
-release 2.0 on every cycle. Beyond it, each quadrant's writes and
+release 2.0 on every cycle, except that release 2.1.2 drops ``axi_awvalid``
+and ``axi_wvalid`` an edge earlier in a reset (interface description,
+Reset). Beyond it, each quadrant's writes and
 reconstructed tiles are those of release 2.0, while the order across
 quadrants and components, which the interface leaves free, and the cycles of
 the transfers may differ (interface description, The deep write buffer
@@ -407,27 +411,27 @@ lane's edge is held to release 2.0's lane budgets on both final tops (``make
 deep-lane-budgets``).
 
 ============================================ ======= ================================ ====================================
-figure                                       limit   base                             twolevel
+figure, release 2.1.2                        limit   base                             twolevel
 ============================================ ======= ================================ ====================================
-worst setup slack at SS, top                 +10 ps  +64.1 ps                         +29.4 ps                          
-worst hold slack, every corner and mode, top +6 ps   +11.6 ps                         +10.8 ps                      
-worst setup slack at SS, flat                +10 ps  +18.0 ps                         +24.1 ps                           
-worst hold slack at FF, flat                 +6 ps   +10.8 ps                         +10.5 ps                          
-top's share of ``in_valid`` at SS            490 ps  451.5 ps                         483.8 ps                            
-top's share of ``rst_n`` at SS               690 ps  643.0 ps                         664.0 ps                         
-top's share of ``scan_in`` at SS             615 ps  563.5 ps                         579.7 ps                           
-port registers from the mean at SS, flat     45.5 ps 41.7 ps                          37.8 ps                           
-insertion delay at SS, mean over registers   --      414.9 ps                         459.0 ps
-insertion delay at TT                        --      296.3 ps                         322.5 ps
-insertion delay at FF                        --      228.1 ps                         245.4 ps
+worst setup slack at SS, top                 +10 ps  +42.3 ps                         +38.8 ps
+worst hold slack, every corner and mode, top +6 ps   +11.4 ps                         +8.6 ps
+worst setup slack, SS, TT and FF, flat       +10 ps  +18.0 ps                         +24.5 ps
+worst hold slack, SS, TT and FF, flat        +6 ps   +10.8 ps                         +10.5 ps
+top's share of ``in_valid`` at SS            490 ps  460.9 ps                         479.2 ps
+top's share of ``rst_n`` at SS               690 ps  637.3 ps                         687.1 ps
+top's share of ``scan_in`` at SS             615 ps  582.5 ps                         570.1 ps
+port registers from the mean at SS, flat     45.5 ps 28.5 ps                          37.0 ps
+insertion delay at SS, mean over registers   --      400.3 ps                         445.9 ps
+insertion delay at TT                        --      286.9 ps                         314.1 ps
+insertion delay at FF                        --      222.2 ps                         239.1 ps
 ============================================ ======= ================================ ====================================
 
-The top was laid out again, so the chip's tree must take these insertion
-delays, not release 2.0's. They are the sign-off's mean clock arrival at the
-top's own registers at each corner, with the lanes as their timing views, in
-the clean build of run 24. Timed flat with the lanes' registers, the
-project's port-register check gives a mean of 407.8 and 453.6 ps at SS and
-223.8 and 241.6 ps at FF.
+The top was laid out again in release 2.1.2, so the chip's tree must take
+these insertion delays, not release 2.1's. They are the sign-off's mean
+clock arrival at the top's own registers at each corner, with the lanes as
+their timing views, in the clean build of run 25. Timed flat with the
+lanes' registers, the project's port-register check gives a mean of
+399.4 and 445.7 ps at SS and 220.8 and 238.1 ps at FF.
 
 Refresh stall
 ~~~~~~~~~~~~~
@@ -496,9 +500,9 @@ off.
 ============================================ ================== ================================ ====================================
 figure                                       limit              base                             twolevel
 ============================================ ================== ================================ ====================================
-power of the top with its lanes, TT workload 89.57 mW, 93.22 mW 84.08 mW                         87.32 mW                       
-static drop at the top                       2.2%               1.37%                            1.45%                         
-leakage at TT, top with lanes and memories   --                 0.530 mW                         0.535 mW                            
+power of the top with its lanes, TT workload 89.57 mW, 93.22 mW 84.20 mW                         87.27 mW
+static drop at the top                       2.2%               1.37%                            1.45%
+leakage at TT, top with lanes and memories   --                 0.530 mW                         0.531 mW
 ============================================ ================== ================================ ====================================
 
 The bounds are release 2.0's with 8.8 mW for the two added memories, and the
@@ -550,6 +554,32 @@ signoff-release-2.0`` rebuilds it from files that release 2.1 leaves as
 they were, signs it off, and checks its DEF and GDS against the checksums of
 its hand-off (``runs/release_2.0.sha256``, run 20).
 
+Release 2.1.2
+~~~~~~~~~~~~~
+
+Release 2.1.2 replaces release 2.1. Its top drives ``axi_awvalid``,
+``axi_wvalid`` and ``axi_wlast`` low from just after the first edge that
+samples ``rst_n`` low, where release 2.1 could hold them high at the edge
+after it (interface description, Reset). The NoC's port must still be reset
+with the block in the same cycle. Nothing else changes at any port. The
+top was laid out again on release 2.1's floorplan over the same lanes, so
+``make handoff`` writes its folders in ``build/handoff_deep`` as before and
+they differ from release 2.1's as follows.
+
+- Every file of the top's folders is new, with its own netlist, timing
+  views, insertion delays (Timing), chain order and spare places.
+- The outline, the pins and the supply stripes are release 2.1's exactly.
+  ``pin_identity_release_2.1.txt`` compares the top's DEF, LEF and GDS with
+  release 2.1's pin lists (``runs/pins``), and
+  ``pin_identity_release_2.0.txt`` still compares them with release 2.0's.
+- The lanes' folders are unchanged, and their sums still equal release
+  2.0's.
+
+The final DEF and GDS of both levels and revisions are recorded in
+``runs/release_2.1.2.sha256``, which ``make signoff-release-2.1.2`` checks
+after a rebuild. ``RELEASE=2.1`` still builds release 2.1 to its recorded
+sums.
+
 Hand-off
 --------
 
@@ -557,8 +587,9 @@ Hand-off
 and revision, named ``build/handoff/LEVEL-REVISION`` (for example
 ``build/handoff/fbc_top-base``), ``make handoff RELEASE=2.0`` writes those
 of the 1.1 GHz grade (The 1.1 GHz grade (release 2.0)) in
-``build/handoff_hs``, and ``make handoff`` those of release 2.1 (The deep
-write buffer derivative (release 2.1)) in ``build/handoff_deep``. The chip needs the top's
+``build/handoff_hs``, and ``make handoff`` those of release 2.1.2 (The deep
+write buffer derivative (release 2.1), Release 2.1.2) in
+``build/handoff_deep``. The chip needs the top's
 folder of the chosen revision. The lane's folder serves to time or check the
 top flat and holds the same files under the name ``fbc_lane``. Release 1.3's
 top's files come from the changed database and are new. Its lanes' folders
@@ -598,7 +629,9 @@ file                               content
 ``pin_identity_release_1.3.txt``   pins of the top's DEF, LEF and GDS compared with release 1.3's of the same
                                    revision (release 2.0)
 ``pin_identity_release_2.0.txt``   pins of the top's DEF, LEF and GDS compared with release 2.0's of the same
-                                   revision, east pins moved with the edge (release 2.1)
+                                   revision, east pins moved with the edge (releases 2.1 and 2.1.2)
+``pin_identity_release_2.1.txt``   pins of the top's DEF, LEF and GDS compared with release 2.1's of the same
+                                   revision (release 2.1.2)
 ``spare_cells.csv``                every spare cell: name, cell, place of its origin in um, island (release 1.2),
                                    and in the top of release 1.3 the use of each spare that the change took
                                    (``used_by``)

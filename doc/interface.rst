@@ -13,7 +13,7 @@ Top ports (fbc_top)
 =================== ===== ======= ====== ==========================================================================
 port                dir   width   edge   function
 =================== ===== ======= ====== ==========================================================================
-``vclk``            in    1       south  clock, 1.0 GHz in function (1.1 GHz in releases 2.0 and 2.1), 100 MHz
+``vclk``            in    1       south  clock, 1.0 GHz in function (1.1 GHz in releases 2.0 to 2.1.2), 100 MHz
                                          in scan shift
 ``rst_n``           in    1       south  synchronous reset, active low, also the reset of the AXI interface
 ``scan_en``         in    1       south  scan shift enable, also the test enable of every clock gate
@@ -67,7 +67,7 @@ ports                                  input      output
 ====================================== ========== ==========
 
 The scan budgets hold in both modes. In scan shift every port has 40% of the
-10 ns period. The budgets are the same in ns in releases 2.0 and 2.1.
+10 ns period. The budgets are the same in ns in releases 2.0 to 2.1.2.
 
 Lane ports (fbc_lane)
 ---------------------
@@ -154,12 +154,14 @@ Reset
 Let A be the first rising edge at which ``rst_n`` is sampled low, and R the
 first at which it is sampled high again. ``qK_ready``, ``in_ready`` and
 ``cw_ready`` are low from after A until after R, so the first transfer after
-reset can take place at R + 1. ``rtK_valid``, ``cw_valid``, ``axi_awvalid``,
-``axi_wvalid`` and ``axi_wlast`` are low from after A + 1 on. ``axi_bready`` is low from after
+reset can take place at R + 1. ``rtK_valid`` and ``cw_valid`` are low from
+after A + 1 on. ``axi_awvalid``, ``axi_wvalid`` and ``axi_wlast`` are low
+from after A on, as AXI4 requires of a master in reset, in release 2.1.2,
+and from after A + 1 in earlier releases. ``axi_bready`` is low from after
 A until after R. ``sts_frame_done`` and ``sts_error`` are 0 from after A + 1.
 
-This rule holds in every release, so release 1.3 still shows a tile at
-A + 1 where release 1.2 shows it. After reset, release 1.3 also holds
+The rule for ``rtK_valid`` holds in every release, so release 1.3 still
+shows a tile at A + 1 where release 1.2 shows it. After reset, release 1.3 also holds
 ``rtK_valid`` low until quadrant K's first start-of-frame tile
 (Reconstructed tiles before the first start of frame). A start-of-frame tile
 accepted at R + 1 on an idle lane raises ``rtK_valid`` at R + 9.
@@ -199,6 +201,8 @@ case                                               outcome
 ================================================== ===========================================================
 every port of the top, up to the first boundary    release 2.0's value at every edge
 event of any lane
+``axi_awvalid``, ``axi_wvalid`` and ``axi_wlast``  release 2.1.2: 0, where release 2.0 shows 1 for a write
+at edge A + 1 of a reset                           held by the slave (Reset)
 AW addresses of one quadrant and component, after  release 2.0's sequence of addresses
 the event
 W data at each address, after the event            release 2.0's data

@@ -583,7 +583,9 @@ it is sampled high again. Registers are reset at edges A + 1 to R. Ready
 outputs are low from just after A until just after R, so no port accepts a
 transfer at edges A + 1 to R, and every port can accept one at R + 1. A
 transfer completed at edge A is lost. Valid outputs are low from just after
-A + 1 until the logic produces new data.
+A + 1 until the logic produces new data. In release 2.1.2 ``axi_awvalid``,
+``axi_wvalid`` and ``axi_wlast`` are low from just after A, as AXI4
+requires of a master in reset.
 
 ``rst_n`` is also the reset of the AXI interface: the NoC port must be reset
 with the block, since a reset can cut a burst.
@@ -599,8 +601,8 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV on cells
 and nets. Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF. There
 are no multicycle paths. Clock gates are ``ICGx*_ASAP7_75t_*`` behind the
 wrapper ``fbc_clock_gate``, with their test enable on ``scan_en``. Releases
-2.0 and 2.1 run ``vclk`` at 0.909 ns in function (The 1.1 GHz grade (release
-2.0)).
+2.0, 2.1 and 2.1.2 run ``vclk`` at 0.909 ns in function (The 1.1 GHz grade
+(release 2.0)).
 
 Floorplan
 ---------
@@ -861,10 +863,10 @@ func  ``constraints/LEVEL_hs.func``   0.909 ns  0        function and capture
 shift ``constraints/LEVEL.shift``     10.0 ns   1        scan shift at 100 MHz
 ===== =============================== ========= ======== ======================
 
-Setup is judged at SS (0.63 V, 100 C), with 5% OCV on cells and nets, a
-setup uncertainty of 30 ps and a hold uncertainty of 8 ps, as at 1.0 GHz.
-Each level, and the top timed flat with its lanes, must meet these targets
-in both modes.
+Setup and hold are judged at SS (0.63 V, 100 C), TT and FF, with 5% OCV on
+cells and nets, a setup uncertainty of 30 ps and a hold uncertainty of
+8 ps, as at 1.0 GHz. Each level, and the top timed flat with its lanes
+(``make flat-timing``), must meet these targets in both modes.
 
 ============================================ ==================================
 figure                                       target
@@ -1110,7 +1112,9 @@ exactly as release 2.0 does. A segment takes a slot of pair 1 only on a take
 at which pair 0 has no spare slot. That take is the boundary event of the
 lane, and it is exactly the take at which release 2.0 stalls the lane's
 segment assembly for a slot. Until the first boundary event of any lane,
-every port of the top has release 2.0's value at every edge. After it, pair
+every port of the top has release 2.0's value at every edge, except that
+release 2.1.2's AXI valids fall an edge earlier in a reset (Clocks, reset
+and modes). After it, pair
 0 still serves every take at which it has a spare.
 
 A single 64-slot list would leave release 2.0's behaviour before the
@@ -1126,7 +1130,9 @@ The top passes it to segment assembly and the write buffer, and its width
 ``SLOT_BITS`` to the AXI write master, and every width below follows it.
 With ``SLOTS`` = 32 the top has one pair and one free list a lane, and the
 patched RTL at 32 slots is proved equal to release 2.0's top
-(``make deep-rtl-equivalence``).
+(``make deep-rtl-equivalence``). In release 2.1.2 the proof first takes the
+reset gate of ``axi_awvalid`` and ``axi_wvalid`` out of a copy of the AXI
+write master, since the two releases differ there at the edge after A.
 
 The package ``fbc_pkg`` does not change, because the lanes compile it too and
 stay release 2.0's. ``SLOTS_PER_LANE`` stays 32 there, and in the top it
@@ -1386,7 +1392,8 @@ are these.
 make target                            check
 ====================================== ===============================================================
 ``deep-compare``                       release 2.0's and release 2.1's RTL on the same stimuli, every
-                                       top port on every edge up to the first boundary event, which
+                                       top port on every edge out of reset up to the first boundary
+                                       event, which
                                        it flags and at which release 2.0 must stall; beyond it, for
                                        each quadrant and component, the AW addresses, the W data at
                                        each address and the reconstructed tiles
@@ -1394,9 +1401,35 @@ make target                            check
                                        and frames of 22 segments under long stalls
 ``deep-cases``                         the bad cases of both benches, each of which must fail
 ``deep-rtl-equivalence``               the patched RTL at 32 slots against release 2.0's top
-``deep-pin-identity``                  the top's pins in both revisions against release 2.0's
+``deep-pin-identity``                  the top's pins in both revisions against release 2.0's, and
+                                       in release 2.1.2 against release 2.1's
 ``deep-lane-budgets``                  the top's share of every path across a lane's edge on the
                                        final tops, against release 2.0's lane budgets
 ``deep-lane-sums``                     the lanes' files against release 2.0's hand-off
+``deep-axi-reset``                     release 2.1.2: the AXI valids in resets that cut a held write
+                                       or live traffic (Release 2.1.2)
 ``deep-checks``                        all of these but the cases, with the SLVT share
 ====================================== ===============================================================
+
+Release 2.1.2
+~~~~~~~~~~~~~
+
+Release 2.1.2 is release 2.1 with ``axi_awvalid`` and ``axi_wvalid`` gated
+in the AXI write master by the top's register of ``rst_n``, so that they and
+``axi_wlast`` fall just after the first edge that samples reset, as AXI4
+requires of a master in reset (Clocks, reset and modes). The patch
+``deep/axi_reset.patch`` follows ``deep/rtl.patch`` and changes nothing
+else. The top is laid out again from synthesis on release 2.1's floorplan,
+with its outline, memories, pins and bumps, over the same lanes, and signs
+off with the same configurations. ``RELEASE=2.1.2``, the default, builds it.
+``RELEASE=2.1`` still builds release 2.1, whose layouts ``make
+signoff-release-2.1`` checks against ``runs/release_2.1.sha256``, and whose
+sign-off now fails the AXI reset bench.
+
+The AXI reset bench (``make deep-axi-reset``, also an extra bench of the
+top's sign-off) holds a write with the slave not ready in nine directed
+resets, three each with AW, W beat 0 and W beat 1 held, and sweeps 24 resets
+through live traffic. It requires ``axi_awvalid``, ``axi_wvalid`` and
+``axi_wlast`` low at A + 1 and at every later edge of each reset, and
+traffic to flow again after it. Release 2.1's write master fails it at
+A + 1 (``make deep-axi-reset-cases``).

@@ -636,3 +636,23 @@ ideal clocks.
      - 0
      - 4,970 own
      - `release 2.1.1 <24_release.rst>`_
+   * - 25
+     - top base
+     - work build, clean build, hand-off, release run
+     - +42.3
+     - 0
+     - +11.4
+     - --
+     - 0
+     - 5,075 own
+     - `release 2.1.2 <25_release.rst>`_
+   * - 25
+     - top twolevel
+     - work build, clean build, hand-off, release run
+     - +38.8
+     - 0
+     - +8.6
+     - --
+     - 0
+     - 5,080 own
+     - `release 2.1.2 <25_release.rst>`_

@@ -10,22 +10,29 @@ Two revisions come from one RTL tree:
 `base`, and `twolevel`, which adds a two-level tile mode for text and
 graphics.
 
-This is version 2.1.1. Release 2.1 is a derivative of the 1.1 GHz grade
-with a write buffer of four `fakeram_256x128` in two pairs (64 slots a
-lane) on a top widened to 182 x 258 um (`fbc_top_deep`), over release
-2.0's lanes file for file, so that a 1 us refresh stall of the NoC (1,100
-cycles) holds no `qK_ready` low. It is the default product: a plain `make
-signoff` builds and signs it off, and `make handoff` writes its folders.
-Releases 2.0 and 1.3 stay products (`make signoff-release-2.0`, `make
-signoff-release-1.3`). Version 2.1.1 adds no layout change. Its layouts are
-release 2.1's of run 23, now recorded as `runs/release_2.1.sha256`, with
-the hand-off, a bench of the reserve free list, a long check of the
-frame-done count and the gap that a start of frame needs after a stall.
-The release commit is the one tagged v2.1.1 where it was made (see the
-[release record](runs/24_release.rst)). The figures come from the clean
-build of commit 384dbdd that `make signoff` made in run 24; the commits
+This is version 2.1.2. Release 2.1.2 is the default product: release 2.1
+with `axi_awvalid` and `axi_wvalid` gated by the top's registered reset,
+so that they and `axi_wlast` fall just after the first edge that samples
+`rst_n` low, as AXI4 requires of a master in reset. Release 2.1 held them
+high at edge A + 1 of a reset that cut a write held by the slave. The top
+was laid out again on release 2.1's floorplan, with release 2.1's outline,
+memories, pins and bumps, over the same lanes. A plain `make signoff`
+builds and signs it off, and `make handoff` writes its folders. Version
+2.1.2 also restores three checks: the placed check reads the grade's
+constraints, flat timing judges +10 ps setup and +6 ps hold at SS, TT and
+FF in both modes, and CI runs coverage and mutants on the product's
+configurations. Release 2.1 (version 2.1.1) is a derivative of the 1.1 GHz
+grade with a write buffer of four `fakeram_256x128` in two pairs (64
+slots a lane) on a top widened to 182 x 258 um (`fbc_top_deep`), over
+release 2.0's lanes file for file, so that a 1 us refresh stall of the NoC
+(1,100 cycles) holds no `qK_ready` low. It stays buildable (`RELEASE=2.1`)
+and matches `runs/release_2.1.sha256`, and releases 2.0 and 1.3 stay
+products (`make signoff-release-2.0`, `make signoff-release-1.3`). The
+release commit is the one tagged v2.1.2 where it was made (see the
+[release record](runs/25_release.rst)). The figures come from the clean
+build of commit f2bcfb0 that `make signoff` made in run 25; the commits
 after it change only documents, records and report excerpts
-([release 2.1](#release-21-the-deep-write-buffer-derivative)).
+([release 2.1.2](#release-212-the-deep-write-buffer-derivative)).
 
 Version 2.0 added a second speed grade. Release 2.0 is the
 1.1 GHz grade (`vclk` 0.909 ns) for an 8K144 derivative on the same chip
@@ -47,63 +54,71 @@ clean build of commit b9586b2 that `make signoff` made in run 20; the commits af
 constraints check (28a1aed) and the hand-off manifest (036be25), pictures,
 documents and records.
 
-![Routed top, base revision, release 2.1 (run 23, unchanged in run 24)](doc/images/fbc_top_deep-base.png)
+![Routed top, base revision, release 2.1.2 (run 25)](doc/images/fbc_top_deep-base.png)
 
 ![Routed top, base revision, release 2.0 (run 20)](doc/images/fbc_top_hs-base.png)
 
 ## Targets and results
 
-### Release 2.1, the deep write buffer derivative
+### Release 2.1.2, the deep write buffer derivative
 
 The four configurations (`fbc_top_deep` and, again, `fbc_lane_hs`, both
-revisions) gave SIGNOFF PASS in the release run of run 24
-([runs/24_release.rst](runs/24_release.rst)), from a checkout beside the
-locked limits, on the clean build that `make signoff` made. Release 2.1 was
-first signed off in run 23 ([runs/23_release.rst](runs/23_release.rst));
-the trial and the outline are in [runs/21_deep_trial.rst](runs/21_deep_trial.rst).
-The final DEF and GDS of both levels and revisions in run 24 equal those of
-`runs/release_2.1.sha256`, and every figure of the sign-off's record equals
-run 23's. The lanes are release 2.0's: their files match
-`runs/release_2.0_lanes.sha256`.
+revisions) gave SIGNOFF PASS in the clean build of run 25 and in its
+release run ([runs/25_release.rst](runs/25_release.rst)), from a checkout
+beside the locked limits. The top's layouts are new and were recorded in
+`runs/signoff.csv` from the work build, whose final DEF and GDS the clean
+build reproduced file for file. Release 2.1 was first signed off in run 23
+([runs/23_release.rst](runs/23_release.rst)) and handed off in run 24
+([runs/24_release.rst](runs/24_release.rst)); the trial and the outline
+are in [runs/21_deep_trial.rst](runs/21_deep_trial.rst). The lanes are
+release 2.0's: their files match `runs/release_2.0_lanes.sha256`.
 
 | target | limit | top base | top twolevel |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 0.909 ns | +10 ps | +64.1 ps | +29.4 ps |
-| hold at every corner, both modes | +6 ps | +11.6 ps | +10.8 ps |
-| flat timing, setup at SS and hold at FF | +10 ps, +6 ps | +18.0, +10.8 ps | +24.1, +10.5 ps |
-| port-register skew, flat, SS | 45.5 ps | 41.7 ps | 37.8 ps |
-| top's share of `in_valid`, `rst_n`, `scan_in` | 490, 690, 615 ps | 451.5, 643.0, 563.5 ps | 483.8, 664.0, 579.7 ps |
-| power of the top with its lanes, TT workload | 89.57 mW (own), 93.22 mW | 84.08 mW | 87.32 mW |
+| setup at SS 0.63 V 100 C, 0.909 ns | +10 ps | +42.3 ps | +38.8 ps |
+| hold at every corner, both modes | +6 ps | +11.4 ps | +8.6 ps |
+| flat timing, setup and hold at SS, TT and FF, both modes | +10 ps, +6 ps | +18.0, +10.8 ps | +24.5, +10.5 ps |
+| port-register skew, flat, SS | 45.5 ps | 28.5 ps | 37.0 ps |
+| top's share of `in_valid`, `rst_n`, `scan_in` | 490, 690, 615 ps | 460.9, 637.3, 582.5 ps | 479.2, 687.1, 570.1 ps |
+| `axi_awvalid`, `axi_wvalid`, `axi_wlast` at A + 1 and later edges of a reset (AXI reset bench) | low | low in 33 resets | the same |
+| `axi_awvalid`, `axi_wvalid`, `axi_wlast` against their 450 ps output budget at SS | met | +146.5, +133.4, +171.7 ps | +121.9, +157.4, +128.9 ps |
+| power of the top with its lanes, TT workload | 89.57 mW (own), 93.22 mW | 84.20 mW | 87.27 mW |
 | static IR drop at the top | 2.2% | 1.37% | 1.45% |
 | outline (die area goal 51,600 um2) | at most 200 x 258 um | 182 x 258 um | 182 x 258 um |
-| synthesized cells, own | about 23,000 | 21,698 | 21,701 |
+| synthesized cells, own | about 23,000 | 21,804 | 21,699 |
 | scan chains of the top | 8 | 8 of 1,061 own | 8 of 1,061 own |
-| spare islands, farthest logic | 20 um | 30, 18.3 um | 30, 18.3 um |
+| spare islands, farthest logic | 20 um | 30, 18.1 um | 30, 18.3 um |
 | 1,100-cycle stall at every phase, aligned and staggered (own test) | no `qK_ready` low, nothing lost | none low, nothing lost | the same |
 | stall cover at the worst phase (own test) | measured | 1,983 cycles (1,802.5 ns) | the same |
-| ports equal to release 2.0's up to the first take beyond pair 0 (own test) | cycle for cycle | up to stalls of 807 (staggered) and 819 cycles (aligned) | the same |
+| ports equal to release 2.0's out of reset up to the first take beyond pair 0 (own test) | cycle for cycle | up to stalls of 807 (staggered) and 819 cycles (aligned) | the same |
 | segments a lane takes in a long stall before its `qK_ready` falls, three stalls (reserve bench) | the specification's capacity (64 slots and what lies before them), equal in every stall | 63 to 66, equal in all three | the same |
 | gap from a 1,100-cycle stall to a start of frame with no `qK_ready` low (own test) | measured | 3,006 cycles (2,922 staggered) | the same |
 | `sts_frame_done` of a frame of 65,580 segments a plane (own check) | exactly at answered write 196,740 | 3 edges after it | the same |
-| mutants caught, all and control, whole run with the extra bench | 85%, 70% | 100%, 95% | 100%, 95% |
-| insertion delay at SS, TT and FF (sign-off) | reported | 414.9, 296.3, 228.1 ps | 459.0, 322.5, 245.4 ps |
+| mutants caught, all and control, whole run with the extra benches | 85%, 70% | 100%, 95% | 100%, 95% |
+| insertion delay at SS, TT and FF (sign-off) | reported | 400.3, 286.9, 222.2 ps | 445.9, 314.1, 239.1 ps |
 
-The locked bench passes unchanged at 0.909 ns in both revisions, and at
-32 slots the top is proved equal to release 2.0's (`make
-deep-rtl-equivalence`). The reserve bench (`make deep-reserve`) is an
-extra bench of the top's sign-off, where it counts for coverage and
-mutants; in its whole run the mutation check catches the reserve free
-list's bit-25 mutant through it. At a release the sign-off counts the
-locked bench alone, which leaves that mutant and bit 16 of the frame-done
-count as its two survivors, within the bars (96.7% and 95%). The own check
-`make frame-done-long` catches the second (about 10 s a revision, in each
-revision's own checks of `make signoff`). The pins are release 2.0's: west and south pins in
-place, east pins moved with the edge, and the two added VDD and VSS stripes
-past release 2.0's east edge (`make deep-pin-identity`). Stall figures
-(`make deep-tests`): the cover is 1,985 cycles with aligned streams; a
-start of frame up to 350 cycles after a 1,100-cycle stall waits up to 581
-cycles (528.1 ns) and holds `qK_ready` low up to 436 cycles (396.3 ns)
-after the stall, against 362 in release 2.0.
+The locked bench passes unchanged at 0.909 ns in both revisions. At 32
+slots, with the AXI valids' reset gate taken out of a copy of the write
+master, the top is proved equal to release 2.0's (`make
+deep-rtl-equivalence`). The AXI reset bench (`make deep-axi-reset`) holds a
+write with the slave not ready in nine directed resets and sweeps 24 resets
+through traffic, and fails on release 2.1's write master at A + 1 (`make
+deep-axi-reset-cases`, in CI). It and the reserve bench (`make
+deep-reserve`) are extra benches of the top's sign-off, where they count
+for coverage and mutants; in the whole run the mutation check catches the
+reserve free list's bit-25 mutant through the reserve bench. At a release
+the sign-off counts the locked bench alone, which leaves that mutant and
+bit 16 of the frame-done count as its two survivors, within the bars. The
+own check `make frame-done-long` catches the second. The pins are release
+2.1's exactly, and against release 2.0's the west and south pins stand in
+place, the east pins moved with the edge, with two added VDD and VSS
+stripes past release 2.0's east edge (`make deep-pin-identity`). Stall
+figures (`make deep-tests`) are release 2.1's: the cover is 1,985 cycles
+with aligned streams; a start of frame up to 350 cycles after a
+1,100-cycle stall waits up to 581 cycles (528.1 ns) and holds `qK_ready`
+low up to 436 cycles (396.3 ns) after the stall, against 362 in release
+2.0. They hold for a NoC that keeps AW and W ready outside the stall and
+answers each write 16 to 40 cycles after its last W beat.
 
 ### Release 2.0, the 1.1 GHz grade
 
@@ -227,7 +242,7 @@ and 44 of 53 (twolevel), all without a marker.
 ## Hand-off
 
 `make handoff` writes one folder for each level and revision of release
-2.1 under `build/handoff_deep/` (`fbc_top-base`, `fbc_top-twolevel`,
+2.1.2 under `build/handoff_deep/` (`fbc_top-base`, `fbc_top-twolevel`,
 `fbc_lane-base`, `fbc_lane-twolevel`); with `RELEASE=2.0` it writes release
 2.0's under `build/handoff_hs/`, and with `RELEASE=1.3` release 1.3's under
 `build/handoff/`. Each holds the routed database and final DEF,
@@ -236,12 +251,14 @@ scan-shift mode resolved for the routed layout, Liberty models and SPEF at
 the slow, typical and fast corners, the list of spare cells with their
 places, a manifest with every file's checksum and the commit, and the pin
 comparisons with the other revision and, for the top, with the previous
-release's pins (release 2.0's in release 2.1, release 1.3's in release
-2.0, release 1.1's and 1.2's in release 1.3). Release 2.1's top differs
-from release 2.0's in its outline, its east pins, which moved 20 um east
-with the edge, two more VDD and VSS M9 stripes, four memories in place of
-two and 30 spare islands in place of 20; its lanes' files are release
-2.0's, sum for sum. The grade's lane
+releases' pins (release 2.1's and 2.0's in release 2.1.2, release 2.0's in
+release 2.1, release 1.3's in release 2.0, release 1.1's and 1.2's in
+release 1.3). Release 2.1.2's top has new files throughout, with release
+2.1's outline, pins and stripes exactly. Release 2.1's top differs from
+release 2.0's in its outline, its east pins, which moved 20 um east with
+the edge, two more VDD and VSS M9 stripes, four memories in place of two
+and 30 spare islands in place of 20; its lanes' files are release 2.0's,
+sum for sum. The grade's lane
 has one more output pin, `rt_frame_start`, on its east edge; every other
 pin of the lane and every pin of the top is where release 1.3 has it. The
 [integration notes](doc/integration.rst) say how to read them in, give the
@@ -295,24 +312,40 @@ Closed:
   which catches bit 16, each failing on its bad cases; the gap from a
   stall to a start of frame set against a 4K144 quadrant's vertical
   blanking (integration notes); release 2.0's stall bench writing the line
-  pitch to 0x02 with no figure changed; review rows D5 and D6.
+  pitch to 0x02 with no figure changed; review rows D5 and D6;
+- release 2.1.2 (run 25): `axi_awvalid` and `axi_wvalid` gated by the
+  top's registered reset, so that they and `axi_wlast` are low from just
+  after A, with the AXI reset bench that fails on release 2.1's master at
+  A + 1, the top laid out again with release 2.1's pins exactly, and the
+  four configurations signed off; the placed check reading the grade's
+  constraints, with a bad case in CI; flat timing at +10 ps setup and +6 ps
+  hold at SS, TT and FF in both modes, with a case that must miss; coverage
+  and mutants of the product's configurations in CI; release 2.1 rebuilt
+  to its sums and its pin lists recorded.
 
 Open:
-- release 2.1 at a release: the sign-off counts only the locked bench for
+- release 2.1.2 at a release: the sign-off counts only the locked bench for
   mutants at a release, which leaves two survivors within the bars, the
   reserve free list's bit 25 (caught by the reserve bench in the whole
-  runs) and bit 16 of the frame-done count (caught by `make
+  runs and in CI) and bit 16 of the frame-done count (caught by `make
   frame-done-long`);
-- release 2.1, the write queue of 256 entries has no check against
+- release 2.1, as a rebuild: `make signoff-release-2.1` checks its layouts
+  against `runs/release_2.1.sha256` (they matched in run 25), but its
+  sign-off now runs the AXI reset bench, which its top fails, and its
+  record rows in `runs/signoff.csv` are release 2.1.2's, so the target
+  cannot pass; it was not run in run 25;
+- release 2.1 and 2.1.2, the write queue of 256 entries has no check against
   overflow: it cannot overflow while every entry holds one of the 256
   slots, and it peaks at 250 in the reserve bench, but with a slot handed
   out twice (the bit-25 mutant) it wraps to empty and drops the queued
   segments of every lane without an error;
-- release 2.1, the earliest shares of the quadrant streams at the lanes'
-  tile inputs lie 1.9 to 5.7 ps (base) and 2.7 to 3.8 ps (twolevel) before
-  the lanes' minimum budget of 0 ps (release 2.0's tops: 0.9 to 6.3 ps);
-  the top's hold over the lanes' views holds +10.8 ps at FF (listed in
-  `tb/pending`, run 22);
+- release 2.1.2, the earliest shares of the quadrant streams at the lanes'
+  tile inputs lie 1.2 to 2.4 ps (base) and 1.3 to 2.3 ps (twolevel) before
+  the lanes' minimum budget of 0 ps (release 2.1's tops: 1.9 to 5.7 and
+  2.7 to 3.8 ps, release 2.0's: 0.9 to 6.3 ps); flat timing holds at least
+  +10.5 ps at FF (listed in `tb/pending`, run 25);
+- release 2.1.2, the twolevel top's share of `rst_n` at a lane's pin is
+  687.1 ps against the lane's 690 ps budget, 2.9 ps to spare (run 25);
 - release 2.0, the write buffer's cover of a refresh stall (H3): at 1.1 GHz
   a 1 us stall of the NoC is 1,100 cycles, and at the worst phase the write
   path covers 942 to 952 cycles (856 to 865 ns), counted from the start of
@@ -392,18 +425,22 @@ first if it should outlive the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI steps, ending with a count of passed and failed steps (50 steps in about 15 minutes in run 24) |
-| `make signoff` | release 2.1 in both revisions: release 2.0's lanes and the wider top laid out and signed off, with the own checks and the derivative's (`deep-checks`: lane sums, lane budgets, benches, proof at 32 slots, the frame-done check) and the pins against release 2.0's, the two revisions side by side (73 minutes on a work build, 98 minutes in run 24 beside two other builds, four threads each) |
-| `make signoff-release-2.1` | release 2.1 rebuilt and signed off, its layouts checked against `runs/release_2.1.sha256` (98 minutes in run 24) |
+| `make ci` | the CI steps, ending with a count of passed and failed steps (52 steps in 21.4 minutes in run 25, beside two sign-off runs) |
+| `make signoff` | release 2.1.2 in both revisions: release 2.0's lanes and the wider top laid out and signed off, with the own checks and the derivative's (`deep-checks`: lane sums, lane budgets, benches, proof at 32 slots, the frame-done check, the AXI reset bench) and the pins against release 2.1's and 2.0's, the two revisions side by side (154 minutes in run 25 beside other work, four threads each) |
+| `make signoff-release-2.1.2` | release 2.1.2 rebuilt and signed off, its layouts checked against `runs/release_2.1.2.sha256` |
+| `make signoff-release-2.1` | release 2.1 rebuilt and signed off, its layouts checked against `runs/release_2.1.sha256`; its sign-off fails the AXI reset bench and the record (see Status) |
 | `make signoff-release-2.0` | release 2.0 rebuilt and signed off (`RELEASE=2.0`), its layouts checked against `runs/release_2.0.sha256` |
 | `make deep-tests`, `make deep-cases` | release 2.1's benches against release 2.0's RTL and under long stalls, with the gap to a start of frame, and their bad cases |
 | `make deep-reserve`, `make deep-reserve-cases` | the reserve bench in both revisions, and its two bad free lists |
+| `make deep-axi-reset`, `make deep-axi-reset-cases` | the AXI reset bench in both revisions, and release 2.1's write master, which must fail it |
 | `make frame-done-long FRAME_DONE_REVISIONS='base twolevel'`, `make frame-done-long-cases` | the frame of 65,580 segments a plane and its `sts_frame_done`, and the count with bit 16 held at 0 |
 | `make signoff-release-1.3` | release 1.3 rebuilt and signed off (`RELEASE=1.3`), its layouts checked against `runs/release_1.3.sha256` |
 | `make signoff-release-1.2` | release 1.2 rebuilt and signed off, its layouts checked against `runs/release_1.2.sha256` |
 | `make signoff-releases` | releases 1.0 and 1.1 rebuilt from their unchanged files and signed off, their layouts checked against `runs/release_1.1.sha256` |
 | `make handoff` | the hand-off folders of release 2.1 of both levels and revisions, after `make signoff` (about 10 minutes); `RELEASE=2.0` and `RELEASE=1.3` for those releases' |
-| `make release-sums-2.1` | `runs/release_2.1.sha256` written from the hand-off manifests |
+| `make release-sums-2.1.2` | `runs/release_2.1.2.sha256` written from the hand-off manifests (`release-sums-2.1` with `RELEASE=2.1`) |
+| `make release-pins-2.1 RELEASE=2.1` | release 2.1's pin lists in `runs/pins`, from a build that matches its sums |
+| `make placed-constraint-cases`, `make flat-margin-case` | the placed check on the grade's constraints and two bad copies; flat timing against a bar that the layout misses |
 | `make lane-budgets REVISION=twolevel` | the top's share of each path across the lanes' edge on the routed top, from which the lanes' budgets come |
 | `make hs-rtl-equivalence`, `make hs-bench`, `make stall-test` | release 2.0's RTL against release 1.3's and the proof on the start-of-frame bit; the locked bench on it at both periods; the 1,100-cycle refresh stall at every phase |
 | `make meco-views RELEASE=1.3 REVISION=twolevel`, `make meco-checks RELEASE=1.3` | release 1.3's change on release 1.2's top and its views; its own checks |
@@ -421,9 +458,9 @@ first if it should outlive the checkout.
 (`build/fbc_lane-REV`, `build/fbc_top-REV`, `build/fbc_top_eco-REV`);
 release 1.2 builds in `build/fbc_lane_lp-REV` and `build/fbc_top_lp-REV`,
 release 1.3 adds `build/fbc_top_meco-REV` to them, release 2.0 builds in
-`build/fbc_lane_hs-REV` and `build/fbc_top_hs-REV`, and release 2.1, the
-default, in `build/fbc_lane_hs-REV` and `build/fbc_top_deep-REV`.
+`build/fbc_lane_hs-REV` and `build/fbc_top_hs-REV`, and releases 2.1 and
+2.1.2, the default, in `build/fbc_lane_hs-REV` and `build/fbc_top_deep-REV`.
 Results go to `build/`. Open items of the own checks stand in `tb/pending`:
-it lists one, release 2.1's earliest shares of the quadrant streams at the
+it lists one, release 2.1.2's earliest shares of the quadrant streams at the
 lanes' tile inputs, which `make deep-lane-budgets` reports as open. The
 sign-off has no open item.
