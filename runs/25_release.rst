@@ -175,9 +175,16 @@ and release 2.0's pin lists. ``make release-sums-2.1.2`` wrote
 ``runs/release_2.1.2.sha256`` from the manifests; the lanes' four sums are
 release 2.0's and 2.1's.
 
-``signoff run --release`` on the lanes of the clean build gave SIGNOFF PASS
-in both revisions (27 and 28 minutes, three threads each, beside the
-hand-off and the tops' release runs), with the lock compared.
+``signoff run --release`` on the four configurations of the clean build
+gave SIGNOFF PASS, with the lock compared (lanes 27 and 28 minutes, tops
+75 minutes each, three threads a run, side by side with the hand-off)::
+
+  SIGNOFF PASS fbc_lane_hs-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fbc_lane_hs-twolevel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fbc_top_deep-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS fbc_top_deep-twolevel: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Excerpts are in ``runs/signoff/``.
 
 Not run
 -------
