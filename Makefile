@@ -11,15 +11,17 @@ THREADS ?= 4
 # with release 1.2's hooks, from release 1.3's RTL with its timing patch, in folders of its own;
 # release 2.1 lays out a wider top with a deeper write buffer over release 2.0's lanes; release
 # 2.1.2 lays that top out again with the AXI valids low from the first edge of reset, and is the
-# product that a plain make builds
+# product that a plain make builds; releases 1.3.1 and 2.0.1 gate the same valids on the spare
+# cells of the routed tops of releases 1.3 and 2.0
 RELEASE ?= 2.1.2
-ifneq ($(filter 1.2 1.3 2.0 2.1 2.1.2,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 1.3.1 2.0 2.0.1 2.1 2.1.2,$(RELEASE)),)
 LP := _lp
 else ifneq ($(RELEASE),1.1)
-$(error RELEASE is 1.1, 1.2, 1.3, 2.0, 2.1 or 2.1.2)
+$(error RELEASE is 1.1, 1.2, 1.3, 1.3.1, 2.0, 2.0.1, 2.1 or 2.1.2)
 endif
-MECO := $(if $(filter 1.3,$(RELEASE)),_meco)
-HS := $(if $(filter 2.0 2.1 2.1.2,$(RELEASE)),_hs)
+MECO := $(if $(filter 1.3 1.3.1,$(RELEASE)),_meco)
+HS := $(if $(filter 2.0 2.0.1 2.1 2.1.2,$(RELEASE)),_hs)
+AXI_ECO := $(if $(filter 1.3.1 2.0.1,$(RELEASE)),_axi)
 DEEP := $(if $(filter 2.1 2.1.2,$(RELEASE)),_deep)
 AXI_RESET := $(if $(filter 2.1.2,$(RELEASE)),deep/axi_reset.patch)
 FLAVOUR := $(if $(HS),$(HS),$(LP))
@@ -389,6 +391,7 @@ include flow/deep.mk
 include flow/deep_tests.mk
 include flow/deep_reserve.mk
 include flow/deep_axi_reset.mk
+include flow/axi_eco.mk
 include flow/frame_done.mk
 
 # release 1.2's RTL against release 1.1's: every register, output and memory pin of each level
@@ -423,9 +426,10 @@ $(RTL_EQUIVALENCE)/fbc_ram_64x64_1r1w.done $(RTL_EQUIVALENCE)/fbc_ram_256x128.do
 
 # hand-off views of each level in each revision, in a folder of their own with their sums; in
 # release 1.1 the top is the ECO database
-HANDOFF := $(BUILD)/handoff$(if $(DEEP),$(DEEP),$(HS))
-HANDOFF_TOP = $(if $(MECO),$(MECO_TOP),$(if $(LP),$(TOP),$(ECO)))
-HANDOFF_TOP_RESULTS = $(if $(MECO),$(MECO_RESULTS),$(if $(LP),$(TOP_RESULTS),$(ECO_RESULTS)))
+HANDOFF := $(BUILD)/handoff$(if $(DEEP),$(DEEP),$(HS))$(AXI_ECO)
+HANDOFF_TOP = $(if $(AXI_ECO),$(AXI_TOP),$(if $(MECO),$(MECO_TOP),$(if $(LP),$(TOP),$(ECO))))
+HANDOFF_TOP_RESULTS = $(if $(AXI_ECO),$(AXI_RESULTS),$(if $(MECO),$(MECO_RESULTS),$(if $(LP),$(TOP_RESULTS),$(ECO_RESULTS))))
+HANDOFF_USED_SPARES = $(if $(MECO),$(MECO_WORK)/used_spares.txt) $(if $(AXI_ECO),$(AXI_WORK)/used_spares.txt)
 handoff_files = $(1).gds $(1).lef $(1).v $(1).func.sdc $(1).shift.sdc \
   $(foreach corner,slow typical fast,$(1)_$(corner).lib $(1)_$(corner).spef)
 
@@ -446,6 +450,7 @@ handoff:
 	  cp $$report $(HANDOFF)/$$level-twolevel/pin_identity.txt; \
 	$(if $(DEEP),$(call handoff_against_deep),$(if $(HS),$(call handoff_against_release,1.3),$(if $(LP),$(call handoff_against_release,1.1),$(call handoff_against_release,1.0)))) \
 	$(if $(MECO),$(call handoff_against_release,1.2)) \
+	$(if $(AXI_ECO),$(call handoff_against_release,$(AXI_START_RELEASE))) \
 	  for revision in base twolevel; do \
 	    python3 scripts/manifest.py $(HANDOFF)/$$level-$$revision --level $$level --revision $$revision || status=1; \
 	  done; \
@@ -458,10 +463,12 @@ handoff_release_pins_1.0 = $(BUILD)/$$level-$$revision/$$view
 handoff_release_pins_1.1 = $(RELEASE_PINS)/1.1-$$level-$$revision.$${view\#\#*.}.pins
 handoff_release_pins_1.2 = $(BUILD)/$${level}_lp-$$revision/$$view
 handoff_release_pins_1.3 = $(RELEASE_PINS)/1.3-$$level-$$revision.$${view\#\#*.}.pins
+handoff_release_pins_2.0 = $(RELEASE_PINS)/2.0-$$level-$$revision.$${view\#\#*.}.pins
 handoff_release_levels_1.0 = fbc_top
 handoff_release_levels_1.1 = fbc_lane fbc_top
 handoff_release_levels_1.2 = fbc_top
 handoff_release_levels_1.3 = fbc_top
+handoff_release_levels_2.0 = fbc_top
 define handoff_against_release
 	  if echo $(handoff_release_levels_$(1)) | grep -qw $$level; then \
 	    for revision in base twolevel; do \
@@ -502,9 +509,10 @@ handoff-revision: $(LANE)/views.done $(HANDOFF_TOP)/views.done
 	  cp $(HANDOFF_CHECKS)/$$level.func.sdc $(HANDOFF_CHECKS)/$$level.shift.sdc $(HANDOFF)/$$level-$(REVISION)/ && \
 	  cp $(HANDOFF_CHECKS)/$$level.txt $(HANDOFF)/$$level-$(REVISION)/constraints_check.txt || exit 1; \
 	done
+	$(if $(MECO)$(AXI_ECO),cat $(HANDOFF_USED_SPARES) > $(HANDOFF_CHECKS)/used_spares.txt)
 	$(if $(LP),$(foreach level,fbc_lane fbc_top,python3 scripts/spare_cells.py $(HANDOFF)/$(level)-$(REVISION)/$(level).def \
 	  --lef $(spare_lefs_$(level)) --csv $(HANDOFF)/$(level)-$(REVISION)/spare_cells.csv \
-	  $(if $(and $(MECO),$(filter fbc_top,$(level))),--used $(MECO_WORK)/used_spares.txt) &&) true)
+	  $(if $(and $(MECO)$(AXI_ECO),$(filter fbc_top,$(level))),--used $(HANDOFF_CHECKS)/used_spares.txt) &&) true)
 	python3 scripts/manifest.py $(HANDOFF)/fbc_lane-$(REVISION) --level fbc_lane --revision $(REVISION)
 	python3 scripts/manifest.py $(HANDOFF)/fbc_top-$(REVISION) --level fbc_top --revision $(REVISION)
 
@@ -512,7 +520,7 @@ handoff-revision: $(LANE)/views.done $(HANDOFF_TOP)/views.done
 # before the top that reads its views, then the own checks of the top, then the ECO of the top and
 # its own checks; a failing step leaves the others to run, and the target fails at the end; the
 # configurations read build/ by name
-SIGNOFF_LEVELS := $(if $(DEEP),fbc_lane_hs fbc_top_deep,$(if $(HS),fbc_lane_hs fbc_top_hs,$(if $(MECO),fbc_lane_lp fbc_top_meco,$(if $(LP),fbc_lane_lp fbc_top_lp,fbc_lane fbc_top fbc_top_eco))))
+SIGNOFF_LEVELS := $(if $(AXI_ECO),fbc_lane$(FLAVOUR) $(AXI_ECO_NAME),$(if $(DEEP),fbc_lane_hs fbc_top_deep,$(if $(HS),fbc_lane_hs fbc_top_hs,$(if $(MECO),fbc_lane_lp fbc_top_meco,$(if $(LP),fbc_lane_lp fbc_top_lp,fbc_lane fbc_top fbc_top_eco)))))
 OWN_CHECKS := scan-shift-lane scan-shift-top reset-check reset-check-lane flat-timing port-skew
 views_target_fbc_lane := lane-views
 views_target_fbc_top := top-views
@@ -523,12 +531,16 @@ views_target_fbc_top_meco := meco-views meco-synth
 views_target_fbc_lane_hs := lane-views
 views_target_fbc_top_hs := top-views
 views_target_fbc_top_deep := top-views
+views_target_fbc_top_meco_axi := axi-eco-views axi-eco-synth
+views_target_fbc_top_hs_axi := axi-eco-views axi-eco-synth
 own_checks_fbc_top := $(OWN_CHECKS)
 own_checks_fbc_top_eco := eco-checks
 own_checks_fbc_top_lp := $(OWN_CHECKS) spare-cells rtl-equivalence-levels
 own_checks_fbc_top_meco := meco-checks
 own_checks_fbc_top_hs := $(OWN_CHECKS) flat-margin-case spare-cells hs-checks
 own_checks_fbc_top_deep := $(OWN_CHECKS) flat-margin-case spare-cells deep-checks
+own_checks_fbc_top_meco_axi := axi-eco-checks
+own_checks_fbc_top_hs_axi := axi-eco-checks
 
 .PHONY: signoff-revision signoff-base signoff-twolevel
 
@@ -544,23 +556,23 @@ signoff_level = if $(MAKE) --no-print-directory $(views_target_$(1)); then \
 	else status=1; fi;
 
 signoff-base signoff-twolevel: signoff-%:
-	$(MAKE) --no-print-directory signoff-revision REVISION=$* > $(BUILD)/signoff$(TOP_FLAVOUR)-$*.log 2>&1 || \
-	  { tail -30 $(BUILD)/signoff$(TOP_FLAVOUR)-$*.log; exit 1; }
+	$(MAKE) --no-print-directory signoff-revision REVISION=$* > $(BUILD)/signoff$(TOP_FLAVOUR)$(AXI_ECO)-$*.log 2>&1 || \
+	  { tail -30 $(BUILD)/signoff$(TOP_FLAVOUR)$(AXI_ECO)-$*.log; exit 1; }
 
 # both revisions side by side, each with its log in build/, after the files that they share; the
 # two run as jobs of the shell, not of make, because the flow's own make would take its goals in
 # parallel under a job server (the floorplan before the netlist it reads)
 signoff:
 	status=0; \
-	$(if $(LP),$(MAKE) --no-print-directory lp-source $(if $(MECO)$(HS),meco-source) $(if $(HS),hs-source) $(if $(DEEP),deep-source) mended-liberty || exit 1;, \
+	$(if $(LP),$(MAKE) --no-print-directory lp-source $(if $(MECO)$(HS),meco-source) $(if $(HS),hs-source) $(if $(DEEP),deep-source) $(if $(AXI_ECO),axi-eco-source) mended-liberty || exit 1;, \
 	  $(MAKE) --no-print-directory eco-source mended-liberty || exit 1; \
 	  $(MAKE) --no-print-directory mended-liberty CHECKS=$(ECO_CHECKS) || exit 1;) \
 	$(MAKE) --no-print-directory signoff-base & base=$$!; \
 	$(MAKE) --no-print-directory signoff-twolevel & twolevel=$$!; \
 	wait $$base || status=1; \
 	wait $$twolevel || status=1; \
-	grep -h '^SIGNOFF ' $(BUILD)/signoff$(TOP_FLAVOUR)-base.log $(BUILD)/signoff$(TOP_FLAVOUR)-twolevel.log; \
-	$(MAKE) --no-print-directory pin-identity $(if $(DEEP),deep-pin-identity,$(if $(HS),hs-pin-identity,$(if $(MECO),meco-pin-identity rt-hold-cases,$(if $(LP),pin-identity-release rtl-equivalence-wrappers,eco-pin-identity)))) \
+	grep -h '^SIGNOFF ' $(BUILD)/signoff$(TOP_FLAVOUR)$(AXI_ECO)-base.log $(BUILD)/signoff$(TOP_FLAVOUR)$(AXI_ECO)-twolevel.log; \
+	$(MAKE) --no-print-directory pin-identity $(if $(AXI_ECO),axi-eco-pin-identity axi-eco-reset-cases,$(if $(DEEP),deep-pin-identity,$(if $(HS),hs-pin-identity,$(if $(MECO),meco-pin-identity rt-hold-cases,$(if $(LP),pin-identity-release rtl-equivalence-wrappers,eco-pin-identity))))) \
 	  || status=1; \
 	exit $$status
 
@@ -594,7 +606,7 @@ signoff-release-1.3:
 # release 1.2 orders the chains again after the clock tree, so its scan checks read the final
 # netlists; its checks keep their own folder
 ifneq ($(LP),)
-CHECKS ?= $(BUILD)/checks$(TOP_FLAVOUR)
+CHECKS ?= $(BUILD)/checks$(TOP_FLAVOUR)$(AXI_ECO)
 SCAN_LANE_NETLIST ?= $(LANE)/views/fbc_lane.v
 SCAN_LANE_READY ?= $(LANE)/checked $(LANE)/views.done
 SCAN_TOP_NETLIST ?= $(TOP)/views/fbc_top.v
@@ -782,6 +794,8 @@ FUNCTION_CHECKS_fbc_top_meco := lock,design,bench
 FUNCTION_CHECKS_fbc_lane_hs := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_fbc_top_hs := lock,design,bench
 FUNCTION_CHECKS_fbc_top_deep := lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_fbc_top_meco_axi := lock,design,bench
+FUNCTION_CHECKS_fbc_top_hs_axi := lock,design,bench
 level_of = $(firstword $(subst -, ,$(1)))
 revision_of = $(lastword $(subst -, ,$(1)))
 
@@ -811,11 +825,12 @@ CI_STEPS := model-test eco-model-test unit-bench/base unit-bench/twolevel \
   function-fbc_top_meco-base function-fbc_top_meco-twolevel meco-model-test \
   function-fbc_lane_hs-base function-fbc_lane_hs-twolevel function-fbc_top_hs-base function-fbc_top_hs-twolevel \
   function-fbc_top_deep-base function-fbc_top_deep-twolevel \
+  function-fbc_top_meco_axi-base function-fbc_top_meco_axi-twolevel function-fbc_top_hs_axi-base function-fbc_top_hs_axi-twolevel \
   lane-place/base placed-constraint-cases lane-equivalence/base early-lane/base lane-place/twolevel early-lane/twolevel early-top/base \
   reset-check/base reset-check/twolevel simulation-cases pin-identity-cases placed-cases lane-pin-identity \
   spare-cells-cases hold-buffers-cases clock-gating-cases power-table-cases net-changes-cases drc-windows-cases \
   vt-share-cases path-causes-cases stall-cases hs-equivalence-cases east-pin-cases lane-budget-cases deep-cases \
-  deep-reserve-cases deep-axi-reset-cases frame-done-long-cases
+  deep-reserve-cases deep-axi-reset-cases axi-eco-reset-cases-1.3.1 axi-eco-reset-cases-2.0.1 frame-done-long-cases
 
 .PHONY: ci lane-pin-identity
 
@@ -824,7 +839,7 @@ lane-pin-identity:
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@$(MAKE) --no-print-directory eco-source lp-source meco-source hs-source deep-source > $(BUILD)/ci/eco-source.log 2>&1 || { cat $(BUILD)/ci/eco-source.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-source lp-source meco-source hs-source deep-source axi-eco-source > $(BUILD)/ci/eco-source.log 2>&1 || { cat $(BUILD)/ci/eco-source.log; exit 1; }
 	@for step in $(filter function-%,$(CI_STEPS)); do \
 	  { $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status; } & \
 	done; \

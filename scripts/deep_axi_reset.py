@@ -68,8 +68,8 @@ def simulate(arguments, listing, test):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="release 2.1.2's AXI reset test: write valids low from edge A + 1")
-    parser.add_argument("--deep-source", required=True, type=Path, help="the deep top's folder with rtl/ and tb/")
+    parser = argparse.ArgumentParser(description="the AXI reset test: write valids low from edge A + 1")
+    parser.add_argument("--deep-source", required=True, type=Path, help="the top's source folder with rtl/ and tb/")
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--patch", type=Path, help="change applied to a copy of the source first")
     parser.add_argument("--tests", default="directed,sweep", help="bench tests, one simulation each")
