@@ -223,3 +223,12 @@ release-sums-1.3.1 release-sums-2.0.1: release-sums-%:
 .PHONY: axi-eco-reset-cases-1.3.1 axi-eco-reset-cases-2.0.1
 axi-eco-reset-cases-1.3.1 axi-eco-reset-cases-2.0.1: axi-eco-reset-cases-%:
 	$(MAKE) --no-print-directory axi-eco-reset-cases RELEASE=$*
+
+# the change's nets alone over the east part of the top, for the documents
+$(AXI_TOP)/changed_nets.png: $(AXI_RESULTS)/6_final.odb flow/layout_image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(AXI_TOP)/stages/6_final.def IMAGE_FILE=$@ IMAGE_LEFS='$(MACRO_LEFS_fbc_top)' \
+	  IMAGE_PIXELS=700 IMAGE_NETS=$(AXI_WORK)/changed_nets.txt IMAGE_AREA='100 0 162 258' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(AXI_TOP)/changed_nets_image.log 2>&1
+
+.PHONY: axi-eco-nets-image
+axi-eco-nets-image: $(AXI_TOP)/changed_nets.png
