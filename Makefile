@@ -635,9 +635,10 @@ unit-bench:
 	grep -qx 'BENCH PASS' $(UNIT_BENCH).run.log && ! grep -q 'BENCH FAIL' $(UNIT_BENCH).run.log
 
 # pins of the two revisions of each level: the placed and final layouts, and the abstract and GDS
-# once written; in release 1.3 the changed top's pins are compared by meco-pin-identity, since
-# release 1.2's top is then built without its placed checks
-PIN_IDENTITY_LEVELS := $(if $(MECO),fbc_lane,fbc_lane fbc_top)
+# once written; in releases 1.3, 1.3.1 and 2.0.1 the changed top's pins are compared by
+# meco-pin-identity or axi-eco-pin-identity, since the top they start from is then built without
+# its placed checks
+PIN_IDENTITY_LEVELS := $(if $(MECO)$(AXI_ECO),fbc_lane,fbc_lane fbc_top)
 
 pin-identity:
 	status=0; \
