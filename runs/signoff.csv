@@ -223,6 +223,38 @@ fbc_top_hs-twolevel,setup_slack_ns,0.030657
 fbc_top_hs-twolevel,synth_cells,17317
 fbc_top_hs-twolevel,timed_endpoints,30312
 fbc_top_hs-twolevel,wire_length_um,207543
+fbc_top_hs_axi-base,bench_cycles,4051
+fbc_top_hs_axi-base,bench_lane_samples_per_cycle,4
+fbc_top_hs_axi-base,bench_recon_latency_cycles,8
+fbc_top_hs_axi-base,bench_stall_coding_cycles,893
+fbc_top_hs_axi-base,cell_area_um2,3970.88
+fbc_top_hs_axi-base,core_area_um2,41319.4
+fbc_top_hs_axi-base,die_area_um2,41796
+fbc_top_hs_axi-base,excepted_endpoints,0
+fbc_top_hs_axi-base,exceptions,2
+fbc_top_hs_axi-base,hold_slack_ns,0.010879
+fbc_top_hs_axi-base,period_ns,0.909
+fbc_top_hs_axi-base,power_mw,74.0035
+fbc_top_hs_axi-base,setup_slack_ns,0.054901
+fbc_top_hs_axi-base,synth_cells,17349
+fbc_top_hs_axi-base,timed_endpoints,30312
+fbc_top_hs_axi-base,wire_length_um,210488
+fbc_top_hs_axi-twolevel,bench_cycles,4051
+fbc_top_hs_axi-twolevel,bench_lane_samples_per_cycle,4
+fbc_top_hs_axi-twolevel,bench_recon_latency_cycles,8
+fbc_top_hs_axi-twolevel,bench_stall_coding_cycles,893
+fbc_top_hs_axi-twolevel,cell_area_um2,3965.31
+fbc_top_hs_axi-twolevel,core_area_um2,41319.4
+fbc_top_hs_axi-twolevel,die_area_um2,41796
+fbc_top_hs_axi-twolevel,excepted_endpoints,0
+fbc_top_hs_axi-twolevel,exceptions,2
+fbc_top_hs_axi-twolevel,hold_slack_ns,0.007744
+fbc_top_hs_axi-twolevel,period_ns,0.909
+fbc_top_hs_axi-twolevel,power_mw,77.1242
+fbc_top_hs_axi-twolevel,setup_slack_ns,0.0116
+fbc_top_hs_axi-twolevel,synth_cells,17333
+fbc_top_hs_axi-twolevel,timed_endpoints,30312
+fbc_top_hs_axi-twolevel,wire_length_um,207768
 fbc_top_lp-base,bench_cycles,4051
 fbc_top_lp-base,bench_lane_samples_per_cycle,4
 fbc_top_lp-base,bench_recon_latency_cycles,8
@@ -287,3 +319,35 @@ fbc_top_meco-twolevel,setup_slack_ns,0.017053
 fbc_top_meco-twolevel,synth_cells,17094
 fbc_top_meco-twolevel,timed_endpoints,30304
 fbc_top_meco-twolevel,wire_length_um,208662
+fbc_top_meco_axi-base,bench_cycles,4051
+fbc_top_meco_axi-base,bench_lane_samples_per_cycle,4
+fbc_top_meco_axi-base,bench_recon_latency_cycles,8
+fbc_top_meco_axi-base,bench_stall_coding_cycles,893
+fbc_top_meco_axi-base,cell_area_um2,3871.03
+fbc_top_meco_axi-base,core_area_um2,41319.4
+fbc_top_meco_axi-base,die_area_um2,41796
+fbc_top_meco_axi-base,excepted_endpoints,0
+fbc_top_meco_axi-base,exceptions,2
+fbc_top_meco_axi-base,hold_slack_ns,0.010317
+fbc_top_meco_axi-base,period_ns,1
+fbc_top_meco_axi-base,power_mw,66.7619
+fbc_top_meco_axi-base,setup_slack_ns,0.026999
+fbc_top_meco_axi-base,synth_cells,17127
+fbc_top_meco_axi-base,timed_endpoints,30304
+fbc_top_meco_axi-base,wire_length_um,209117
+fbc_top_meco_axi-twolevel,bench_cycles,4051
+fbc_top_meco_axi-twolevel,bench_lane_samples_per_cycle,4
+fbc_top_meco_axi-twolevel,bench_recon_latency_cycles,8
+fbc_top_meco_axi-twolevel,bench_stall_coding_cycles,893
+fbc_top_meco_axi-twolevel,cell_area_um2,3920.72
+fbc_top_meco_axi-twolevel,core_area_um2,41319.4
+fbc_top_meco_axi-twolevel,die_area_um2,41796
+fbc_top_meco_axi-twolevel,excepted_endpoints,0
+fbc_top_meco_axi-twolevel,exceptions,2
+fbc_top_meco_axi-twolevel,hold_slack_ns,0.011763
+fbc_top_meco_axi-twolevel,period_ns,1
+fbc_top_meco_axi-twolevel,power_mw,69.7794
+fbc_top_meco_axi-twolevel,setup_slack_ns,0.017053
+fbc_top_meco_axi-twolevel,synth_cells,17104
+fbc_top_meco_axi-twolevel,timed_endpoints,30304
+fbc_top_meco_axi-twolevel,wire_length_um,208870
