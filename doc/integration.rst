@@ -9,9 +9,11 @@ both revisions, at both levels.
 
 The block comes in two speed grades. Release 2.0 is the 1.1 GHz grade, with
 release 1.3's function, ports and pins at the top and both levels laid out
-again (The 1.1 GHz grade (release 2.0)). Release 1.3 is the 1.0 GHz grade
-and stays a product, and the other sections describe it and give its
-figures. Release 2.1 is a derivative of the 1.1 GHz grade with a write
+again (The 1.1 GHz grade (release 2.0)). Release 1.3 is the 1.0 GHz grade,
+and the other sections describe it and give its figures. Releases 1.3.1 and
+2.0.1 replace them as the products of the two grades, with the AXI valids
+low from the first edge of reset, made on the spare cells of their routed
+tops (Releases 1.3.1 and 2.0.1). Release 2.1 is a derivative of the 1.1 GHz grade with a write
 buffer of twice the depth on a top widened to the east, over release 2.0's
 lanes (The deep write buffer derivative (release 2.1)). Release 2.1.2
 replaces it, with the AXI valids low from the first edge of reset and the
@@ -341,7 +343,7 @@ each ``fakeram_256x128``, their analysis figures scaled with the clock.
 
 ``make handoff`` writes the grade's folders as
 ``build/handoff_hs/LEVEL-REVISION``, with the files listed under Hand-off.
-Release 1.3 stays a product and stays buildable.
+Release 1.3 stays buildable, as the start of release 1.3.1.
 ``make signoff-release-1.3`` rebuilds it from files that release 2.0 leaves
 as they were, signs it off, and checks its DEF and GDS against the checksums
 of its hand-off (run record Release 1.3, run 16).
@@ -549,7 +551,7 @@ The lanes' folders hold release 2.0's files, whose sums equal those of
 release 2.0's hand-off. The final DEF and GDS of both levels and revisions
 are recorded in ``runs/release_2.1.sha256``, which ``make
 signoff-release-2.1`` checks after a rebuild.
-Release 2.0 stays a product and stays buildable. ``make
+Release 2.0 stays buildable, as the start of release 2.0.1. ``make
 signoff-release-2.0`` rebuilds it from files that release 2.1 leaves as
 they were, signs it off, and checks its DEF and GDS against the checksums of
 its hand-off (``runs/release_2.0.sha256``, run 20).
@@ -580,6 +582,49 @@ The final DEF and GDS of both levels and revisions are recorded in
 after a rebuild. ``RELEASE=2.1`` still builds release 2.1 to its recorded
 sums.
 
+Releases 1.3.1 and 2.0.1
+------------------------
+
+Releases 1.3.1 and 2.0.1 replace releases 1.3 and 2.0. Their tops drive
+``axi_awvalid``, ``axi_wvalid`` and ``axi_wlast`` low from just after the
+first edge that samples ``rst_n`` low, where releases 1.3 and 2.0 could hold
+them high at the edge after it (interface description, Reset). The NoC's
+port must still be reset with the block in the same cycle. Nothing else
+changes at any port, and out of reset every port behaves as in releases 1.3
+and 2.0 on every cycle.
+
+Each is a metal-only change of its release's routed top on two spare cells
+a port (specification, Releases 1.3.1 and 2.0.1). The ports, pins, outline,
+cells, clock tree and scan chains are those of releases 1.3 and 2.0, and
+only wires and vias on M1 to M7 and V1 to V6 change, on 12 or 14 nets a
+revision. Each of the three outputs now comes from the top's reset register
+through its tree, so its latest arrival moves, as the table gives at the
+slow corner against the 450 ps output budget. ``axi_bready`` keeps its
+driver, and its arrival moves with the tree's added load.
+
+================================ ============== ============== ============== ==============
+slack at SS                      1.3.1 base     1.3.1 twolevel 2.0.1 base     2.0.1 twolevel
+================================ ============== ============== ============== ==============
+``axi_awvalid``                  +175.2 ps      +107.2 ps      +54.9 ps       +11.6 ps
+``axi_wvalid``                   +176.2 ps      +205.3 ps      +108.6 ps      +41.5 ps
+``axi_wlast``                    +177.0 ps      +204.3 ps      +105.3 ps      +29.7 ps
+``axi_bready``                   +250.8 ps      +59.3 ps       +181.4 ps      +123.4 ps
+================================ ============== ============== ============== ==============
+
+The other timing, power and drop figures of the tops are within the run's
+rounding of releases 1.3 and 2.0 (README, run 26). ``make handoff
+RELEASE=1.3.1`` and ``make handoff RELEASE=2.0.1`` write the folders in
+``build/handoff_axi`` and ``build/handoff_hs_axi``. The top's files are new.
+The lanes' folders hold the files of releases 1.3 and 2.0, whose DEF and
+GDS the build checks against those releases' sums, so an integrator who
+holds release 1.3 or 2.0 needs only the top's folder. The pins of the DEF,
+LEF and GDS equal the release's own (``pin_identity_release_1.3.txt`` or
+``pin_identity_release_2.0.txt``), and ``spare_cells.csv`` names the spares
+that the change took. The final DEF and GDS of both levels and revisions
+are recorded in ``runs/release_1.3.1.sha256`` and
+``runs/release_2.0.1.sha256``, which ``make signoff-release-1.3.1`` and
+``make signoff-release-2.0.1`` check after a rebuild.
+
 Hand-off
 --------
 
@@ -589,7 +634,9 @@ and revision, named ``build/handoff/LEVEL-REVISION`` (for example
 of the 1.1 GHz grade (The 1.1 GHz grade (release 2.0)) in
 ``build/handoff_hs``, and ``make handoff`` those of release 2.1.2 (The deep
 write buffer derivative (release 2.1), Release 2.1.2) in
-``build/handoff_deep``. The chip needs the top's
+``build/handoff_deep``. ``RELEASE=1.3.1`` and ``RELEASE=2.0.1`` write the
+products that replace releases 1.3 and 2.0 (Releases 1.3.1 and 2.0.1) in
+``build/handoff_axi`` and ``build/handoff_hs_axi``. The chip needs the top's
 folder of the chosen revision. The lane's folder serves to time or check the
 top flat and holds the same files under the name ``fbc_lane``. Release 1.3's
 top's files come from the changed database and are new. Its lanes' folders
@@ -627,14 +674,15 @@ file                               content
 ``pin_identity_release_1.2.txt``   pins of the top's DEF, LEF and GDS compared with release 1.2's of the same
                                    revision (release 1.3)
 ``pin_identity_release_1.3.txt``   pins of the top's DEF, LEF and GDS compared with release 1.3's of the same
-                                   revision (release 2.0)
+                                   revision (releases 2.0, 2.0.1 and 1.3.1)
 ``pin_identity_release_2.0.txt``   pins of the top's DEF, LEF and GDS compared with release 2.0's of the same
-                                   revision, east pins moved with the edge (releases 2.1 and 2.1.2)
+                                   revision (release 2.0.1), east pins moved with the edge (releases 2.1
+                                   and 2.1.2)
 ``pin_identity_release_2.1.txt``   pins of the top's DEF, LEF and GDS compared with release 2.1's of the same
                                    revision (release 2.1.2)
 ``spare_cells.csv``                every spare cell: name, cell, place of its origin in um, island (release 1.2),
-                                   and in the top of release 1.3 the use of each spare that the change took
-                                   (``used_by``)
+                                   and in the tops of releases 1.3, 1.3.1 and 2.0.1 the use of each spare that a
+                                   change took (``used_by``)
 ================================== ================================================================================
 
 ======== =========== ===============

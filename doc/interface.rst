@@ -156,8 +156,8 @@ first at which it is sampled high again. ``qK_ready``, ``in_ready`` and
 ``cw_ready`` are low from after A until after R, so the first transfer after
 reset can take place at R + 1. ``rtK_valid`` and ``cw_valid`` are low from
 after A + 1 on. ``axi_awvalid``, ``axi_wvalid`` and ``axi_wlast`` are low
-from after A on, as AXI4 requires of a master in reset, in release 2.1.2,
-and from after A + 1 in earlier releases. ``axi_bready`` is low from after
+from after A on, as AXI4 requires of a master in reset, in releases 1.3.1,
+2.0.1 and 2.1.2. ``axi_bready`` is low from after
 A until after R. ``sts_frame_done`` and ``sts_error`` are 0 from after A + 1.
 
 The rule for ``rtK_valid`` holds in every release, so release 1.3 still
@@ -174,7 +174,8 @@ cycle: reconstruction latency 8, one tile every two cycles on each quadrant,
 the reset edges, the coded words, AXI and the hold of ``rtK_valid`` until the
 first start-of-frame tile. The top's ports, pins and pin order are release
 1.3's, and only the timing grade differs (specification, The 1.1 GHz grade
-(release 2.0)).
+(release 2.0)). Release 2.0.1 stands to release 1.3.1 in the same
+way.
 
 The lane, a hardened partition, gains the output ``rt_frame_start`` on its
 east edge. While ``rt_valid`` is 1, it is 1 when the tile on the lane's
@@ -201,8 +202,8 @@ case                                               outcome
 ================================================== ===========================================================
 every port of the top, up to the first boundary    release 2.0's value at every edge
 event of any lane
-``axi_awvalid``, ``axi_wvalid`` and ``axi_wlast``  release 2.1.2: 0, where release 2.0 shows 1 for a write
-at edge A + 1 of a reset                           held by the slave (Reset)
+``axi_awvalid``, ``axi_wvalid`` and ``axi_wlast``  release 2.1.2: 0, as in release 2.0.1, where release 2.0
+at edge A + 1 of a reset                           shows 1 for a write held by the slave (Reset)
 AW addresses of one quadrant and component, after  release 2.0's sequence of addresses
 the event
 W data at each address, after the event            release 2.0's data

@@ -42,12 +42,19 @@ release      content
              the lanes are those of release 1.2
 2.0          the 1.1 GHz grade: release 1.3's function, cycle for cycle at every port of the top, at
              vclk 0.909 ns, with both levels of both revisions laid out again and the lane's new output
-             ``rt_frame_start``; release 1.3 stays the 1.0 GHz grade
+             ``rt_frame_start``
 2.1          the 1.1 GHz grade with a write buffer of four ``fakeram_256x128`` (64 slots a lane) on a top
              widened to the east: release 2.0's function cycle for cycle until a lane would stall for a
              slot in release 2.0, release 2.0's lanes unchanged, and the top laid out again in both
-             revisions; releases 2.0 and 1.3 stay products
+             revisions
+2.1.2        release 2.1 with ``axi_awvalid``, ``axi_wvalid`` and ``axi_wlast`` low from just after the
+             first edge of reset, the top laid out again; replaces release 2.1
+1.3.1, 2.0.1 releases 1.3 and 2.0 with the same three outputs gated at the ports, made as a metal-only
+             change of each release's routed top in both revisions; replace releases 1.3 and 2.0
 ============ ===========================================================================================
+
+The products are releases 1.3.1 (1.0 GHz), 2.0.1 (1.1 GHz) and 2.1.2 (1.1 GHz
+with the deeper write buffer). The earlier releases stay buildable.
 
 Everything below holds for every release unless a behaviour is marked with
 its release.
@@ -583,9 +590,9 @@ it is sampled high again. Registers are reset at edges A + 1 to R. Ready
 outputs are low from just after A until just after R, so no port accepts a
 transfer at edges A + 1 to R, and every port can accept one at R + 1. A
 transfer completed at edge A is lost. Valid outputs are low from just after
-A + 1 until the logic produces new data. In release 2.1.2 ``axi_awvalid``,
-``axi_wvalid`` and ``axi_wlast`` are low from just after A, as AXI4
-requires of a master in reset.
+A + 1 until the logic produces new data, except ``axi_awvalid``,
+``axi_wvalid`` and ``axi_wlast``, which are low from just after A, as AXI4
+requires of a master in reset, in releases 1.3.1, 2.0.1 and 2.1.2.
 
 ``rst_n`` is also the reset of the AXI interface: the NoC port must be reset
 with the block, since a reset can cut a burst.
@@ -846,7 +853,6 @@ block with ``vclk`` at 1.1 GHz (period 0.909 ns), where a lane gives 4.4.
 Every port of the top keeps release 1.3's function cycle for cycle, and the
 top's ports, pins and pin order are release 1.3's, so the grade drops into
 the same chip floorplan. Both levels of both revisions are laid out again.
-Release 1.3 stays the 1.0 GHz grade.
 
 The outlines, the lane placement in the top, the channels, layers, modes,
 memories, scan ports and chain count, the power grid and the spare islands
@@ -1059,8 +1065,7 @@ release 2.0's write path covers 942 to 952 of them at the worst phase (The
 the 1.1 GHz grade with a write buffer of twice the depth. It has four
 ``fakeram_256x128``, 64 slots a lane, and the top widens to the east to hold
 them. The clock, modes, timing targets, port budgets and ports are those of
-release 2.0, and the lanes are release 2.0's, file for file. Releases 2.0
-and 1.3 stay products and stay buildable.
+release 2.0, and the lanes are release 2.0's, file for file.
 
 The kit's other memories do not serve. Its 128-bit memory comes only 256
 words deep, and its 256-bit memories have no write mask, while the buffer
@@ -1433,3 +1438,92 @@ through live traffic. It requires ``axi_awvalid``, ``axi_wvalid`` and
 ``axi_wlast`` low at A + 1 and at every later edge of each reset, and
 traffic to flow again after it. Release 2.1's write master fails it at
 A + 1 (``make deep-axi-reset-cases``).
+
+Releases 1.3.1 and 2.0.1
+------------------------
+
+Releases 1.3.1 and 2.0.1 are releases 1.3 and 2.0 with ``axi_awvalid``,
+``axi_wvalid`` and ``axi_wlast`` gated at the ports by the top's register of
+``rst_n``, so that all three fall just after A, as in release 2.1.2 (Clocks,
+reset and modes). They replace releases 1.3 and 2.0 as the products of the
+1.0 GHz and 1.1 GHz grades. Nothing else changes at any port, and the lanes
+are those of releases 1.3 and 2.0, file for file.
+
+Function
+~~~~~~~~
+
+Only the ports are gated. The AW and W register slices, their handshakes
+with the NoC and the write master's counters keep the ungated valids, as in
+releases 1.3 and 2.0, and they are cleared by the same reset register at
+edge A + 1. A handshake that the slices see at edge A + 1 with the port
+already low therefore changes no state that the reset leaves. Out of reset
+the register is 1 and every port behaves as in releases 1.3 and 2.0 on
+every cycle. ``axi_wlast`` is ``w_last`` qualified by the gated
+``axi_wvalid``. The RTL change is ``axi_eco/rtl.patch``, which touches only
+``fbc_axi_write_master.sv``, a file that no earlier patch changes. It
+applies to the sources of both releases.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Each release is a metal-only change of its routed top, in both revisions,
+like release 1.3's own change. No cell is added, removed, moved or resized.
+Each port's existing output buffer takes a gate made of two spare cells on
+one island.
+
+================ ======================================= ============================================
+reset net        cells                                   gate
+================ ======================================= ============================================
+``rst_n``        NAND2x1, INVx1                          NAND of the valid and the reset net, inverted
+inverted         INVx1, NOR2x1                           NOR of the inverted valid and the reset net
+================ ======================================= ============================================
+
+The reset net is a net of the register's tree of buffers and inverters, in
+either polarity, and the form follows it. The register's own output is
+left out, since its x1 drive already feeds the whole tree. For each port
+the layout stage takes the island and the tree net that give the earliest
+estimated arrival at the output buffer. The estimate is the later of the
+valid net's and the reset net's arrival at the island at the slow corner,
+each with 2 ps a micron of new wire divided by its driver's strength, plus
+2 ps a micron from the island to the buffer. The two W ports share an
+island. Run 26 gives each choice.
+
+In each revision 12 or 14 nets change. Wires and vias change on M1 to M7
+and V1 to V6, and M8, M9, V7 and V8 are as in releases 1.3 and 2.0. The
+gate is written once as a gate-level netlist for each form
+(``axi_eco/change.v``, ``axi_eco/change_inverted.v``), and
+``flow/axi_eco_edit.tcl`` maps it onto the chosen islands. The route and
+splice steps are release 1.3's.
+
+``RELEASE=1.3.1`` and ``RELEASE=2.0.1`` build the changed tops in
+``build/fbc_top_meco_axi-REV`` and ``build/fbc_top_hs_axi-REV``, over the
+lanes of releases 1.3 and 2.0. The build first checks the routed top that it
+starts from against ``runs/release_1.3.sha256`` or
+``runs/release_2.0.sha256``. Releases 1.3 and 2.0 stay buildable with
+``RELEASE=1.3`` and ``RELEASE=2.0``. The changed tops sign off with
+``signoff/fbc_top_meco_axi.toml`` and ``signoff/fbc_top_hs_axi.toml``,
+whose limits are those of releases 1.3 and 2.0. Their frozen tables hold
+each layout to the start's routed top of the same revision in ports, pins,
+pin order, outline, placement, clock tree, base layers and the layers V7,
+M8, V8 and M9, with no cell added, removed, moved or resized. The AXI reset
+bench (Release 2.1.2) is an extra bench of both, at 1.0 ns in release 1.3.1.
+The project's own checks of the change are these.
+
+======================================== ===============================================================
+make target                              check
+======================================== ===============================================================
+``axi-eco-checks``                       every check below except pin identity and the cases
+``scan-shift-lane``, ``scan-shift-top``  scan shift through every chain of the final netlists
+``reset-check``, ``reset-check-lane``    four-state reset simulation, the top from the patched RTL
+``flat-timing``, ``port-skew``           timing of the changed top with the lanes read flat, and
+                                         port-register skew
+``axi-eco-net-changes``                  every net whose wiring or connections changed, which must
+                                         equal the change's own net list
+``axi-eco-spares``                       the spare list, with the spares that the change used (and
+                                         release 1.3's in release 1.3.1)
+``axi-eco-reset``                        the AXI reset bench on the patched RTL in both revisions
+``axi-eco-reset-cases``                  the same on the patched and on the release's own RTL, which
+                                         must fail at A + 1
+``axi-eco-pin-identity``                 pins of the changed top in both revisions, and of each against
+                                         the release's own pin lists
+======================================== ===============================================================
