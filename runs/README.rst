@@ -17,6 +17,10 @@ signoff-release-1.3`` run 16. Run 13 built
 each of its commits in a checkout of its own. Run 10's figures for the ECO are those of run 11, whose clean build
 gave the same figures as run 10's builds of the working tree; its first row
 is the ECO's first twolevel run.
+Runs 26 and 27 (releases 1.3.1 and 2.0.1) are built from the committed
+scripts, run 27 from an empty build folder; ``make signoff-release-1.3.1``
+and ``make signoff-release-2.0.1`` rebuild run 27, and their timing is the
+sign-off's.
 RTL freeze is at commit 094b0c2: later RTL changes need a reason from a
 report, a review or a failing test.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 30 ps setup
@@ -656,3 +660,83 @@ ideal clocks.
      - 0
      - 5,080 own
      - `release 2.1.2 <25_release.rst>`_
+   * - 26
+     - 1.3.1 top base
+     - work build, ECO, sign-off record
+     - +27.0
+     - 0
+     - +10.3
+     - --
+     - 0
+     - 3,871 own
+     - `releases 1.3.1 and 2.0.1 <26_axi_eco.rst>`_
+   * - 26
+     - 1.3.1 top twolevel
+     - work build, ECO, sign-off record
+     - +17.1
+     - 0
+     - +11.8
+     - --
+     - 0
+     - 3,921 own
+     - `releases 1.3.1 and 2.0.1 <26_axi_eco.rst>`_
+   * - 26
+     - 2.0.1 top base
+     - work build, ECO, sign-off record
+     - +54.9
+     - 0
+     - +10.9
+     - --
+     - 0
+     - 3,971 own
+     - `releases 1.3.1 and 2.0.1 <26_axi_eco.rst>`_
+   * - 26
+     - 2.0.1 top twolevel
+     - work build, ECO, sign-off record
+     - +11.6
+     - 0
+     - +7.7
+     - --
+     - 0
+     - 3,965 own
+     - `releases 1.3.1 and 2.0.1 <26_axi_eco.rst>`_
+   * - 27
+     - 1.3.1 top base
+     - clean build, hand-off, release run
+     - +27.0
+     - 0
+     - +10.3
+     - --
+     - 0
+     - 3,871 own
+     - `releases 1.3.1 and 2.0.1, release <27_release.rst>`_
+   * - 27
+     - 1.3.1 top twolevel
+     - clean build, hand-off, release run
+     - +17.1
+     - 0
+     - +11.8
+     - --
+     - 0
+     - 3,921 own
+     - `releases 1.3.1 and 2.0.1, release <27_release.rst>`_
+   * - 27
+     - 2.0.1 top base
+     - clean build, hand-off, release run
+     - +54.9
+     - 0
+     - +10.9
+     - --
+     - 0
+     - 3,971 own
+     - `releases 1.3.1 and 2.0.1, release <27_release.rst>`_
+   * - 27
+     - 2.0.1 top twolevel
+     - clean build, hand-off, release run
+     - +11.6
+     - 0
+     - +7.7
+     - --
+     - 0
+     - 3,965 own
+     - `releases 1.3.1 and 2.0.1, release <27_release.rst>`_
