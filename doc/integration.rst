@@ -670,9 +670,9 @@ file                               content
 ``pin_identity.txt``               pins of the DEF, LEF and GDS compared with the other revision's, the same
                                    report in both revisions' folders
 ``pin_identity_release_1.1.txt``   pins of the DEF, LEF and GDS compared with release 1.1's of the same level and
-                                   revision (release 1.2)
+                                   revision (releases 1.2, 1.3 and 1.3.1)
 ``pin_identity_release_1.2.txt``   pins of the top's DEF, LEF and GDS compared with release 1.2's of the same
-                                   revision (release 1.3)
+                                   revision (releases 1.3 and 1.3.1)
 ``pin_identity_release_1.3.txt``   pins of the top's DEF, LEF and GDS compared with release 1.3's of the same
                                    revision (releases 2.0, 2.0.1 and 1.3.1)
 ``pin_identity_release_2.0.txt``   pins of the top's DEF, LEF and GDS compared with release 2.0's of the same

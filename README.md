@@ -20,7 +20,12 @@ cells a port of the routed tops of releases 1.3 and 2.0, whose sums the
 build checks first; their ports, pins, cells, clock trees and lanes are
 those releases' own. `make signoff-release-1.3.1` and `make
 signoff-release-2.0.1` build and sign them off, and `RELEASE=1.3.1` or
-`RELEASE=2.0.1` gives their hand-off. Their figures come from runs 26 and 27 (see
+`RELEASE=2.0.1` gives their hand-off. Their release commit is 28e84bd,
+whose clean hand-off manifests `runs/release_1.3.1.sha256` and
+`runs/release_2.0.1.sha256` name (see the [release
+record](runs/27_release.rst)). Release 2.0.1's twolevel top misses
+the flat setup margin on `axi_awvalid` by 9.5 ps (see Status). Their
+figures come from runs 26 and 27 (see
 [Releases 1.3.1 and 2.0.1](#releases-131-and-201-the-products-of-the-two-grades)).
 
 Release 2.1.2 is release 2.1
@@ -303,8 +308,8 @@ scan-shift mode resolved for the routed layout, Liberty models and SPEF at
 the slow, typical and fast corners, the list of spare cells with their
 places, a manifest with every file's checksum and the commit, and the pin
 comparisons with the other revision and, for the top, with the previous
-releases' pins (release 1.3's in release 1.3.1 and release 2.0's in
-release 2.0.1, release 2.1's and 2.0's in release 2.1.2, release 2.0's in
+releases' pins (release 1.1's, 1.2's and 1.3's in release 1.3.1, release
+1.3's and 2.0's in release 2.0.1, release 2.1's and 2.0's in release 2.1.2, release 2.0's in
 release 2.1, release 1.3's in release 2.0, release 1.1's and 1.2's in
 release 1.3). Release 2.1.2's top has new files throughout, with release
 2.1's outline, pins and stripes exactly. Release 2.1's top differs from
@@ -388,8 +393,8 @@ Closed:
 Open:
 - release 2.0.1, twolevel top: flat timing of the top with its lanes gives
   `axi_awvalid` +0.5 ps of setup at SS against the grade's +10 ps, so
-  `make signoff RELEASE=2.0.1` and `make axi-eco-checks RELEASE=2.0.1
-  REVISION=twolevel` fail on it (listed in `tb/pending`); the sign-off's
+  `make signoff-release-2.0.1`, `make signoff RELEASE=2.0.1` and `make
+  axi-eco-checks RELEASE=2.0.1 REVISION=twolevel` fail on it (listed in `tb/pending`); the sign-off's
   timing of the same top, whose port reference is the register nearest the
   mean clock arrival, gives +11.6 ps, 1.6 ps over its bar. No further
   choice of island or net was found (run 26, Choice of island and reset
@@ -458,7 +463,8 @@ Open:
   gates (run 13); the integration notes give the new delays, and the balance
   between the levels holds (port registers within 29 ps of the mean with the
   lanes read flat, 50 ps allowed);
-- one surviving control mutant at the top in releases 1.0 to 2.0, bit 16
+- one surviving control mutant at the top in releases 1.0 to 2.0, 1.3.1
+  and 2.0.1, bit 16
   of the frame-done response count, which only a frame of over 65,536
   segment triples on one lane reaches (6.3 million cycles); their benches
   do not reach it, and release 2.1's own check `make frame-done-long`
@@ -485,7 +491,12 @@ Open:
   minutes, exit 0; run 20) and of 72e4951 (58 minutes, exit 0; run 24):
   each rebuilt release 1.3 from committed files, its eight final DEF and
   GDS matched `runs/release_1.3.sha256`, and its four whole runs gave
-  SIGNOFF PASS.
+  SIGNOFF PASS. In run 27 the clean builds of releases 1.3.1 and 2.0.1
+  rebuilt releases 1.2, 1.3 and 2.0 from committed files, and the final DEF
+  and GDS of releases 1.3 and 2.0 matched `runs/release_1.3.sha256` and
+  `runs/release_2.0.sha256`; the sign-off of releases 1.3 and 2.0 as such
+  (`make signoff-release-1.3`, `make signoff-release-2.0`) was not run
+  there.
 
 ## Building and testing
 
