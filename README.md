@@ -496,7 +496,10 @@ Open:
   and GDS of releases 1.3 and 2.0 matched `runs/release_1.3.sha256` and
   `runs/release_2.0.sha256`; the sign-off of releases 1.3 and 2.0 as such
   (`make signoff-release-1.3`, `make signoff-release-2.0`) was not run
-  there.
+  there. `make signoff-release-1.3.1` ran on a clean clone of a1e0190 (98
+  minutes, exit 0; run 27); `make signoff-release-2.0.1` was not run on a
+  clean clone, since it fails on the flat miss above, and its layouts were
+  checked against `runs/release_2.0.1.sha256` on run 27's clean build.
 
 ## Building and testing
 
