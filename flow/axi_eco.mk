@@ -56,6 +56,11 @@ axi-eco-synth: $(AXI_TOP)/synth/fbc_top.v
 # of all others, their wiring put into the patched DEF, and the final database, GDS and views
 # built from it
 AXI_ROUTING_LAYERS := M2-M7
+# release 2.0.1 puts the loads of each gate's reset net with at least this setup slack (ps) behind a
+# spare buffer within the reach (um) of the net's driver, so that the driver carries the gates and
+# little else; release 1.3.1 has no repeater
+AXI_REPEATER_SLACK := $(if $(HS),100)
+AXI_REPEATER_REACH := 10
 AXI_SCRIPTS := axi_eco/change.v axi_eco/change_inverted.v scripts/meco_change.py flow/axi_eco_edit.tcl \
   flow/meco_route.tcl scripts/def_splice.py flow/meco_load.tcl
 axi_run = $(call orfs,fbc_top,$(AXI_TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) \
@@ -76,7 +81,7 @@ $(AXI_TOP)/start.checked: $(AXI_TOP)/start.key
 $(AXI_TOP)/eco.key: $(AXI_TOP)/start.checked $(AXI_START)/views.done FORCE
 	$(call key,$(AXI_START)/final/fbc_top.def $(AXI_START_RESULTS)/6_final.sdc $(LANE)/views.done \
 	  $(AXI_START)/views/fbc_top_slow.spef $(AXI_START)/floorplan.mk $(AXI_START)/floorplan.tcl $(AXI_START)/flow.sdc $(AXI_SCRIPTS) tools/tools.mk flow/common.mk \
-	  $(call level_mk,fbc_top),$(AXI_ROUTING_LAYERS))
+	  $(call level_mk,fbc_top),$(AXI_ROUTING_LAYERS) $(AXI_REPEATER_SLACK) $(AXI_REPEATER_REACH))
 
 $(AXI_RESULTS)/5_route.odb: $(AXI_TOP)/eco.key
 	rm -rf $(AXI_RESULTS)/5_route.* $(AXI_WORK)
@@ -87,7 +92,8 @@ $(AXI_RESULTS)/5_route.odb: $(AXI_TOP)/eco.key
 	$(call axi_run,axi_eco_edit,MECO_START_DEF=$(abspath $(AXI_START))/final/fbc_top.def \
 	  MECO_LIBRARIES='$(abspath $(MECO_LIBRARIES))' MECO_SDC=$(abspath $(AXI_START_RESULTS))/6_final.sdc \
 	  MECO_SPEF=$(abspath $(AXI_START))/views/fbc_top_slow.spef \
-	  MECO_CHANGE_RESET_N=$(abspath $(AXI_WORK))/change.tcl MECO_CHANGE_RESET=$(abspath $(AXI_WORK))/change_inverted.tcl)
+	  MECO_CHANGE_RESET_N=$(abspath $(AXI_WORK))/change.tcl MECO_CHANGE_RESET=$(abspath $(AXI_WORK))/change_inverted.tcl \
+	  $(if $(AXI_REPEATER_SLACK),MECO_REPEATER_SLACK=$(AXI_REPEATER_SLACK) MECO_REPEATER_REACH=$(AXI_REPEATER_REACH)))
 	grep '^meco: ' $(AXI_TOP)/axi_eco_edit.log
 	$(call axi_run,meco_route,MECO_PATCHED_DEF=$(abspath $(AXI_WORK))/patched.def \
 	  MECO_CHANGED_NETS=$(abspath $(AXI_WORK))/changed_nets.txt MECO_ROUTING_LAYERS=$(AXI_ROUTING_LAYERS))

@@ -1,6 +1,7 @@
 # the AXI write valids and last gated by the top's reset register on the spare cells of a routed
 # top: a gate for each port on the island and from the net of the register's tree that give the
-# earliest estimated arrival at the port's output buffer, and the touched nets left without wires
+# earliest estimated arrival at the port's output buffer, where asked a spare buffer that takes the
+# other loads off each gate's reset net, and the touched nets left without wires
 
 foreach lef $::env(MECO_LEFS) {
   read_lef $lef
@@ -82,6 +83,7 @@ if {$register eq "NULL"} {
 }
 set tree {}
 set seen {}
+set feeder {}
 set pending [list [list [[$register findITerm QN] getNet] reset]]
 while {[llength $pending] > 0} {
   set pending [lassign $pending entry]
@@ -98,14 +100,29 @@ while {[llength $pending] > 0} {
       continue
     }
     set kind [cell_kind [[[$iterm getInst] getMaster] getName]]
+    if {[regexp {^(BUF|INV)} $kind]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      dict set feeder [$output getName] [$iterm getInst]
+    }
     if {[regexp {^BUF} $kind]} {
-      lappend pending [list [[[$iterm getInst] findITerm Y] getNet] $polarity]
+      lappend pending [list $output $polarity]
     } elseif {[regexp {^INV} $kind]} {
-      lappend pending [list [[[$iterm getInst] findITerm Y] getNet] [expr {$polarity eq "reset" ? "reset_n" : "reset"}]]
+      lappend pending [list $output [expr {$polarity eq "reset" ? "reset_n" : "reset"}]]
     }
   }
 }
 puts "meco: [dict size $tree] nets in the tree of [$register getName]"
+
+# setup slack at the slow corner of each load of the tree, before any change
+set load_slack {}
+dict for {name entry} $tree {
+  foreach iterm [[lindex $entry 0] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      dict set load_slack "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [get_property $pin slack_max]
+    }
+  }
+}
 
 # islands by their flip-flop, with their cells and tie nets; a spare is free while every input
 # sits on a tie and its output drives nothing
@@ -165,6 +182,7 @@ proc free_spare {island kind} {
 # nearest pin, and the wire on to the buffer from the gate's x1 output
 set changed {}
 set opened {}
+set gate_nets {}
 set used_list [open $out/used_spares.txt w]
 puts [format "meco: %-12s %6s %-14s %-8s %9s %9s %9s %9s %9s" port island "reset net" form "valid um" "buffer um" \
   "reset um" "reset ps" "buffer ps"]
@@ -248,6 +266,99 @@ foreach port {axi_awvalid axi_wvalid axi_wlast} {
   dict set opened [$valid getName] $valid
   $buffer_input disconnect
   $buffer_input connect [dict get $bound gated]
+  dict set gate_nets [$reset_net getName] $reset_net
+}
+
+# with MECO_REPEATER_SLACK set, the loads of each gate's reset net that are not this change's
+# gates and have at least that setup slack (ps) move behind the free spare buffer nearest the
+# net's driver: the driver then carries only the gates and what has no slack to give, and the
+# moved loads take the buffer's delay on paths that can afford it. A buffer farther than
+# MECO_REPEATER_REACH (um) from the driver would add a branch to the net in place of taking
+# one off, and the net then keeps its loads
+set repeater_slack [expr {[info exists ::env(MECO_REPEATER_SLACK)] ? $::env(MECO_REPEATER_SLACK) : ""}]
+set repeater_reach [expr {[info exists ::env(MECO_REPEATER_REACH)] ? $::env(MECO_REPEATER_REACH) : ""}]
+if {$repeater_slack ne "" && ![string is double -strict $repeater_reach]} {
+  utl::error FLW 988 "MECO_REPEATER_SLACK needs MECO_REPEATER_REACH in um"
+}
+if {$repeater_slack ne ""} {
+  # the tree's stages between the register and any gate stay where they are
+  set path_stages {}
+  dict for {name reset_net} $gate_nets {
+    while {[dict exists $feeder $name]} {
+      set stage [dict get $feeder $name]
+      dict set path_stages [$stage getName] 1
+      set name [[[$stage findITerm A] getNet] getName]
+    }
+  }
+  dict for {name reset_net} $gate_nets {
+    set driver_place ""
+    set movable {}
+    foreach iterm [$reset_net getITerms] {
+      set instance [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver_place [centre $instance]
+        continue
+      }
+      if {![$iterm isInputSignal] || [$instance getName] in $used || [dict exists $path_stages [$instance getName]]} {
+        continue
+      }
+      set pin "[$instance getName]/[[$iterm getMTerm] getName]"
+      if {![dict exists $load_slack $pin]} {
+        utl::error FLW 985 "no slack was read for $pin"
+      }
+      set slack [dict get $load_slack $pin]
+      if {![string is double -strict $slack]} {
+        utl::error FLW 986 "$pin has no numeric setup slack ($slack)"
+      }
+      if {$slack >= $repeater_slack} {
+        lappend movable $iterm
+      }
+    }
+    if {![llength $movable]} {
+      puts "meco: repeater on $name: no load with $repeater_slack ps of slack"
+      continue
+    }
+    set repeater ""
+    set nearest ""
+    dict for {island facts} $islands {
+      set spare [free_spare $island BUFx2]
+      if {$spare ne ""} {
+        set length [distance $driver_place [centre $spare]]
+        if {$nearest eq "" || $length < $nearest} {
+          set repeater $spare
+          set nearest $length
+        }
+      }
+    }
+    if {$repeater eq ""} {
+      utl::error FLW 987 "no island has a free buffer for the repeater on $name"
+    }
+    if {$nearest > $repeater_reach} {
+      puts [format "meco: repeater on %s: the nearest free buffer, %s, lies %.1f um from the driver, over %s um; no repeater" \
+        $name [$repeater getName] $nearest $repeater_reach]
+      continue
+    }
+    lappend used [$repeater getName]
+    set repeated [odb::dbNet_create $block axi_reset_repeat_$name]
+    foreach {pin net} [list A $reset_net Y $repeated] {
+      set iterm [$repeater findITerm $pin]
+      set present [$iterm getNet]
+      if {$present ne "NULL"} {
+        dict set opened [$present getName] $present
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+    foreach iterm $movable {
+      $iterm disconnect
+      $iterm connect $repeated
+    }
+    dict set opened $name $reset_net
+    dict set changed [$repeated getName] $repeated
+    puts [format "meco: repeater on %s: %s, %.1f um from the driver, takes %d loads of %s ps slack or more" \
+      $name [$repeater getName] $nearest [llength $movable] $repeater_slack]
+    puts $used_list "[$repeater getName] axi_reset_repeat_$name"
+  }
 }
 close $used_list
 
