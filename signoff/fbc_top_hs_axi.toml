@@ -115,8 +115,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the nets that the change touches, 12 to 14 a revision; the own net check holds each revision to
-# its own list
+# the nets that the change touches, 14 to 16 a revision with the reset net's repeater; the own net
+# check holds each revision to its own list
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 16
