@@ -234,11 +234,11 @@ fbc_top_hs_axi-base,excepted_endpoints,0
 fbc_top_hs_axi-base,exceptions,2
 fbc_top_hs_axi-base,hold_slack_ns,0.010879
 fbc_top_hs_axi-base,period_ns,0.909
-fbc_top_hs_axi-base,power_mw,74.0035
-fbc_top_hs_axi-base,setup_slack_ns,0.054901
+fbc_top_hs_axi-base,power_mw,74.0037
+fbc_top_hs_axi-base,setup_slack_ns,0.062914
 fbc_top_hs_axi-base,synth_cells,17349
 fbc_top_hs_axi-base,timed_endpoints,30312
-fbc_top_hs_axi-base,wire_length_um,210488
+fbc_top_hs_axi-base,wire_length_um,210526
 fbc_top_hs_axi-twolevel,bench_cycles,4051
 fbc_top_hs_axi-twolevel,bench_lane_samples_per_cycle,4
 fbc_top_hs_axi-twolevel,bench_recon_latency_cycles,8
@@ -248,13 +248,13 @@ fbc_top_hs_axi-twolevel,core_area_um2,41319.4
 fbc_top_hs_axi-twolevel,die_area_um2,41796
 fbc_top_hs_axi-twolevel,excepted_endpoints,0
 fbc_top_hs_axi-twolevel,exceptions,2
-fbc_top_hs_axi-twolevel,hold_slack_ns,0.007744
+fbc_top_hs_axi-twolevel,hold_slack_ns,0.007169
 fbc_top_hs_axi-twolevel,period_ns,0.909
-fbc_top_hs_axi-twolevel,power_mw,77.1242
-fbc_top_hs_axi-twolevel,setup_slack_ns,0.0116
+fbc_top_hs_axi-twolevel,power_mw,77.1243
+fbc_top_hs_axi-twolevel,setup_slack_ns,0.032705
 fbc_top_hs_axi-twolevel,synth_cells,17333
 fbc_top_hs_axi-twolevel,timed_endpoints,30312
-fbc_top_hs_axi-twolevel,wire_length_um,207768
+fbc_top_hs_axi-twolevel,wire_length_um,207752
 fbc_top_lp-base,bench_cycles,4051
 fbc_top_lp-base,bench_lane_samples_per_cycle,4
 fbc_top_lp-base,bench_recon_latency_cycles,8
