@@ -594,25 +594,30 @@ changes at any port, and out of reset every port behaves as in releases 1.3
 and 2.0 on every cycle.
 
 Each is a metal-only change of its release's routed top on two spare cells
-a port (specification, Releases 1.3.1 and 2.0.1). The ports, pins, outline,
-cells, clock tree and scan chains are those of releases 1.3 and 2.0, and
-only wires and vias on M1 to M7 and V1 to V6 change, on 12 or 14 nets a
-revision. Each of the three outputs now comes from the top's reset register
-through its tree, so its latest arrival moves, as the table gives at the
-slow corner against the 450 ps output budget. ``axi_bready`` keeps its
-driver, and its arrival moves with the tree's added load.
+a port, and in release 2.0.1 one spare buffer more (specification, Releases
+1.3.1 and 2.0.1). The ports, pins, outline, cells, clock tree and scan
+chains are those of releases 1.3 and 2.0, and only wires and vias on M1 to
+M7 and V1 to V6 change, on 12 to 16 nets a revision. Each of the three
+outputs now comes from the top's reset register through its tree, so its
+latest arrival moves, as the table gives at the slow corner against the
+450 ps output budget. ``axi_bready`` keeps its driver. Its arrival moves
+with the tree's load, and on release 2.0.1's twolevel top it comes through
+the spare buffer.
 
 ================================ ============== ============== ============== ==============
 slack at SS                      1.3.1 base     1.3.1 twolevel 2.0.1 base     2.0.1 twolevel
 ================================ ============== ============== ============== ==============
-``axi_awvalid``                  +175.2 ps      +107.2 ps      +54.9 ps       +11.6 ps
-``axi_wvalid``                   +176.2 ps      +205.3 ps      +108.6 ps      +41.5 ps
-``axi_wlast``                    +177.0 ps      +204.3 ps      +105.3 ps      +29.7 ps
-``axi_bready``                   +250.8 ps      +59.3 ps       +181.4 ps      +123.4 ps
+``axi_awvalid``                  +175.2 ps      +107.2 ps      +91.9 ps       +35.5 ps
+``axi_wvalid``                   +176.2 ps      +205.3 ps      +106.9 ps      +64.2 ps
+``axi_wlast``                    +177.0 ps      +204.3 ps      +107.2 ps      +53.1 ps
+``axi_bready``                   +250.8 ps      +59.3 ps       +180.9 ps      +70.9 ps
 ================================ ============== ============== ============== ==============
 
 The other timing, power and drop figures of the tops are within the run's
-rounding of releases 1.3 and 2.0 (README, run 26). ``make handoff
+rounding of releases 1.3 and 2.0 (README, runs 26 and 28), except hold at
+FF on release 2.0.1's twolevel top: +7.2 ps against release 2.0's +9.9 ps,
+on the feedthrough of ``q0_data[86]`` into lane 0, against the grade's
++6 ps. ``make handoff
 RELEASE=1.3.1`` and ``make handoff RELEASE=2.0.1`` write the folders in
 ``build/handoff_axi`` and ``build/handoff_hs_axi``. The top's files are new.
 The lanes' folders hold the files of releases 1.3 and 2.0, whose DEF and

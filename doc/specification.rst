@@ -1469,7 +1469,8 @@ Implementation
 Each release is a metal-only change of its routed top, in both revisions,
 like release 1.3's own change. No cell is added, removed, moved or resized.
 Each port's existing output buffer takes a gate made of two spare cells on
-one island.
+one island, and in release 2.0.1 a spare buffer takes the other loads off
+the gates' reset net where one lies near that net's driver.
 
 ================ ======================================= ============================================
 reset net        cells                                   gate
@@ -1488,9 +1489,26 @@ each with 2 ps a micron of new wire divided by its driver's strength, plus
 2 ps a micron from the island to the buffer. The two W ports share an
 island. Run 26 gives each choice.
 
-In each revision 12 or 14 nets change. Wires and vias change on M1 to M7
-and V1 to V6, and M8, M9, V7 and V8 are as in releases 1.3 and 2.0. The
-gate is written once as a gate-level netlist for each form
+The estimate leaves out the load that the reset net's driver carries for
+all its other pins. In release 2.0.1 (1.1 GHz) the layout stage therefore
+moves each pin of a gate's reset net that is neither a gate of the change
+nor a stage of the tree on the way to one, and that had at least 100 ps of
+setup slack at SS before the change, behind the free spare BUFx2 nearest
+the net's driver, when that buffer lies within 10 um of it
+(``AXI_REPEATER_SLACK``, ``AXI_REPEATER_REACH`` in ``flow/axi_eco.mk``).
+The driver then carries the gates and the pins that have no slack to give,
+and the moved pins take the buffer's delay on paths that can afford it.
+In the twolevel top the buffer takes ``axi_bready``'s output buffer and an
+AND gate, 70 to 85 um to the south, off the tree's first inverter; in the
+base top it takes 25 gates and two further stages of the tree off the
+inverter that feeds the AW gate, and the W gates' net keeps its pins, since
+no free buffer lies within 10 um of its driver. Release 1.3.1 (1.0 GHz)
+has no repeater. Run 28 gives the figures.
+
+In the base and twolevel tops 12 and 14 nets change in release 1.3.1, and
+16 and 14 in release 2.0.1. Wires and vias change on M1 to M7 and V1 to
+V6, and M8, M9, V7 and V8 are as in releases 1.3 and 2.0. The gate is
+written once as a gate-level netlist for each form
 (``axi_eco/change.v``, ``axi_eco/change_inverted.v``), and
 ``flow/axi_eco_edit.tcl`` maps it onto the chosen islands. The route and
 splice steps are release 1.3's.
