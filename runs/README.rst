@@ -17,10 +17,10 @@ signoff-release-1.3`` run 16. Run 13 built
 each of its commits in a checkout of its own. Run 10's figures for the ECO are those of run 11, whose clean build
 gave the same figures as run 10's builds of the working tree; its first row
 is the ECO's first twolevel run.
-Runs 26 and 27 (releases 1.3.1 and 2.0.1) are built from the committed
+Runs 26 to 28 (releases 1.3.1 and 2.0.1) are built from the committed
 scripts, run 27 from an empty build folder; ``make signoff-release-1.3.1``
-and ``make signoff-release-2.0.1`` rebuild run 27, and their timing is the
-sign-off's.
+rebuilds run 27 and ``make signoff-release-2.0.1`` run 28, and their
+timing is the sign-off's.
 RTL freeze is at commit 094b0c2: later RTL changes need a reason from a
 report, a review or a failing test.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 30 ps setup
@@ -740,3 +740,23 @@ ideal clocks.
      - 0
      - 3,965 own
      - `releases 1.3.1 and 2.0.1, release <27_release.rst>`_
+   * - 28
+     - 2.0.1 top base
+     - work build, ECO with repeater, hand-off, release run
+     - +62.9
+     - 0
+     - +10.9
+     - --
+     - 0
+     - 3,971 own
+     - `release 2.0.1, repeater <28_release.rst>`_
+   * - 28
+     - 2.0.1 top twolevel
+     - work build, ECO with repeater, hand-off, release run
+     - +32.7
+     - 0
+     - +7.2
+     - --
+     - 0
+     - 3,965 own
+     - `release 2.0.1, repeater <28_release.rst>`_
