@@ -10,22 +10,22 @@ Two revisions come from one RTL tree:
 `base`, and `twolevel`, which adds a two-level tile mode for text and
 graphics.
 
-This is version 2.1.3. Its products are release 2.1.2, the default, and
+This is version 2.1.4. Its products are release 2.1.2, the default, and
 releases 2.0.1 (1.1 GHz) and 1.3.1 (1.0 GHz), which replace releases 2.0
 and 1.3. In every product `axi_awvalid`, `axi_wvalid` and `axi_wlast` fall
 just after the first edge that samples `rst_n` low, as AXI4 requires of a
 master in reset. Releases 1.3.1 and 2.0.1 gate the three outputs at the
 ports with the top's registered reset, as a metal-only change on two spare
 cells a port of the routed tops of releases 1.3 and 2.0, whose sums the
-build checks first; their ports, pins, cells, clock trees and lanes are
-those releases' own. `make signoff-release-1.3.1` and `make
+build checks first; in release 2.0.1 a spare buffer also takes the other
+loads off the gates' reset net. Their ports, pins, cells, clock trees and
+lanes are those releases' own. `make signoff-release-1.3.1` and `make
 signoff-release-2.0.1` build and sign them off, and `RELEASE=1.3.1` or
-`RELEASE=2.0.1` gives their hand-off. Their release commit is 28e84bd,
-whose clean hand-off manifests `runs/release_1.3.1.sha256` and
-`runs/release_2.0.1.sha256` name (see the [release
-record](runs/27_release.rst)). Release 2.0.1's twolevel top misses
-the flat setup margin on `axi_awvalid` by 9.5 ps (see Status). Their
-figures come from runs 26 and 27 (see
+`RELEASE=2.0.1` gives their hand-off. Release 1.3.1's release commit is
+28e84bd and release 2.0.1's is 5128cd0, whose clean hand-off manifests
+`runs/release_1.3.1.sha256` and `runs/release_2.0.1.sha256` name (see the
+release records [27](runs/27_release.rst) and [28](runs/28_release.rst)).
+Their figures come from runs 26 to 28 (see
 [Releases 1.3.1 and 2.0.1](#releases-131-and-201-the-products-of-the-two-grades)).
 
 Release 2.1.2 is release 2.1
@@ -137,41 +137,45 @@ answers each write 16 to 40 cycles after its last W beat.
 ### Releases 1.3.1 and 2.0.1, the products of the two grades
 
 Each top is release 1.3's or 2.0's routed top with one gate of two spare
-cells in front of each of the three output buffers (run 26,
-[run record](runs/26_axi_eco.rst); run 27, [release record](runs/27_release.rst)). The figures are the sign-off's
-whole runs of the clean build of commit d16a60b that `make signoff` made
-in run 27, which equal run 26's record runs of the work build, with the
-lanes' whole runs of the same build.
-Every figure that this table leaves out is the release's own (tables below).
+cells in front of each of the three output buffers, and in release 2.0.1 a
+spare buffer that takes the other loads off the gates' reset net (run 26,
+[run record](runs/26_axi_eco.rst); run 27, [release record](runs/27_release.rst);
+run 28, [release record](runs/28_release.rst)). Release 1.3.1's figures are
+the sign-off's whole runs of the clean build of commit d16a60b that `make
+signoff` made in run 27. Release 2.0.1's are the sign-off's whole runs of
+run 28's work build, made from the files of commit 1d5aa90, with the
+lanes' whole runs of run 27, whose files are the same. Every figure that
+this table leaves out is the release's own (tables below).
 
 | target | limit | 1.3.1 base | 1.3.1 twolevel | 2.0.1 base | 2.0.1 twolevel |
 |---|---|---|---|---|---|
 | `axi_awvalid`, `axi_wvalid`, `axi_wlast` at A + 1 and later edges of a reset (AXI reset bench, RTL) | low | low in 33 resets | the same | the same | the same |
 | the same bench on the release's own RTL (`make axi-eco-reset-cases-1.3.1`, `-2.0.1`) | must fail | 57 checks fail | 57 | 57 | 57 |
-| setup at SS, OCV (release 1.3 or 2.0) | +10 ps | +27.0 ps (+27.0) | +17.1 ps (+17.1) | +54.9 ps (+65.2) | +11.6 ps (+30.7) |
-| hold at SS, TT and FF, both modes (release 1.3 or 2.0) | +6 ps | +10.3 ps (+10.3) | +11.8 ps (+11.8) | +10.9 ps (+10.9) | +7.7 ps (+9.9) |
-| `axi_awvalid` against its 450 ps output budget at SS | met | +175.2 ps | +107.2 ps | +54.9 ps | +11.6 ps |
-| `axi_wvalid`, `axi_wlast` at SS | met | +176.2, +177.0 ps | +205.3, +204.3 ps | +108.6, +105.3 ps | +41.5, +29.7 ps |
+| setup at SS, OCV (release 1.3 or 2.0) | +10 ps | +27.0 ps (+27.0) | +17.1 ps (+17.1) | +62.9 ps (+65.2) | +32.7 ps (+30.7) |
+| hold at SS, TT and FF, both modes (release 1.3 or 2.0) | +6 ps | +10.3 ps (+10.3) | +11.8 ps (+11.8) | +10.9 ps (+10.9) | +7.2 ps (+9.9) |
+| `axi_awvalid` against its 450 ps output budget at SS | met | +175.2 ps | +107.2 ps | +91.9 ps | +35.5 ps |
+| `axi_wvalid`, `axi_wlast` at SS | met | +176.2, +177.0 ps | +205.3, +204.3 ps | +106.9, +107.2 ps | +64.2, +53.1 ps |
+| flat timing with the lanes (`make flat-timing`), worst setup at SS, function mode | 0 ps (1.0 GHz), +10 ps (1.1 GHz) | +16.4 ps | +12.5 ps | +18.0 ps | +23.0 ps |
+| the same, worst hold of every session | 0 ps (1.0 GHz), +6 ps (1.1 GHz) | +10.3 ps | +10.7 ps | +8.6 ps | +10.5 ps |
 | cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| nets changed, against the change's own list | exactly that list | 12 of 12 | 14 of 14 | 14 of 14 | 12 of 12 |
+| nets changed, against the change's own list | exactly that list | 12 of 12 | 14 of 14 | 16 of 16 | 14 of 14 |
 | layers changed (masks) | V7, M8, V8, M9 frozen | M1 to M7, V1 to V6 | the same | the same | the same |
-| spare cells used by this change, all changes | | 6, 34 | 6, 34 | 6, 6 | 6, 6 |
+| spare cells used by this change, all changes | | 6, 34 | 6, 34 | 7, 7 | 7, 7 |
 | power of the top with its lanes, TT workload (release 1.3 or 2.0) | 83.05, 85.54 mW; 80.77, 84.42 mW | 66.76 mW (66.76) | 69.78 mW (69.78) | 74.00 mW (74.00) | 77.12 mW (77.12) |
 | pins of the top against the release's own, DEF, LEF and GDS | identical | identical | identical | identical | identical |
 
-The twolevel top of release 2.0.1 meets setup by 1.6 ps over the grade's
-bar on `axi_awvalid`: its reset register sits 31 um from its tree, whose
-first inverter also drives `axi_bready` 85 um away, and the AW island is
-100 um from it. Its hold figure moved with the sign-off's reference register
-for the port budgets, which is now another register near the mean clock
-arrival; the path, the feedthrough of `q0_data[86]` into lane 0, is the one
-that release 2.0's top has at +9.9 ps. The own checks passed on the same
-builds, scan shift through every chain, the four-state reset simulation of
-the patched RTL, flat timing across the levels, port-register skew, the net
-check against the change's list and the frozen layers, the spare list, and
-the AXI reset bench in both revisions, except flat timing of release
-2.0.1's twolevel top, whose `axi_awvalid` has +0.5 ps of setup at SS
-against the grade's +10 ps (see Status).
+In release 2.0.1 the spare buffer lies 8.5 um (twolevel) and 3.0 um (base)
+from the driver of the AW gate's reset net, and the twolevel top's
+`axi_bready` now comes through it. The hold of release 2.0.1's twolevel top
+is on the feedthrough of `q0_data[86]` into lane 0 at FF, a path that the
+change does not touch and that release 2.0's top has at +9.9 ps; the
+sign-off times it against another reference register of the port budgets
+than release 2.0's. The own checks passed on the same builds, scan shift
+through every chain, the four-state reset simulation of the patched RTL,
+flat timing across the levels (SS and FF in the 1.0 GHz grade; SS, TT and
+FF in the 1.1 GHz grade; both modes), port-register skew, the net check
+against the change's list and the frozen layers, the spare list, and the
+AXI reset bench in both revisions.
 
 ### Release 2.0, the 1.1 GHz grade
 
@@ -380,7 +384,7 @@ Closed:
   hold at SS, TT and FF in both modes, with a case that must miss; coverage
   and mutants of the product's configurations in CI; release 2.1 rebuilt
   to its sums and its pin lists recorded.
-- releases 1.3.1 and 2.0.1 (runs 26 and 27): `axi_awvalid`, `axi_wvalid`
+- releases 1.3.1 and 2.0.1 (runs 26 to 28): `axi_awvalid`, `axi_wvalid`
   and `axi_wlast` of releases 1.3 and 2.0 low from just after A, gated at
   the ports as a metal-only change on two spare cells a port of each
   release's routed top, in both revisions, with no cell added, moved or
@@ -389,20 +393,20 @@ Closed:
   both releases' own RTL failing it at A + 1; the lanes and changed tops
   signed off, pins identical to each release's own, and the hand-off with
   `runs/release_1.3.1.sha256` and `runs/release_2.0.1.sha256`.
+- release 2.0.1 (run 28): every bar of the 1.1 GHz grade met again in both
+  revisions, in flat timing with the lanes (`axi_awvalid` +23.0 ps of
+  setup at SS on the twolevel top) and in the sign-off, with a spare
+  buffer that takes the other loads off the AXI gates' reset net, still
+  metal-only; release 1.3.1's tops rebuilt to their sums and checked
+  against their grade's bars again.
 
 Open:
-- release 2.0.1, twolevel top: flat timing of the top with its lanes gives
-  `axi_awvalid` +0.5 ps of setup at SS against the grade's +10 ps, so
-  `make signoff-release-2.0.1`, `make signoff RELEASE=2.0.1` and `make
-  axi-eco-checks RELEASE=2.0.1 REVISION=twolevel` fail on it (listed in `tb/pending`); the sign-off's
-  timing of the same top, whose port reference is the register nearest the
-  mean clock arrival, gives +11.6 ps, 1.6 ps over its bar. No further
-  choice of island or net was found (run 26, Choice of island and reset
-  net);
-- release 2.0.1, twolevel top: hold at FF is +7.7 ps against release 2.0's
-  +9.9 ps on the same feedthrough of `q0_data[86]` into lane 0, which the
-  change does not touch; the sign-off's port reference moved to another
-  register, and every port budget of that top with it (run 26);
+- release 2.0.1, twolevel top: hold at FF is +7.2 ps against release 2.0's
+  +9.9 ps and the grade's +6 ps, on the feedthrough of `q0_data[86]` into
+  lane 0, which the change does not touch; the sign-off times it against
+  another reference register of the port budgets than release 2.0's, and
+  it moved by a further 0.6 ps in run 28, though no net of that path
+  changed; that shift was not traced (runs 26 and 28);
 - release 2.1.2 at a release: the sign-off counts only the locked bench for
   mutants at a release, which leaves two survivors within the bars, the
   reserve free list's bit 25 (caught by the reserve bench in the whole
@@ -497,9 +501,8 @@ Open:
   `runs/release_2.0.sha256`; the sign-off of releases 1.3 and 2.0 as such
   (`make signoff-release-1.3`, `make signoff-release-2.0`) was not run
   there. `make signoff-release-1.3.1` ran on a clean clone of a1e0190 (98
-  minutes, exit 0; run 27); `make signoff-release-2.0.1` was not run on a
-  clean clone, since it fails on the flat miss above, and its layouts were
-  checked against `runs/release_2.0.1.sha256` on run 27's clean build.
+  minutes, exit 0; run 27). `make signoff-release-2.0.1` runs on a clean
+  clone of b1c405f in run 28, whose release record gives its result.
 
 ## Building and testing
 
@@ -554,7 +557,6 @@ release 1.3 adds `build/fbc_top_meco-REV` to them, release 2.0 builds in
 releases 1.3 and 2.0, and releases 2.1 and
 2.1.2, the default, in `build/fbc_lane_hs-REV` and `build/fbc_top_deep-REV`.
 Results go to `build/`. Open items of the own checks stand in `tb/pending`:
-it lists two, release 2.1.2's earliest shares of the quadrant streams at the
-lanes' tile inputs, which `make deep-lane-budgets` reports as open, and
-release 2.0.1's flat setup of `axi_awvalid` on the twolevel top, which
-`make flat-timing` fails on. The sign-off has no open item.
+it lists one, release 2.1.2's earliest shares of the quadrant streams at the
+lanes' tile inputs, which `make deep-lane-budgets` reports as open. The
+sign-off has no open item.
