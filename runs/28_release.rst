@@ -181,3 +181,44 @@ twolevel top, with the repeater's branch to ``axi_bready`` at the south:
 
    ``make axi-eco-nets-image RELEASE=2.0.1 REVISION=twolevel`` on run 28's
    work build.
+
+Release runs
+------------
+
+``signoff run signoff/fbc_top_hs_axi.toml --release`` on the work build at
+commit b1c405f, four threads a revision, side by side from 00:12 and
+00:17: SIGNOFF PASS for both tops (31 passed; not applicable: antenna,
+rebuilt, faults), with the figures of the whole runs above, the frozen
+layers and every goal held. Their excerpts replace run 27's in
+``runs/signoff/fbc_top_hs_axi-base.txt`` and
+``runs/signoff/fbc_top_hs_axi-twolevel.txt`` (run 27's stay in commit
+a4c63d7). The lanes did not change, and run 27's release runs of them
+stand.
+
+Clean clone and CI
+------------------
+
+``make signoff-release-2.0.1`` ran on a clean clone of commit b1c405f with
+an empty build folder and the default four threads, from 00:11 to 01:30
+(78 minutes), and exited 0. It rebuilt releases 1.2, 1.3 and 2.0 from
+committed files, held release 2.0's tops to ``runs/release_2.0.sha256``,
+made the change with the same repeaters and nets as the work build (16 and
+14 nets), and gave::
+
+  SIGNOFF PASS fbc_lane_hs-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fbc_top_hs_axi-base: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS fbc_lane_hs-twolevel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fbc_top_hs_axi-twolevel: 31 passed; not applicable: antenna, rebuilt, faults
+
+with the whole runs' figures of the work build (setup +62.9 and +32.7 ps,
+hold +10.9 and +7.2 ps, power 74.00 and 77.12 mW). Every own check of both
+revisions passed, among them all twelve flat timing sessions (twolevel
+``axi_awvalid`` +23.0 ps at SS). The 13 pin comparisons passed, and the AXI
+reset bench passed on the patched RTL and failed 57 checks on release
+2.0's own in each revision. All eight final DEF and GDS matched
+``runs/release_2.0.1.sha256``.
+
+``.ci/run`` on a clean clone of commit 97dfe6e with an empty home folder
+passed 58 of 58 steps in 1,068 s, among them ``axi-eco-reset-cases-1.3.1``
+and ``axi-eco-reset-cases-2.0.1``. It ran beside the clean clone's sign-off
+runs.
