@@ -501,8 +501,10 @@ Open:
   `runs/release_2.0.sha256`; the sign-off of releases 1.3 and 2.0 as such
   (`make signoff-release-1.3`, `make signoff-release-2.0`) was not run
   there. `make signoff-release-1.3.1` ran on a clean clone of a1e0190 (98
-  minutes, exit 0; run 27). `make signoff-release-2.0.1` runs on a clean
-  clone of b1c405f in run 28, whose release record gives its result.
+  minutes, exit 0; run 27), and `make signoff-release-2.0.1` on a clean
+  clone of b1c405f (78 minutes, exit 0; run 28). Release 1.3.1's tops were
+  not signed off again in run 28, since their final DEF and GDS are run
+  27's byte for byte.
 
 ## Building and testing
 
@@ -516,7 +518,7 @@ first if it should outlive the checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI steps, ending with a count of passed and failed steps (58 steps in 13.2 minutes in run 27, with an empty HOME, beside a clean `make signoff-release-1.3.1` at two threads a revision) |
+| `make ci` | the CI steps, ending with a count of passed and failed steps (58 steps in 17.8 minutes in run 28, with an empty HOME, beside a clean `make signoff-release-2.0.1`) |
 | `make signoff` | release 2.1.2 in both revisions: release 2.0's lanes and the wider top laid out and signed off, with the own checks and the derivative's (`deep-checks`: lane sums, lane budgets, benches, proof at 32 slots, the frame-done check, the AXI reset bench) and the pins against release 2.1's and 2.0's, the two revisions side by side (154 minutes in run 25 beside other work, four threads each) |
 | `make signoff-release-1.3.1`, `make signoff-release-2.0.1` | releases 1.3.1 and 2.0.1 in both revisions (`RELEASE=1.3.1`, `RELEASE=2.0.1`): the start held to its release's sums, the change on its spare cells, the lanes and the changed top signed off, with `axi-eco-checks`, the pins against the release's own lists and the AXI reset bench's cases, and the layouts checked against `runs/release_1.3.1.sha256` or `runs/release_2.0.1.sha256` |
 | `make axi-eco-checks RELEASE=1.3.1`, `make axi-eco-reset-cases-1.3.1`, `make axi-eco-reset-cases-2.0.1` | the own checks of a changed top; the AXI reset bench on the patched RTL and on the release's own, which must fail at A + 1 |
